@@ -1,0 +1,161 @@
+Moberly-RMC design review
+=========================
+
+The architecture was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it step by step
+and recomputed its budgets, and each finding below comes with the case that
+fails. Every fix is in the specification. The last column names the
+testbench run, sign-off check or project script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The marker arrives in the vector that ends CUs in several lanes. The
+       refit read bucket 0 while those observations were still draining into
+       the accumulate, so early buckets missed them and the sums had two
+       readers.
+     - serious
+     - The pass starts only when the marker has passed L6 in every lane and
+       the closed banks, merge queue and accumulate pipeline are empty.
+     - marker
+   * - 2
+     - An empty picture, or one whose buckets are all under FLOOR, sends no
+       scale. A refit window that ended on the last scale never closed and
+       the block locked up. With data only in low buckets the window closed
+       while buckets 61 to 127 were still being read and decayed.
+     - serious
+     - The refit cause ends when the pass is done (bucket 127 written,
+       divider empty). The merge queue issues nothing during the pass.
+     - marker
+   * - 3
+     - Observations to one bucket three apart in merge order. The third read
+       was sampled at the edge of the first write, and the accumulate
+       forwarded only from A3 and A4, so the first observation was lost.
+     - serious
+     - Three forwarding sources in the accumulate, by the same rule as the
+       lanes.
+     - burst
+   * - 4
+     - Context 2j, then three bins later context 2j+1 of the same word. The
+       read met the half-masked write of 2j at one edge, the forward matched
+       only the context, and the odd half came back undefined.
+     - serious
+     - Forward on the word address, carry the whole 56-bit word and write
+       whole words.
+     - coder
+   * - 5
+     - CUs of 16 bins in 4 groups with ends aligned in all lanes. One closed
+       bank gave 2 to 3 stall cycles a CU, 0.82 to 0.87 bins a cycle. A coded
+       CU followed by skip CUs gave about 0.55.
+     - serious
+     - Three staging banks per lane, sized from the cycle-level estimate of
+       the stated workload.
+     - workload, burst, throughput estimate
+   * - 6
+     - A CU end at L4 saw an empty draining bank one cycle before an older CU
+       end swapped into it, escaped the registered stall, found no bank at L6
+       and merged into the next CU under the wrong class. Two markers one
+       vector apart gave one refit for two pictures.
+     - serious
+     - Banks are reserved from L4 on, counting reservations in flight. The
+       refit cause is set from the marker at L5.
+     - burst, marker
+   * - 7
+     - A slice's last vector is accepted after an idle gap and sits in L0
+       while L1 to L5 are empty. An init word taken the next cycle reset the
+       range to 510 and was then overwritten by the old vector's write-back.
+     - serious
+     - ``init_ready`` needs L0 to L5 and the ingress registers empty.
+     - init
+   * - 8
+     - A register read is acknowledged in the core, then ``rst_n`` clears the
+       acknowledge and read data while the acknowledge is still in the
+       ``cfg_clk`` synchronizer. ``cfg_ack`` rose during the core reset with
+       zero data, and a write could be acknowledged and lost.
+     - serious
+     - The core side of the handshake is reset only by a ``clk`` copy of
+       ``cfg_rst_n``. A core reset only stops new requests from being taken.
+     - resets
+   * - 9
+     - ``rst_n`` asserted 20 ps before an edge reached about 9,500
+       synchronous-reset inputs unsynchronized, so ``scale_valid`` could rise
+       with a mixed bucket and the readies could go metastable.
+     - serious
+     - Reset assertion is synchronized as well as release.
+     - sign-off crossings, resets
+   * - 10
+     - The SRAM branch was planned 40 ps early. That offset is buffer delay,
+       about 20 ps at FF, while the macros' 50 ps hold does not scale, which
+       leaves about -20 ps at every one of some 1,250 macro inputs.
+     - serious
+     - The branch is at least 50 ps early at FF (about 100 ps at SS), with
+       write setup checked at SS.
+     - sign-off hold at FF, insertion and offset script, hold-buffer count
+       in the run record
+   * - 11
+     - ``bin_ready`` depended on ``init_valid``, a path from a 500 ps input to
+       an output. About 620 ps were left for the producer, and any output
+       budget above that failed.
+     - serious
+     - Both readies come from registers, through a registered init mode.
+     - sign-off port budgets
+   * - 12
+     - X = 8191 and S = 2048 give 4095.5, which rounds to 4096. A 12-bit
+       rounder wrapped to 0 and the clamp gave CLAMP_LOW instead of 0xFFF.
+     - minor
+     - The quotient is kept to 13 bits through rounding.
+     - refit
+   * - 13
+     - A sums read right after reset returned contents that the clear pass
+       had not reached yet.
+     - minor
+     - The snapshot waits for the clear pass to end.
+     - resets, registers
+   * - 14
+     - Long egress backpressure with back-to-back markers. A second pass
+       could push 128 scales into 127 free FIFO places.
+     - minor
+     - A bucket is issued only with FIFO room for it and for the divider's
+       contents.
+     - backpressure
+   * - 15
+     - Reading all sums after every picture in the sustained run took about
+       12,000 cycles a picture and would have pulled the figure to about
+       0.45.
+     - minor
+     - The sustained run reads the sums after its last picture. A SUM_INDEX
+       write takes a consistent snapshot of both sums.
+     - workload, registers
+   * - 16
+     - The throughput budget left out the context init at each picture and
+       the drain ahead of the marker. They cost about 540 cycles a picture,
+       a ceiling of 0.949 instead of 0.979.
+     - minor
+     - The budget counts both.
+     - specification throughput budget, workload
+   * - 17
+     - With the fix of 12, one observation with estimate 4096 and actual
+       32767 into a cleared bucket gives 1024 X / S = 8191.75, which rounds
+       to 8192. A 13-bit quotient wrapped to 0 and left as CLAMP_LOW instead
+       of 0xFFF.
+     - minor
+     - The rounded quotient is kept in 14 bits up to the clamp.
+     - refit
+   * - 18
+     - An idle cycle inside an init stream ends init mode, and the init word
+       has no spare bit to mark the end of a stream. A vector offered in the
+       gap was coded with the previous slice's contexts, and the remaining
+       words then overwrote adapted contexts and reset the range in
+       mid-slice.
+     - serious
+     - A producer rule in the interface specification: a slice's first
+       vector follows its last init word. The block gives wrong scales, and
+       no lock-up, when the rule is broken.
+     - init (idle cycles in streams, driver assertion of the rule)

@@ -1,0 +1,503 @@
+Moberly-RMC interface
+=====================
+
+Moberly-RMC takes bin vectors and context-init words from the binarizer on
+its west edge, sends one cost scale per bucket back to the search lanes on its
+north edge, and has a register port on its south edge. Every ``bin_``,
+``init_`` and ``scale_`` port is on ``clk`` (800 MHz) and is sampled at the
+rising edge. The register port is on ``cfg_clk`` (100 MHz), which is
+asynchronous to ``clk``. The lane count is the parameter ``LANES`` (4, or 3 if
+the four-lane block does not fit), and the port widths below follow it.
+
+What the block computes from the bins (bit counting, sums and the refit
+arithmetic) is defined in the specification, section Function. This note
+covers what is seen at the pins.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 10 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 10 ns
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``bin_valid``
+     - in
+     - 1
+     - clk
+     - a bin vector is offered
+   * - ``bin_ready``
+     - out
+     - 1
+     - clk
+     - the block takes a bin vector
+   * - ``bin_lane_valid``
+     - in
+     - LANES
+     - clk
+     - bit i set: slot i carries a bin
+   * - ``bin_slot``
+     - in
+     - 36 x LANES
+     - clk
+     - slot i in bits 36i+35 to 36i
+   * - ``bin_picture_end``
+     - in
+     - 1
+     - clk
+     - picture-end marker, after this vector's bins
+   * - ``init_valid``
+     - in
+     - 1
+     - clk
+     - a context-init word is offered
+   * - ``init_ready``
+     - out
+     - 1
+     - clk
+     - the block takes an init word
+   * - ``init_word``
+     - in
+     - 64
+     - clk
+     - two contexts and their word address
+   * - ``init_lane_mask``
+     - in
+     - LANES
+     - clk
+     - bit i set: the word is written in lane i
+   * - ``scale_valid``
+     - out
+     - 1
+     - clk
+     - a scale is offered
+   * - ``scale_ready``
+     - in
+     - 1
+     - clk
+     - the search lanes take the scale
+   * - ``scale_bucket``
+     - out
+     - 7
+     - clk
+     - bucket, {group, block class}
+   * - ``scale_value``
+     - out
+     - 12
+     - clk
+     - scale, unsigned Q2.10
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg_clk
+     - request, four-phase
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - acknowledge, four-phase
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 4
+     - cfg_clk
+     - register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     -
+     - chains 0 to 15 on ``clk``, chain 16 on ``cfg_clk``
+
+There is no combinational path from an input to an output. Every output,
+``bin_ready`` and ``init_ready`` included, comes straight from a register.
+
+Bin vectors
+-----------
+
+A vector is transferred at a rising edge of ``clk`` at which ``bin_valid`` and
+``bin_ready`` are both high. Once ``bin_valid`` is raised, the producer holds
+it and the whole payload (``bin_lane_valid``, ``bin_slot``,
+``bin_picture_end``) unchanged until the transfer. ``bin_ready`` does not
+depend on ``bin_valid`` and can be low for any number of cycles: during a
+reset and the clear pass after it, in init mode, and while the block stalls
+(the specification, section Stall). A slot whose ``bin_lane_valid`` bit is low is
+ignored, flags included. A vector with no lane valid is legal and carries only
+its marker, if any.
+
+.. list-table:: Slot format
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 35:27
+     - context
+     - context index, 0 to 511
+   * - 26
+     - bin
+     - bin value
+   * - 25
+     - bypass
+     - bypass bin: context and bin value are ignored and the bin costs one bit
+   * - 24:21
+     - group
+     - syntax-element group of the element
+   * - 20:18
+     - class
+     - block class of the CU
+   * - 17
+     - element end
+     - the last bin of a syntax element
+   * - 16
+     - CU end
+     - the last bin of a CU
+   * - 15:0
+     - estimate
+     - the search's estimate for the element, unsigned Q10.6
+
+The group and the estimate are read only in a slot that ends an element, and
+the class only in a slot that ends a CU (or, for the marker, in the lane's
+last bin). Each lane is an independent stream of CUs, and the lanes need not
+end their CUs in the same vector.
+
+The producer keeps two stimulus rules:
+
+- A slot that sets CU end also sets element end.
+- At the marker, each lane's last bin (in the marker vector or before it)
+  ends an element.
+
+If a rule is broken, the bits of the unfinished element are not counted in
+the observation of the CU that the CU end or the marker closes. The block does
+not lock up, and what later observations contain is not specified.
+
+Picture end and scales
+----------------------
+
+``bin_picture_end`` is read only in a transferred vector. It closes every
+open CU after that vector's bins, with the class of each lane's last bin, and
+starts the refit once every observation of the picture is in the sums. The
+refit sends one scale per bucket whose square sum is at least FLOOR and not
+zero, in ascending bucket order, and sends nothing for the other buckets. A
+picture with no bins still runs the refit on the decayed sums.
+
+The last scale of a picture leaves within 1,200 ``clk`` cycles of the
+transfer of the marker vector, provided ``scale_ready`` stays high. Every
+scale of one picture leaves before any scale of the next.
+
+A scale is transferred at a rising edge with ``scale_valid`` and
+``scale_ready`` both high. ``scale_bucket`` and ``scale_value`` hold while
+``scale_valid`` is high and ``scale_ready`` is low. ``scale_ready`` may be
+held low for any time. While a scale waits, the block stalls its lanes, so
+``bin_ready`` goes low within a few cycles and bins are held, not lost.
+
+Context init
+------------
+
+An init word is transferred at a rising edge with ``init_valid`` and
+``init_ready`` both high. The producer holds ``init_valid``, ``init_word``
+and ``init_lane_mask`` until the transfer.
+
+.. list-table:: Init word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:56
+     - word address: context index bits 8 to 1
+   * - 55:28
+     - odd context (index bit 0 set)
+   * - 27:0
+     - even context
+
+.. list-table:: Context, 28 bits
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 27:24
+     - shift index
+     - adaptation rates of the two states
+   * - 23:10
+     - pStateIdx1
+     - slow probability state
+   * - 9:0
+     - pStateIdx0
+     - fast probability state
+
+Each lane of the mask stores both contexts of the word and starts a slice:
+its coder range returns to 510. A mask of zero is accepted and has no effect.
+Contexts are undefined after power-up, so every context that a lane will use
+is written before its first bin.
+
+Init mode
+~~~~~~~~~
+
+When the block sees ``init_valid`` high at an edge it enters init mode.
+``bin_ready`` goes low at that edge, and ``init_ready`` rises once every
+vector already taken has left the coder. Init mode ends after a cycle in which
+``init_valid`` is low, and ``bin_ready`` can rise after that. ``bin_ready``
+and ``init_ready`` are never high in the same cycle, so words and vectors
+have one order: the order of their transfers. A vector sees every init word
+transferred before it and none transferred after it.
+
+The init word carries no spare bit to mark the end of a stream, so the block
+cannot tell a gap inside a stream from its end. The producer therefore keeps
+this rule:
+
+- A slice's init words are sent only after the previous slice's last vector
+  has been transferred, and the slice's first vector is offered only after its
+  last init word has been transferred.
+
+Idle cycles inside an init stream are allowed under the rule. A producer that
+offers a vector during such a gap breaks it: the block may leave init mode,
+code that vector with the previous slice's contexts, and then let the
+remaining init words overwrite adapted contexts and return the range to 510 in
+mid-slice. The result is wrong scales for that picture. The block does not
+hang or lock up, and the next complete init stream puts it right again.
+
+Registers
+---------
+
+A transfer follows the four-phase handshake on ``cfg_clk``:
+
+1. The master sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req`` in the same cycle, and holds all four until ``cfg_ack`` is
+   high.
+2. The block raises ``cfg_ack``. After a read, ``cfg_rdata`` holds the value
+   while ``cfg_ack`` is high. After a write it reads 0.
+3. The master lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The next request may be raised after
+   ``cfg_ack`` is seen low.
+
+The acknowledge takes several ``cfg_clk`` cycles because the request crosses
+into the core and back. A write of SUM_INDEX is acknowledged only after its
+snapshot has been taken (see below).
+
+All registers are in the core domain and are reset by ``rst_n``. Unused bits
+read 0 and ignore writes. Addresses 10 to 15 read 0 and ignore writes, and
+every address is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 10 8 8 50
+
+   * - Addr
+     - Name
+     - Reset
+     - Bits
+     - Access
+     - Meaning
+   * - 0
+     - FLOOR
+     - 0x40
+     - 32
+     - RW
+     - square-sum floor, Q26.6; a bucket below it is skipped
+   * - 1
+     - DECAY
+     - 2
+     - 5
+     - RW
+     - decay shift k applied after each refit; 0 clears the sums
+   * - 2
+     - CLAMP_LOW
+     - 0x100
+     - 12
+     - RW
+     - lower scale bound, Q2.10
+   * - 3
+     - CLAMP_HIGH
+     - 0xFFF
+     - 12
+     - RW
+     - upper scale bound, Q2.10; wins if below CLAMP_LOW
+   * - 4
+     - STALL_QUEUE
+     - 0
+     - 32
+     - RC
+     - cycles with the queue stall cause set
+   * - 5
+     - STALL_REFIT
+     - 0
+     - 32
+     - RC
+     - cycles with the refit stall cause set
+   * - 6
+     - STALL_EGRESS
+     - 0
+     - 32
+     - RC
+     - cycles with the egress stall cause set
+   * - 7
+     - SUM_INDEX
+     - 0
+     - 7
+     - RW
+     - a write takes a snapshot of that bucket's two sums
+   * - 8
+     - SUM_SQUARE
+     - 0
+     - 32
+     - RO
+     - square sum of the snapshot
+   * - 9
+     - SUM_CROSS
+     - 0
+     - 32
+     - RO
+     - cross sum of the snapshot
+
+The stall counters count ``clk`` cycles and saturate at 0xFFFFFFFF. A write
+of any data to one of them (RC) clears it. Writes to SUM_SQUARE and
+SUM_CROSS are ignored.
+
+The snapshot of a SUM_INDEX write is taken when the accumulate pipeline is
+empty, no refit pass runs and the clear pass after a core reset has ended.
+Both sums come from the same instant, between two whole observations and
+never in the middle of a pass. The testbench compares the sums with its model
+only after the traffic and the refit of a picture have finished.
+
+Resets
+------
+
+Both resets are asynchronous inputs, taken into each clock that they reset by
+a synchronizer, so the block enters and leaves each reset two or three edges
+after the pin. Their minimum lengths are derived in the specification,
+section Resets. After power-up both are asserted. No port accepts a transfer
+while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Seen at the ports
+   * - ``rst_n`` alone
+     - lanes, staged observations, merge queue, accumulate, refit, scales
+       waiting, all registers (FLOOR to SUM_CROSS back to reset values); the
+       sums are cleared by a pass of 128 cycles after the release; every
+       lane's range returns to 510; context contents are undefined
+     - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low. The readies
+       stay low until the clear pass has ended. The register port takes no
+       new request until the release; a transfer taken before the reset
+       completes with its data, and a register it wrote is then reset
+   * - ``cfg_rst_n`` alone
+     - the register port on both sides of the crossing: its state, request
+       synchronizer, acknowledge and read data
+     - ``cfg_ack`` goes low and no request is taken until the release. A
+       transfer in flight is lost. The core ports, the registers, the sums
+       and the coding go on unaffected
+   * - both
+     - all of the above
+     - as both rows; the register port takes requests after both releases
+
+After ``rst_n`` the producer sends a complete init stream before the first
+vector, because the contexts are undefined. ``bin_valid``, ``init_valid`` and
+``cfg_req`` may be held high through either reset and across its release.
+
+A master treats a transfer that was in flight at ``cfg_rst_n`` as lost and
+repeats it. A write may already have taken effect, and repeating it gives the
+same state, except that a stall counter then also loses the cycles counted
+between the two clears.
+
+First cycle after each reset:
+
+- After ``rst_n``, the first vector or init word is transferred in the first
+  cycle in which its ready is high. A register request raised in the first
+  ``cfg_clk`` cycle after the release is taken normally. A SUM_INDEX write
+  raised then waits for the clear pass and reads zeros.
+- After ``cfg_rst_n``, a request held high across the release, or raised in
+  the first cycle after it, is taken as a new transfer once the port has left
+  reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - init words against bin vectors
+     - one order, the order of transfer, because the readies are never high
+       together; a vector sees every word transferred before it
+   * - two init words to one word address
+     - the later transfer wins
+   * - bins on sibling contexts of one word (2j and 2j+1) at any distance
+     - as if coded one at a time in transfer order; each bin sees its
+       sibling's update
+   * - bins on one context in consecutive vectors of a lane
+     - as if coded one at a time in transfer order
+   * - observations of one bucket from several lanes, in one cycle or close
+       together
+     - order free; the result is the same because the saturating sums of
+       non-negative terms do not depend on order
+   * - SUM_INDEX snapshot against the accumulate
+     - the snapshot waits until the accumulate pipeline is empty; which
+       observations of a running picture it contains is free
+   * - SUM_INDEX snapshot against a refit pass or the clear pass
+     - the snapshot waits for the pass to end and sees the decayed or
+       cleared sums
+   * - FLOOR, DECAY or clamp write against a refit
+     - a refit uses the values held when its window opened (the marker
+       reaching the bit counter); a write acknowledged before the marker
+       vector's transfer applies to that picture, a write taken after the
+       window opened applies to the next, and one in between is free
+   * - stall counter write against a counted cycle
+     - the clear wins; counting goes on from 0 in the next cycle
+   * - core reset against a register transfer
+     - a transfer taken before the reset completes, and its write is then
+       reset; a request raised during the reset is taken after it; a
+       SUM_INDEX write not yet acknowledged is taken again after the reset
+   * - register port reset against core traffic
+     - independent; the core does not see it

@@ -1,0 +1,663 @@
+Moberly-RMC specification
+=========================
+
+Moberly-RMC is the CABAC rate-model calibrator of one VVC encoder core. It
+takes the bins of the CUs that the partition search has chosen, codes them
+with the VVC context-adaptive arithmetic coder, and measures what each syntax
+element really cost against the search's estimate for it. Once per picture it
+refits one cost scale for each of 128 buckets (16 syntax-element groups by 8
+block classes) and sends the scales back to the search lanes.
+
+The block is one flat hard macro on ASAP7, closed at 800 MHz at the SS corner
+(0.63 V, 100 C). It has four bin-coder lanes, one per row engine of the
+encoder core, running in lockstep at one bin per cycle each, and a shared
+strip that accumulates the observations and runs the refit. The ports, their
+formats and handshakes, and the registers are specified in the interface
+specification, which this document does not repeat.
+
+Names
+-----
+
+The sign-off limits use these names, so the RTL, the constraints and the flow
+keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - top module and sign-off level
+     - ``moberly_rmc``, flat
+   * - core clock and reset
+     - ``clk`` (1.25 ns), ``rst_n``
+   * - configuration clock and reset
+     - ``cfg_clk`` (10 ns, asynchronous to ``clk``), ``cfg_rst_n``
+   * - modes
+     - ``func``, ``shift`` (scan shift, both clocks at 10 ns)
+   * - lane count parameter
+     - ``LANES``, 4
+
+``LANES`` may be set to 3 only if trial synthesis of the four-lane block runs
+over the area that the outline allows. The figures for that decision will be
+recorded with the runs. Everything below assumes four lanes.
+
+Function
+--------
+
+Coder
+~~~~~
+
+Each lane codes one bin a cycle as ITU-T H.266 (Versatile video coding)
+specifies in clause 9.3.2.2 (initialization of context variables) and clause
+9.3.4.3.2 (arithmetic decoding of a bin, whose range and state updates the
+encoder mirrors). A context holds a shift index and two probability states,
+pStateIdx0 (10 bits, fast) and pStateIdx1 (14 bits, slow). For a regular bin
+with value ``bin`` and the lane's 9-bit ``range``::
+
+    shift0   = (shift index >> 2) + 2
+    shift1   = (shift index & 3) + 3 + shift0
+    pState   = pStateIdx1 + 16 x pStateIdx0
+    valMps   = pState >> 14
+    rLPS     = ((range >> 5) x ((valMps ? 32767 - pState : pState) >> 9) >> 1) + 4
+    range    = (bin == valMps) ? range - rLPS : rLPS
+    while range < 256: range = range << 1, one renormalization shift
+    pStateIdx0 += ((1023 x bin) >> shift0) - (pStateIdx0 >> shift0)
+    pStateIdx1 += ((16383 x bin) >> shift1) - (pStateIdx1 >> shift1)
+
+A bypass bin leaves the context and the range unchanged. Each init word
+returns the range of the lanes in its mask to 510, and so does a core reset.
+
+Bit counting
+~~~~~~~~~~~~
+
+The actual bits of an element, in unsigned Q10.6, are::
+
+    actual = 64 x (renormalization shifts of its regular bins + its bypass bins)
+             + L(R_first) - L(R_last)
+
+R_first is the range before the element's first bin and R_last the range
+after its last. L is a fixed table of 256 entries indexed by R[7:0], holding
+L(R) = round(64 x log2(R / 256)) for R from 256 to 511, rounded half up. Its
+entries run from 0 to 64. Because L never falls as R rises, the result is
+never negative. It saturates at 0xFFFF.
+
+L5 counts an element's bits bin by bin: each bin adds 64 x its shifts (64 for
+a bypass bin) plus L of the range before it, less L of the range after it,
+modulo 2^24. Over an element this sums to the formula above. An init word
+between two elements changes the range without a bin, so an element's first
+bin must take L of the range that it really starts from. The modulus allows
+elements of up to 2^18 - 1 bits, far more than any syntax element.
+
+Staging
+~~~~~~~
+
+Each lane stages at most one observation per group per CU:
+
+- At each element end, the lane adds the slot's estimate and the element's
+  actual bits into the staging entry of the slot's group, both 16-bit
+  saturating, and marks the entry valid.
+- At each CU end, the valid entries become observations with
+  bucket = {group, block class of the CU-end slot}.
+- The picture-end marker closes an open CU the same way, with the class of
+  the lane's last bin.
+
+A lane has three staging banks of 16 entries (33 bits each, with the CU's
+class beside them) used in rotation. The active bank takes the element ends.
+At a CU end it closes and joins the lane's queue of closed banks, and a free
+bank becomes active. A lane can thus hold two closed CUs while it codes a
+third. A closed bank drains one entry at a time into the merge queue and is
+free once its last valid entry has been taken.
+
+Merge and accumulate
+~~~~~~~~~~~~~~~~~~~~
+
+The merge queue takes the lanes' draining banks in round-robin order and
+passes one observation a cycle to the accumulate unit. For an observation with
+estimate e and actual a, the accumulate unit forms::
+
+    square = (e x e) >> 6
+    cross  = (e x a) >> 6
+
+and adds them to the bucket's square sum S and cross sum X, both 32-bit and
+saturating at 2^32 - 1. One 64-bit word of the sums macro holds one bucket,
+the cross sum in bits 63:32 and the square sum in bits 31:0. Saturating sums
+of non-negative terms do not depend on the order of the terms, so the merge
+order between lanes has no effect on the result.
+
+Refit
+~~~~~
+
+The refit runs over the buckets in ascending order. A bucket with S equal to
+zero or below FLOOR is skipped and sends no scale. For every other bucket::
+
+    if X >= 8 x S:  q = 8191
+    else:           q0 = floor(1024 x X / S), r = 1024 x X - q0 x S    (q0 < 8192)
+                    q  = q0 + 1 if 2r > S, or if 2r = S and q0 is odd
+                    q  = q0 otherwise
+    scale = min(max(q, CLAMP_LOW), CLAMP_HIGH)                          (12 bits)
+
+Rounding is to nearest, ties to even. The rounded q is kept in 14 bits until
+the clamp, because rounding can carry a 13-bit quotient to 8192. One
+observation with estimate 4096 and actual 32767 into a cleared bucket gives
+S = 262144 and X = 2097088, so 1024 X / S = 8191.75. That rounds to 8192,
+which in 13 bits would wrap to 0 and leave as CLAMP_LOW. Kept in 14 bits it
+clamps to CLAMP_HIGH (0xFFF at reset), the correct scale. The same holds one
+bit lower: X = 8191 and S = 2048 give 4095.5, which rounds to 4096 and must
+not wrap either.
+
+The clamp takes the maximum first, so CLAMP_HIGH wins when CLAMP_LOW is set
+above it. After its scale decision every bucket, skipped or not, decays::
+
+    S = S - (S >> DECAY)
+    X = X - (X >> DECAY)
+
+DECAY = 0 therefore clears the sums after every refit. The refit uses the
+FLOOR, DECAY and clamp values held when its window opens (the marker reaching
+L5), and register writes after that apply to the next picture.
+
+Pipeline
+--------
+
+Lanes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - slot register at the west edge
+   * - L1
+     - read address registered into both context SRAMs of the lane; context
+       index bit 8 picks the SRAM, bits 7 to 1 the word, bit 0 the half
+   * - L2
+     - SRAM read data (218 ps in the typical-only view, 240 ps with its 10%
+       derate), forwarding from L3, L4 and L5 by word address, word register
+   * - L3
+     - half select, pState, valMps and the 6-bit LPS index; the updated
+       context is computed from the bin alone and merged into the whole
+       56-bit word, so a bin on either context of that word in the next cycle
+       takes it straight back
+   * - L4
+     - range loop in one cycle (4 x 6 product, subtract, select, leading-zero
+       count and shift); the whole updated word and its address are
+       registered and the SRAM writes the word at the end of L4
+   * - L5
+     - bit counter
+   * - L6
+     - staging banks
+
+Forwarding covers three words because a read sampled at the start of L2 sees
+only writes completed one edge earlier, and the SRAM gives no defined result
+for a read and a write of one word at the same edge. It matches on the word
+address, not the context index, because a write of one context also rewrites
+its sibling. The L3 loop is one variable shift, one add and a mux, and the L4
+loop is the block's tightest single-cycle path.
+
+Accumulate
+~~~~~~~~~~
+
+A1 forms the products in two-stage multipliers and reads the sums, A2 takes
+the read data, A3 adds with saturation and A4 writes. By the same rule as the
+lanes, A3 forwards from the three observations whose writes had not
+completed an edge before its read: those in A3 and A4 and the one whose write
+landed at the edge of its read.
+
+Refit and egress
+~~~~~~~~~~~~~~~~
+
+The refit issues one bucket a cycle into a restoring divider of 13 quotient
+bits, followed by rounding and clamp, about 17 cycles of latency in all. The
+decayed sums are written two cycles after each read. A bucket is issued only
+when the egress FIFO has room for it and for every bucket still in the
+divider, so the divider never has to stop. A pass therefore takes about 145
+cycles. A sums clear pass of 128 cycles runs after every core reset.
+
+Stall
+-----
+
+One block-wide stall freezes every lane register and every context SRAM read
+and write enable, init writes included. Its causes are registered flags:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cause
+     - Set while
+   * - queue
+     - a CU end or the marker would reach L6 in a lane with no free bank
+   * - refit
+     - from the marker at L5 until the refit pass is done: bucket 127's
+       decayed sums written and the divider empty, whether or not any scale
+       was sent
+   * - egress
+     - the egress FIFO holds a scale while ``scale_ready`` is low
+
+The stall acts two edges after its cause (cause flag, then the stall copies),
+so both lane causes look ahead:
+
+- A close (CU end or marker) in L4, L5 or L6 holds a bank. The queue cause is
+  raised when the closed banks and the closes in flight together reach three,
+  so a close that a raised stall can no longer stop still finds a bank, and
+  two CU ends one cycle apart are both counted.
+- The refit cause is set from the marker at L5, so the lanes hold from the
+  edge at which the marker enters L6 and no vector behind it follows.
+
+The refit pass starts only when the marker has passed L6 in every lane and
+every closed bank, the merge queue and the accumulate pipeline are empty. The
+merge queue issues nothing while a pass runs. The draining banks, merge queue,
+accumulate, refit and egress are not frozen by the stall, otherwise the refit
+window could never close.
+
+The stall is one register per lane band plus one at ingress, all loaded with
+the same next value, so each enable net stays inside its band. Synthesis is
+told to keep the copies. Each copy drives its band's clock gate, and the lane
+registers of L1 to L6 run on the gated clock. A frozen L2 keeps its operand
+because the SRAM holds its read data while its read enable is low, and the
+macro model of the testbench does the same.
+
+The init word goes from the ingress register to one copy register per lane,
+loaded only when that lane's mask bit is set, and from there to both SRAMs of
+the lane.
+
+Init mode
+---------
+
+Init words and bin vectors are processed in the order they are accepted. The
+block enters init mode at the edge where it sees ``init_valid`` high and
+lowers ``bin_ready``. ``init_ready`` rises only when L0 to L5 and the ingress
+registers hold no bin and no stall is coming, because an older vector's
+write-back to the context SRAM or the range would otherwise overwrite the
+init. Init mode ends after a cycle with ``init_valid`` low. The producer rule
+that makes this safe, and the outcome when it is broken, are in the interface
+specification, section Context init.
+
+Resets
+------
+
+Each reset pin is an asynchronous input. ``rmc_reset_sync`` takes both its
+assertion and its release into the local clock through two flops, and every
+flop of the block has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous one. A domain is in reset from the synchronized assertion.
+There are three synchronizers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Reset pin
+     - Clock
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - ingress, lanes, stall, merge, accumulate, refit, egress, core registers
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - port state, held request, ``cfg_ack``, ``cfg_rdata``, acknowledge
+       synchronizer
+   * - ``cfg_rst_n``
+     - ``clk``
+     - request synchronizer, core acknowledge and read-data registers
+
+The core side of the register handshake is reset by the ``clk`` copy of
+``cfg_rst_n`` and not by ``rst_n``. A core reset then only stops a new request
+from being taken, and a transfer taken before it completes with its data.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The first synchronizer flop may sample the pin while it changes, so the
+domain enters and leaves reset two or three edges after the pin. A pulse of
+n cycles therefore holds the domain in reset for at least n - 1 edges.
+
+- ``rst_n``: the stall copies clear at the first edge in reset. The lane and
+  ingress registers run on clocks gated by those copies, so they see the
+  reset at the second edge. The core thus needs two edges in reset, a pulse
+  of 3 ``clk`` cycles.
+- ``cfg_rst_n``: the ``clk`` copy enters and leaves reset within 3 ``clk``
+  edges (3.75 ns), much sooner than the ``cfg_clk`` side. If the core side
+  left reset while the ``cfg_clk`` side still held the request of an
+  interrupted transfer, the core would take that request a second time. The
+  ``cfg_clk`` side must therefore have entered reset and cleared its request
+  (at most 3 edges to enter and 1 to clear) before the pin rises, a pulse of
+  4 ``cfg_clk`` cycles.
+
+The specified minimum lengths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Reset
+     - Minimum low time
+     - Need
+   * - ``rst_n``
+     - 16 ``clk`` and 3 ``cfg_clk`` cycles
+     - 3 ``clk``
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 4 ``cfg_clk``
+
+For ``rst_n`` we specify more than the core needs. The 3 ``cfg_clk`` cycles
+let a reset controller clocked by ``cfg_clk``, which cannot count ``clk``
+edges, meet the 16 ``clk`` cycles: two ``cfg_clk`` periods are exactly
+16 ``clk`` cycles at the nominal frequencies, and the third covers the drift
+between the two asynchronous clocks. The testbench applies both resets at
+these lengths.
+
+Crossings
+---------
+
+- ``cfg_req`` is captured with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+  on ``cfg_clk``. The held request crosses to ``clk`` through ``rmc_sync``,
+  and the acknowledge comes back the same way.
+- The held address, write data and write flag are read in the core only
+  after the synchronized request, and the read data on ``cfg_clk`` only after
+  the synchronized acknowledge, so they are qualified crossings and are stable
+  for the whole handshake.
+- The three reset synchronizers above.
+
+There is no other path between the two clocks.
+
+Throughput
+----------
+
+Four lanes give 4 bins a cycle, 3.2 Gbins/s. The sums macro takes one
+observation a cycle, so over all lanes the workload must average well under
+one observation a cycle. The closed banks absorb the bursts of CUs that touch
+many groups.
+
+Budget per picture
+~~~~~~~~~~~~~~~~~~
+
+Worst case, with every bank full at the marker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - two closed banks in each of four lanes draining (2 x 16 x 4)
+     - 128
+   * - accumulate pipeline
+     - 5
+   * - refit pass and divider
+     - 145
+   * - egress
+     - 2
+   * - lanes draining before the next slice's init
+     - 6
+   * - init of 512 contexts, one word a cycle
+     - 256
+   * - total
+     - about 540
+
+At 10,000 vectors a picture this caps a lane at 10,000 / 10,540 = 0.949 bins
+a cycle, which leaves about 5% for queue stalls against the 0.9 required.
+
+Staging banks
+~~~~~~~~~~~~~
+
+We sized the staging banks with ``scripts/throughput_estimate.py``, a
+cycle-level model of the lanes' banks (rotation, queue of closed banks,
+reservation two edges ahead), the round-robin merge queue at one observation
+a cycle, the refit window and the per-picture overheads above. It runs the
+sustained workload (see Verification) with a fixed seed over two pictures, as
+the testbench does, so one init stream falls inside the measured interval.
+Contexts, bin values and bypass bins do not change its timing and are left
+out. The burst case is CUs of 16 bins in 4 groups with their ends aligned in
+all lanes, which loads the merge queue fully.
+
+Its estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Workload
+     - Banks
+     - Queue stalls per picture
+     - lane_bins_per_cycle
+   * - sustained
+     - 1
+     - 3,029
+     - 0.750
+   * - sustained
+     - 2
+     - 219
+     - 0.951
+   * - sustained
+     - 3
+     - 0
+     - 0.971
+   * - burst
+     - 1
+     - 9,360
+     - 0.509
+   * - burst
+     - 2
+     - 1,872
+     - 0.821
+   * - burst
+     - 3
+     - 0
+     - 0.970
+
+Two banks meet 0.9 on the sustained workload but lose about 3 cycles per CU
+in the burst case, which is the max(0, 4G + 3 - N) of a single closed bank
+(3 at N = 16, G = 4). Three banks remove the queue stalls in both cases, so
+the lanes have three. The model's look-ahead is exact where the RTL counts
+every close in L4 to L6, so the RTL can stall slightly more often than
+estimated. These are estimates. The measured figure comes from the
+testbench's sustained run.
+
+Scale latency
+~~~~~~~~~~~~~
+
+From the marker's transfer to the last scale, one window takes at most the
+lane pipeline (7 cycles), the drain (128), the accumulate (5), the pass (145)
+and the egress (2), about 290 cycles. A marker that must wait for the
+previous picture's window waits at most one more window, about 580 cycles in
+all, within the 1,200 allowed.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis is expected to give about 11,500 flops and 18,000 other cells.
+With scan, the clock tree, repair and hold buffers this becomes 40,000 to
+50,000 placed cells, about 8,300 um2. The nine fakeregfile_128x64 macros
+(8.36 x 33.6 um each) add 9 x 280.9 = 2,528 um2.
+
+- Core area at 53% utilization: (8,300 + 2,528) / 0.53 = 20,430 um2.
+- Outline 3:2, taller than wide: W x 1.5 W = 20,430 gives W = 117 um and
+  H = 175 um.
+- Four lane bands stacked north to south, lane 0 at the north, each 175 / 4,
+  about 43 um tall.
+
+The outline is fixed from the measured area at RTL freeze and then joins the
+sign-off limits. The sizes above are the starting point.
+
+Placement
+~~~~~~~~~
+
+- A spine of context SRAMs at about 35% of the width (about 41 um from the
+  west edge): two columns back to back, 16.7 um wide in all, one SRAM of each
+  column in each band. Each SRAM is 33.6 um tall, which leaves about 10 um
+  between SRAMs in a column for wires that cross the spine.
+- The west column is R0 with its pins facing the coder, the east column MY
+  with its pins facing the staging logic. All pins of each SRAM are on one
+  edge, on M4.
+- Coder logic (L0 to L4) between the west edge and the spine, staging (L5,
+  L6) east of it.
+- A shared strip along the east edge: the merge queue at mid height, the
+  accumulate and the sums SRAM (R0, pins facing west) above it, refit and
+  egress at the north edge next to the ``scale_`` pins. Its width is set from
+  the shared units' measured area at RTL freeze.
+- The register port and its synchronizers under the shared strip at the
+  south edge.
+
+Paths that cross the spine use M6 over the SRAMs and the gaps between them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Edge
+     - Pins
+     - Count
+     - Length per pin
+   * - west
+     - ``bin_`` in four groups at their lane bands, ``init_`` and the vector
+       controls at the middle, ``clk`` and ``rst_n`` at the middle
+     - 223
+     - 0.78 um
+   * - north
+     - ``scale_``
+     - 21
+     - 5.6 um
+   * - south
+     - ``cfg_``, ``scan_``, ``cfg_clk``, ``cfg_rst_n``
+     - 108
+     - 1.08 um
+
+Each lane's group holds its 36 slot pins and its ``bin_lane_valid`` bit. The
+east edge has no signal pins.
+
+Clocking
+--------
+
+- Insertion delay is at most 350 ps at SS and FF in both modes, on every
+  sink, SRAM clock pins included. It is measured by the project's own script
+  on the routed database. At 350 ps the tree has room for about six stages of
+  58 ps at SS, wire included, which is why the tree is kept shallow.
+- The tree runs on M5 to M7 with a non-default rule, in LVT or SLVT
+  buffers, with one level of clock gates near its leaves. The stall copies sit
+  near their gates because a gate's enable is checked at the gate, ahead of
+  the leaves.
+- The SRAM clock pins sit on a branch ahead of the flops that drive them, at
+  least 50 ps early at FF (about 100 ps at SS, since the offset is buffer
+  delay). The macros need 50 ps of hold on every input in their typical-only
+  view, and without the offset every input would need two to five hold
+  buffers (2,500 to 6,000 cells). The flop-to-SRAM write paths keep about
+  870 ps at SS with the offset.
+- ``cfg_clk`` has its own small tree from the south edge.
+
+Power grid and IR drop
+----------------------
+
+- M1 and M2 rails, straps on M5 and M6 (dense over the SRAMs, whose supply
+  pins are M4 stripes), an M8 and M9 mesh, block pins on M9. Signal routing
+  stays on M1 to M7.
+- Static drop at most 2% per rail at the sign-off power corner, which is the
+  typical one: 14 mV of 0.7 V on each of VDD and VSS.
+- Each SRAM is taken at 4 mW, 36 mW for the nine, about 51 mA. The eight
+  context SRAMs draw it in the spine and the sums SRAM in the shared strip, so
+  the straps are densest there. The logic's share comes from the sustained
+  run's activity.
+- The 2% is this block's own share, measured from its M9 pins. The chip adds
+  its own drop above the block.
+
+Vt mix
+------
+
+Cells are LVT by default. SLVT is used only where timing needs it, and at
+most 28% of the cells are SLVT. The project's own script counts the mix on
+the routed netlist.
+
+Verification
+------------
+
+The specification and a bit-exact SystemVerilog reference model come first.
+The self-checking testbench is written from the specification by another
+author than the RTL. It compares every scale with the model and reads every
+bucket's sums through the register port after the traffic of a run has
+finished. Every run takes its stimulus from a seed and stays under 40 s in
+all on RTL.
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+Every slot is full, ``bin_valid`` is offered whenever the stream has a vector
+and ``scale_ready`` is held high. Each lane runs its own stream of CUs:
+
+- A CU has E elements, E uniform in 2 to 8. Its block class is uniform in 0
+  to 7.
+- Each element has a group uniform in 0 to 15, a length L uniform in 1 to 12
+  bins and an estimate uniform in 32 x L to 96 x L (Q10.6).
+- Each bin has the context index 32 x group + uniform(0 to 31), is bypass
+  with probability 1/8 and has the value 1 with probability 1/4.
+- A picture is 10,000 vectors with the marker on its last vector, and 256
+  init words for all lanes come before every picture. At the marker every
+  lane's current element is ended.
+
+The run has at least two pictures and reads the sums only after the last. It
+prints::
+
+    FIGURE lane_bins_per_cycle = bins accepted / (LANES x cycles from the first
+                                 vector accepted to the last scale of the last picture)
+
+which must be at least 0.9. The same run gives the activity for power.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - sustained workload, throughput figure, power activity
+   * - coder
+     - directed coder cases: every shift index, states near 0 and the
+       maxima, renormalization by 1 to 7, bypass runs, sibling contexts of
+       one word at distances 1 to 4
+   * - refit
+     - directed refit cases: X / S just under 4 and 8, ties, the 13-bit
+       rounding carry, S = 0, FLOOR edges, CLAMP_LOW above CLAMP_HIGH,
+       DECAY 0 and 31
+   * - marker
+     - marker with CU ends in all lanes, empty pictures, all buckets under
+       FLOOR, data only in buckets 0 to 60 followed at once by traffic,
+       back-to-back markers, a marker followed by a one-bin CU
+   * - random
+     - random traffic with short CUs and gaps, two seeds
+   * - backpressure
+     - ``scale_ready`` held low over two pictures and toggled at random
+   * - init
+     - init words after a slice's last vector with gaps of 0 to 6 cycles,
+       init streams with idle cycles, lane masks, repeated addresses; the
+       driver asserts the producer rule
+   * - registers
+     - every address, reset values, unused bits, writes to read-only and
+       unused addresses, stall counter clears, snapshots during traffic
+   * - resets
+     - each reset alone and both together, in mid-traffic, at the minimum
+       lengths, from a random start state, in each cycle of a register
+       transfer, and an access in the first cycle after each reset
+   * - burst
+     - one bucket at merge distances 1 to 4, back-to-back one-bin CUs, the
+       short-CU burst case; prints its figure
+
+Checked elsewhere
+~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the testbench on the RTL and the netlists, with
+coverage and mutants, and checks equivalence, crossings, timing in both modes
+at SS and FF, port budgets, the layout, the power grid and IR drop. The
+project's own scripts cover the rest: a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown
+after reset, the insertion delay and SRAM branch offset, the Vt mix, and a
+check in CI of the placed design against the floorplan and scan targets.
