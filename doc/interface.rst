@@ -489,10 +489,11 @@ Requests that meet
      - the snapshot waits for the pass to end and sees the decayed or
        cleared sums
    * - FLOOR, DECAY or clamp write against a refit
-     - a refit uses the values held when its window opened (the marker
-       reaching the bit counter); a write acknowledged before the marker
-       vector's transfer applies to that picture, a write taken after the
-       window opened applies to the next, and one in between is free
+     - a refit uses the values held when its pass starts; a write
+       acknowledged before the marker vector's transfer applies to that
+       picture, a write acknowledged after the first scale of the picture
+       (or after the pass, when no scale is sent) applies to the next, and
+       one in between is free
    * - stall counter write against a counted cycle
      - the clear wins; counting goes on from 0 in the next cycle
    * - core reset against a register transfer

@@ -153,8 +153,8 @@ above it. After its scale decision every bucket, skipped or not, decays::
     X = X - (X >> DECAY)
 
 DECAY = 0 therefore clears the sums after every refit. The refit uses the
-FLOOR, DECAY and clamp values held when its window opens (the marker reaching
-L5), and register writes after that apply to the next picture.
+FLOOR, DECAY and clamp values held when its pass starts, and register writes
+after that apply to the next picture.
 
 Pipeline
 --------
@@ -211,7 +211,10 @@ Refit and egress
 
 The refit issues one bucket a cycle into a restoring divider of 13 quotient
 bits, followed by rounding and clamp, about 17 cycles of latency in all. The
-decayed sums are written two cycles after each read. A bucket is issued only
+decayed sums are written three cycles after each read, one cycle later than
+the shortest schedule, because a register between the decay subtractor and
+the macro keeps that path inside one cycle. A pass reads each bucket once, so
+the extra cycle needs no forwarding. A bucket is issued only
 when the egress FIFO has room for it and for every bucket still in the
 divider, so the divider never has to stop. A pass therefore takes about 145
 cycles. A sums clear pass of 128 cycles runs after every core reset.
