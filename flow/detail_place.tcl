@@ -1,0 +1,24 @@
+source flow/settings.tcl
+set input_db $results_dir/5_scan_stitch.odb
+source flow/read_design.tcl
+source flow/timing_setup.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supply_pins
+check_endpoints
+
+write_db $results_dir/6_detail_place.odb
+write_def $results_dir/place.def
+write_verilog -remove_cells $tap_master $results_dir/place.v
+
+estimate_parasitics -placement
+source flow/report_place.tcl

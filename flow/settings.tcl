@@ -1,0 +1,111 @@
+# PATHS
+proc env_or_default {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design_name moberly_rmc
+set platform_dir [env_or_default PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set results_dir [env_or_default RESULTS_DIR build/layout]
+set reports_dir [env_or_default REPORTS_DIR $results_dir/reports]
+set netlist_file [env_or_default SYNTH_NETLIST_FILES build/synth/moberly_rmc.v]
+set sdc_file [env_or_default SDC_FILE constraints/func.sdc]
+set thread_count [env_or_default NUM_CORES 8]
+
+# LIBRARIES
+# Every Vt is read so that any mix from synthesis links. Cell Liberty goes
+# first because the first library read sets the time unit (ps), and the
+# macro's is in ns.
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L SL R}
+set cell_lefs {}
+foreach vt $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_master fakeregfile_128x64
+set macro_lefs [list $platform_dir/lef/$macro_master.lef]
+
+set liberty_files {}
+foreach vt {LVT SLVT RVT} {
+    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                   SEQ_%s_SS_nldm_220123.lib} {
+        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
+
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect_ratio 1.5                 ;# height over width
+set core_margin 2.16                      ;# die edge to core, 8 rows
+set site_name asap7sc7p5t
+set outline_step_x 0.432                  ;# 8 sites, 9 M5 tracks
+set outline_step_y 2.16                   ;# 8 rows, 45 M4 tracks
+set track_script $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+set lane_count 4
+set lane_pattern {^[^.]*lane[^0-9.]*([0-9]+)}  ;# first level of the hierarchy
+set west_ram_pattern {*ram_low*}            ;# context index bit 8 clear
+set spine_position 0.35                   ;# joint of the two columns, share of core width
+set sums_ram_bottom 0.56                  ;# share of core height
+set macro_grid_y 2.16                     ;# keeps the M4 pins on M4 tracks
+set macro_grid_x 0.432
+
+# The x halo is the pin escape channel. It applies to the unused sides too,
+# which only face the other column or the core edge.
+set macro_halo_x 4.32
+set macro_halo_y 1.08
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer_west M4
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_pitch 0.192                       ;# 4 tracks on M4 and M5
+set scale_pins_center 0.80                ;# share of core width
+set cfg_pins_center 0.80
+set scan_pins_center 0.50
+
+# POWER GRID
+set supply_pin_layer M9
+set rail_width 0.018
+set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set core_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
+set core_strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
+set core_strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set core_strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# SCAN
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_core_clock clk
+set scan_config_clock cfg_clk
+set scan_core_chains 16
+set scan_stripe_height 2.16               ;# serpentine step inside a chain's stripe
+set synchronizer_first_stage {*first_stage*}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_fanout 32
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_chain_file $results_dir/scan_chains.txt
+
+# PLACEMENT
+set place_density 0.65
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}

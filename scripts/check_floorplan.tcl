@@ -1,0 +1,434 @@
+source flow/settings.tcl
+set def_file [env_or_default PLACED_DEF $results_dir/place.def]
+
+# TARGETS
+set target_utilization 0.53
+set utilization_band 0.01
+set target_aspect_ratio 1.5
+set aspect_ratio_band 0.02
+set spine_band 0.05
+set top_signal_layer M7
+set top_supply_layer M9
+set chain_count 17
+set pin_sides {
+    clk west
+    rst_n west
+    bin_ west
+    init_ west
+    scale_ north
+    cfg_clk south
+    cfg_rst_n south
+    cfg_ south
+    scan_ south
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def_file
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc check {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok    $message"
+    } else {
+        puts "FAIL  $message"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
+}
+
+proc layer_number {name} {
+    return [string range $name 1 end]
+}
+
+# FLOW SETTINGS
+check {$core_utilization == $target_utilization} "flow utilization setting $core_utilization"
+check {$core_aspect_ratio == $target_aspect_ratio} "flow aspect ratio setting $core_aspect_ratio"
+set signal_top [lindex [split $signal_layers -] 1]
+set clock_top [lindex [split $clock_layers -] 1]
+check {$signal_top eq $top_signal_layer} "signal layers $signal_layers"
+check {[layer_number $clock_top] <= [layer_number $top_signal_layer]} "clock layers $clock_layers"
+check {$supply_pin_layer eq $top_supply_layer} "supply pins on $supply_pin_layer"
+
+# OUTLINE
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set aspect_ratio [expr {$core_height / $core_width}]
+check {abs($aspect_ratio - $target_aspect_ratio) <= $aspect_ratio_band} \
+    [format "core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect_ratio]
+
+# The outline was sized from the synthesized netlist, before taps, scan
+# twins and repair buffers, so that netlist's cell area is counted here.
+set synthesized_area 0.0
+set netlist [open $netlist_file]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+\S+\s*\($} $line -> cell_name]} {
+        set master [$db findMaster $cell_name]
+        if {$master ne "NULL" && ![$master isBlock]} {
+            set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+}
+close $netlist
+
+set macro_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set placed_area [expr {$placed_area + $area}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($synthesized_area + $macro_area) / $core_area}]
+check {abs($utilization - $target_utilization) <= $utilization_band} \
+    [format "utilization of the synthesized netlist %.2f %%, band %.0f to %.0f %%" [expr {100 * $utilization}] \
+        [expr {100 * ($target_utilization - $utilization_band)}] [expr {100 * ($target_utilization + $utilization_band)}]]
+puts [format "info  placed utilization %.2f %%" [expr {100 * ($placed_area + $macro_area) / $core_area}]]
+
+# MACROS
+set band_height [expr {$core_height / $lane_count}]
+set lane_rams [dict create]
+set shared_rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    if {[regexp $lane_pattern [$inst getName] -> lane]} {
+        dict lappend lane_rams $lane $inst
+    } else {
+        lappend shared_rams $inst
+    }
+}
+check {[dict size $lane_rams] == $lane_count && [llength $shared_rams] == 1} \
+    "$lane_count lanes of SRAMs and one sums SRAM"
+
+# Pins face the side of the macro that its read clock pin lies on.
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set pin [[$inst findITerm rclk] getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+        return west
+    }
+    return east
+}
+
+set west_columns {}
+set east_columns {}
+dict for {lane rams} $lane_rams {
+    set band_top [expr {$core_y1 - $lane * $band_height}]
+    set band_bottom [expr {$band_top - $band_height}]
+    check {[llength $rams] == 2} "lane $lane has two SRAMs"
+    set west_ram ""
+    set east_ram ""
+    foreach inst $rams {
+        set box [$inst getBBox]
+        check {[microns [$box yMin]] >= $band_bottom && [microns [$box yMax]] <= $band_top} \
+            "[$inst getName] inside band $lane"
+        set west_name [string match $west_ram_pattern [$inst getName]]
+        if {$west_name && [$inst getOrient] eq "R0" && [pin_side $inst] eq "west"} {
+            set west_ram $inst
+        } elseif {!$west_name && [$inst getOrient] eq "MY" && [pin_side $inst] eq "east"} {
+            set east_ram $inst
+        }
+    }
+    check {$west_ram ne "" && $east_ram ne ""} "lane $lane: $west_ram_pattern R0 with pins west, the other MY with pins east"
+    if {$west_ram ne "" && $east_ram ne ""} {
+        set joint [[$west_ram getBBox] xMax]
+        check {$joint == [[$east_ram getBBox] xMin]} "lane $lane SRAMs back to back"
+        lappend west_columns [[$west_ram getBBox] xMin]
+        lappend east_columns [[$east_ram getBBox] xMin]
+        set position [expr {([microns $joint] - $core_x0) / $core_width}]
+        check {abs($position - $spine_position) <= $spine_band} \
+            [format "lane %d spine at %.3f of the width" $lane $position]
+    }
+}
+check {[llength [lsort -unique $west_columns]] == 1 && [llength [lsort -unique $east_columns]] == 1} \
+    "spine SRAMs in two columns"
+
+foreach inst $shared_rams {
+    set box [$inst getBBox]
+    check {[$inst getOrient] eq "R0" && [pin_side $inst] eq "west"} "sums SRAM R0 with pins west"
+    check {[microns [$box xMin]] - $core_x0 > 0.7 * $core_width} "sums SRAM in the east strip"
+    check {[microns [$box yMin]] >= $core_y0 + $core_height / 2} "sums SRAM above mid height"
+}
+
+# KEEP-OUTS
+set row_hits 0
+set cell_hits 0
+foreach macro [concat [join [dict values $lane_rams]] $shared_rams] {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - round($macro_halo_x * $dbu)}]
+    set y0 [expr {[$box yMin] - round($macro_halo_y * $dbu)}]
+    set x1 [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+    set y1 [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+    foreach row [$block getRows] {
+        if {[overlaps [$row getBBox] $x0 $y0 $x1 $y1]} {
+            incr row_hits
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
+            incr cell_hits
+        }
+    }
+}
+check {$row_hits == 0 && $cell_hits == 0} "keep-outs around the SRAMs: $row_hits rows and $cell_hits cells inside"
+
+set channels 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr channels
+    }
+}
+check {$channels >= $lane_count - 1} "$channels soft blockages in the spine channels"
+
+set tap_columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        dict lappend tap_columns [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+    }
+}
+set rows_without_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set found 0
+    if {[dict exists $tap_columns [$box yMin]]} {
+        foreach x [dict get $tap_columns [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        incr rows_without_taps
+    }
+}
+check {$rows_without_taps == 0} "every row has a tap ($rows_without_taps without)"
+
+# PINS
+set die [$block getDieArea]
+set wrong_side {}
+set wrong_band {}
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+                    lappend high_pins $name
+                }
+            }
+        }
+        continue
+    }
+    set expected ""
+    foreach {prefix side} $pin_sides {
+        if {$name eq $prefix || ([string index $prefix end] eq "_" && [string match $prefix* $name])} {
+            set expected $side
+            break
+        }
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {[layer_number $layer] > [layer_number $top_signal_layer]} {
+        lappend high_pins $name
+    }
+    set side ""
+    if {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set side north
+    }
+    if {$side ne $expected} {
+        lappend wrong_side "$name ($side)"
+    }
+
+    set lane -1
+    regexp {^bin_lane_valid\[(\d+)\]$} $name -> lane
+    if {[regexp {^bin_slot\[(\d+)\]$} $name -> bit]} {
+        set lane [expr {$bit / 36}]
+    }
+    if {$lane >= 0} {
+        set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+        set band_top [expr {$core_y1 - $lane * $band_height}]
+        if {$y > $band_top || $y < $band_top - $band_height} {
+            lappend wrong_band $name
+        }
+    }
+}
+check {[llength $wrong_side] == 0} "pin sides by prefix [lrange $wrong_side 0 9]"
+check {[llength $wrong_band] == 0} "bin slot pins at their lane bands [lrange $wrong_band 0 9]"
+check {[llength $high_pins] == 0} "signal pins up to $top_signal_layer, supply pins on $top_supply_layer [lrange [lsort -unique $high_pins] 0 9]"
+
+# SIGNAL WIRES
+set high_wires 0
+set def [open $def_file]
+set in_nets 0
+while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $line] {
+            if {[layer_number $layer] > [layer_number $top_signal_layer]} {
+                incr high_wires
+            }
+        }
+    }
+}
+close $def
+check {$high_wires == 0} "no signal wire above $top_signal_layer ($high_wires)"
+
+# SCAN CHAINS
+proc reached_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set pins [concat $pins [reached_pins [$output getNet]]]
+            }
+        } else {
+            lappend pins $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins $bterm
+    }
+    return $pins
+}
+
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver findITerm CLK]
+        if {$source eq "NULL"} {
+            set source [$driver findITerm A]
+        }
+        if {$source eq "NULL"} {
+            return ""
+        }
+        set net [$source getNet]
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+
+set on_chain [dict create]
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain < $chain_count - 1 ? $scan_core_clock : $scan_config_clock}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && !$ended} {
+        set next_flop ""
+        foreach pin [reached_pins $net] {
+            if {[$pin getTypeName] eq "dbBTerm"} {
+                if {[$pin getName] eq "scan_out\[$chain\]"} {
+                    set ended 1
+                }
+            } elseif {[[$pin getMTerm] getName] eq "SI"} {
+                set next_flop [$pin getInst]
+            }
+        }
+        if {$ended || $next_flop eq ""} {
+            break
+        }
+        if {[dict exists $on_chain [$next_flop getName]]} {
+            lappend chain_faults "chain $chain meets [$next_flop getName] again"
+            break
+        }
+        dict set on_chain [$next_flop getName] $chain
+        if {[clock_root [$next_flop findITerm CLK]] ne $clock} {
+            lappend chain_faults "chain $chain holds [$next_flop getName] off $clock"
+        }
+        incr length
+        set last $next_flop
+        set net [[$next_flop findITerm QN] getNet]
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
+        lappend chain_faults "chain $chain ends on [$last getName]"
+    }
+    lappend lengths $length
+}
+set core_lengths [lsort -integer [lrange $lengths 0 end-1]]
+check {[llength $chain_faults] == 0} "$chain_count chains from scan_in to scan_out [lrange $chain_faults 0 4]"
+check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on a chain"
+check {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1} "core chains balanced, lengths $lengths"
+
+set enable_faults 0
+set enable_pins [reached_pins [[$block findBTerm scan_en] getNet]]
+set enabled [dict create]
+foreach pin $enable_pins {
+    if {[$pin getTypeName] eq "dbITerm"} {
+        dict set enabled [[$pin getInst] getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $enabled [$inst getName]]} {
+        incr enable_faults
+    }
+}
+check {$enable_faults == 0} "scan_en reaches every scan enable through buffers ($enable_faults missed)"
+
+puts "$failures failed"
+exit [expr {$failures > 0}]
