@@ -199,6 +199,28 @@ foreach flop [concat $core_flops $config_flops] {
     lappend loads [concat [list [$flop findITerm SE]] [center_of $flop]]
 }
 
+# Synthesis ties the test enable of the gates that it infers low, which
+# would stop the clock of their registers during shift. Each such gate
+# joins the scan enable tree, and its tie cell goes once nothing reads it.
+set clock_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+
+    # The gates of the RTL were on scan_en and are already among the loads.
+    if {$old_net eq "NULL"} {
+        continue
+    }
+    $test_enable disconnect
+    remove_dead_drivers $old_net
+    lappend loads [concat [list $test_enable] [center_of $inst]]
+    incr clock_gates
+}
+puts "scan enable: $clock_gates clock-gate test enables joined to scan_en"
+
 set buffer_master [$db findMaster $scan_enable_buffer]
 set level 0
 while {[llength $loads] > $scan_enable_fanout} {
