@@ -1,0 +1,124 @@
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+POPPY ?= poppy
+
+# INPUTS
+# The checks judge the layout outputs as they find them and never build one.
+# The routed netlist and DEF replace the placed ones once they exist.
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(LAYOUT_DIR)/place.v)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+RESET_RTL_DIR ?= rtl
+RESET_NETLIST ?= $(SCAN_NETLIST)
+VT_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/place.def)
+CLOCK_DBS ?= $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/final.odb
+CLOCK_MODES := func shift
+CLOCK_CORNERS := ss ff
+
+CHECK_NAMES := check-scan check-reset-x check-vt check-clocks
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+SRAM_MODEL := tb/models/fakeregfile_128x64.sv
+poppy_sim = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
+
+# $(call require_files,CHECK,FILES)
+define require_files
+	@for file in $(2); do \
+		if [ ! -f "$$file" ]; then echo "$(1): $$file is missing" >&2; exit 1; fi; \
+	done
+endef
+
+# $(call simulate,LOG,PASS LINE,SIMULATOR ARGUMENTS)
+# A run passes only if the simulator exits 0 and the testbench printed its
+# pass line, so a run cut short counts as a failure.
+define simulate
+	@mkdir -p $(dir $(1))
+	@status=0; $(poppy_sim) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -v '^ *Time:' $(1) | tail -n 24; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2)$$' $(1); then \
+		echo "simulation failed (exit $$status), see $(1)" >&2; exit 1; fi
+endef
+
+$(CELL_MODELS): scripts/check_cell_models.py
+	python3 scripts/check_cell_models.py $@
+
+.PHONY: checks checks-broken $(CHECK_NAMES)
+
+# SCAN SHIFT
+check-scan: $(CELL_MODELS)
+	$(call require_files,$@,$(SCAN_NETLIST) $(SCAN_CHAINS))
+	@echo "check-scan: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
+	$(call simulate,$(CHECKS_DIR)/scan/simulation.log,SCAN PASS,\
+		--top scan_shift_tb -nospecify $(CELL_MODELS) $(SRAM_MODEL) $(SCAN_NETLIST) \
+		tb/scan_shift_tb.sv +chains=$(SCAN_CHAINS))
+
+# RESET FROM UNKNOWN STATE
+check-reset-x: $(CELL_MODELS)
+	$(call require_files,$@,$(RESET_NETLIST))
+	@echo "check-reset-x: RTL in $(RESET_RTL_DIR)"
+	$(call simulate,$(CHECKS_DIR)/reset_x/rtl.log,RESET X PASS,\
+		--top reset_x_tb $(sort $(wildcard $(RESET_RTL_DIR)/*.sv)) tb/models/*.sv tb/reset_x_tb.sv)
+	@echo "check-reset-x: $(RESET_NETLIST)"
+	$(call simulate,$(CHECKS_DIR)/reset_x/netlist.log,RESET X PASS,\
+		--top reset_x_tb -nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESET_NETLIST) tb/reset_x_tb.sv)
+
+# THRESHOLD FLAVORS
+check-vt:
+	$(call require_files,$@,$(VT_DEF))
+	python3 scripts/check_vt.py $(VT_DEF)
+
+# CLOCK TREE
+# One router session per database, mode and corner. Parasitics are read from
+# the SPEF beside a database when the layout wrote one, else estimated.
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@failed=0; \
+	for database in $(CLOCK_DBS); do \
+		if [ ! -f "$$database" ]; then echo "check-clocks: $$database is missing"; failed=1; continue; fi; \
+		spef="$${database%.odb}.spef"; [ -f "$$spef" ] || spef=""; \
+		for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+			log=$(CHECKS_DIR)/clocks/$$(basename $$database .odb)_$${mode}_$$corner.log; \
+			env CHECK_DB=$$database CHECK_SPEF=$$spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+				NUM_CORES=$(CHECK_THREADS) $(LAYPNR) -exit scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
+			grep -E '^(clocks|insertion|sram lead worst|port registers|FAIL)' $$log \
+				|| { echo "check-clocks: no result in $$log"; failed=1; }; \
+			grep -q "^clocks: $$mode $$corner pass$$" $$log || failed=1; \
+		done; done; \
+	done; \
+	exit $$failed
+
+# ALL CHECKS
+checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for check in $(CHECK_NAMES); do \
+		if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "$$check PASS"; \
+		else \
+			echo "$$check FAIL (see $(CHECKS_DIR)/$$check.log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# BROKEN INPUTS
+# Every check is run once on an input with a known fault and must fail on it:
+# a scan chain that skips one flop, the egress without its core reset, a
+# third of the cells made SLVT, and the placed database before its tree.
+BROKEN_DIR := $(CHECKS_DIR)/broken
+
+checks-broken:
+	@mkdir -p $(BROKEN_DIR)
+	python3 scripts/check_faults.py chain $(SCAN_NETLIST) $(SCAN_CHAINS) $(BROKEN_DIR)/netlist.v
+	python3 scripts/check_faults.py reset rtl $(BROKEN_DIR)/rtl
+	python3 scripts/check_faults.py slvt $(VT_DEF) $(BROKEN_DIR)/cells.def
+	@failed=0; \
+	for run in "check-scan SCAN_NETLIST=$(BROKEN_DIR)/netlist.v" \
+	           "check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/rtl" \
+	           "check-vt VT_DEF=$(BROKEN_DIR)/cells.def" \
+	           "check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb"; do \
+		name=$${run%% *}; \
+		if $(MAKE) --no-print-directory $$run > $(BROKEN_DIR)/$$name.log 2>&1; then \
+			echo "$$name PASSED a broken input (see $(BROKEN_DIR)/$$name.log)"; failed=1; \
+		else \
+			echo "$$name fails on its broken input"; \
+		fi; \
+	done; \
+	exit $$failed
