@@ -11,6 +11,7 @@ all: synth equivalence
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR)

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def break_chain(arguments):
+    chains = {}
+    for line in arguments.chains.read_text().splitlines():
+        chain, position, _clock, name = line.split()
+        chains.setdefault(int(chain), {})[int(position)] = name
+    flops = chains[arguments.chain]
+    position = arguments.position if arguments.position is not None else len(flops) // 2
+    if position < 1 or position + 1 not in flops:
+        sys.exit(f"faults: chain {arguments.chain} has no flop after position {position}")
+
+    # The flop behind the chosen one takes the chosen flop's scan input, so
+    # the chain skips one flop and comes out one edge early.
+    text = arguments.netlist.read_text()
+    instances = {}
+    for match in re.finditer(r"^\s*\w+\s+\\?(\S+)\s+\((.*?)\);", text, re.M | re.S):
+        instances[match.group(1)] = match
+    skipped = instances.get(flops[position])
+    rewired = instances.get(flops[position + 1])
+    if skipped is None or rewired is None:
+        sys.exit("faults: chain flops are not in the netlist")
+    scan_input = re.search(r"\.SI\(([^)]*)\)", skipped.group(2)).group(1)
+    old_connection = re.search(r"\.SI\([^)]*\)", rewired.group(2))
+    start = rewired.start(2) + old_connection.start()
+    end = rewired.start(2) + old_connection.end()
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text(text[:start] + f".SI({scan_input})" + text[end:])
+    print(f"faults: {flops[position + 1]} now takes the scan input of {flops[position]}"
+          f" (chain {arguments.chain}, position {position + 1}), written to {arguments.output}")
+
+
+def raise_slvt(arguments):
+    # Every third logic cell becomes SLVT, a third of the cells against the
+    # 28% allowed.
+    text = arguments.def_file.read_text()
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        if re.match(r"(TAPCELL|FILLER|DECAP)", match.group(2)):
+            return match.group(0)
+        count += 1
+        if count % 3:
+            return match.group(0)
+        return f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL "
+
+    section = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.M | re.S)
+    changed = re.sub(r"(^\s*-\s+\S+\s+)(\w+)_ASAP7_75t_L\s", swap, section.group(0), flags=re.M)
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text(text[:section.start()] + changed + text[section.end():])
+    print(f"faults: {count // 3} of {count} logic cells made SLVT, written to {arguments.output}")
+
+
+def drop_reset(arguments):
+    # The instance gets a constant in place of its core reset, so its
+    # registers start unknown and stay so.
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    for source in arguments.rtl.glob("*.sv"):
+        shutil.copy(source, arguments.output / source.name)
+    top = arguments.output / "moberly_rmc.sv"
+    text = top.read_text()
+    match = re.search(rf"\b{re.escape(arguments.instance)}\s+\((.*?)\);", text, re.S)
+    if match is None or "(core_reset)" not in match.group(1):
+        sys.exit(f"faults: {arguments.instance} takes no core_reset in {top}")
+    body = match.group(1).replace("(core_reset)", "(1'b0)", 1)
+    top.write_text(text[:match.start(1)] + body + text[match.end(1):])
+    print(f"faults: {arguments.instance} has no core reset in {arguments.output}")
+
+
+parser = argparse.ArgumentParser(description="Write broken copies of design files, to see the checks fail.")
+commands = parser.add_subparsers(required=True)
+
+chain_parser = commands.add_parser("chain", help="skip one flop of a scan chain")
+chain_parser.add_argument("netlist", type=Path)
+chain_parser.add_argument("chains", type=Path)
+chain_parser.add_argument("output", type=Path)
+chain_parser.add_argument("--chain", type=int, default=5)
+chain_parser.add_argument("--position", type=int)
+chain_parser.set_defaults(run=break_chain)
+
+vt_parser = commands.add_parser("slvt", help="turn a third of the logic cells into SLVT")
+vt_parser.add_argument("def_file", type=Path)
+vt_parser.add_argument("output", type=Path)
+vt_parser.set_defaults(run=raise_slvt)
+
+reset_parser = commands.add_parser("reset", help="remove the core reset of one instance")
+reset_parser.add_argument("rtl", type=Path)
+reset_parser.add_argument("output", type=Path)
+reset_parser.add_argument("--instance", default="u_egress")
+reset_parser.set_defaults(run=drop_reset)
+
+arguments = parser.parse_args()
+arguments.run(arguments)
