@@ -625,7 +625,7 @@ Runs
      - sustained workload, throughput figure, power activity
    * - coder
      - directed coder cases: every shift index, states near 0 and the
-       maxima, renormalization by 1 to 7, bypass runs, sibling contexts of
+       maxima, renormalization by 0 to 6, bypass runs, sibling contexts of
        one word at distances 1 to 4
    * - refit
      - directed refit cases: X / S just under 4 and 8, ties, the 13-bit

@@ -573,6 +573,7 @@ module moberly_rmc_tb;
     task automatic cfg_access(input bit write, input logic [3:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acknowledged);
         int waited;
+        int hold_cycles;
         int cfg_generation;
         int core_generation;
 
@@ -612,6 +613,16 @@ module moberly_rmc_tb;
             end
             if (core_generation == core_reset_count) begin
                 model.write_register(address, data);
+            end
+        end
+        hold_cycles = cfg_noise.below(4);
+        for (int index = 0; index < hold_cycles && cfg_generation == cfg_reset_count; index++) begin
+            @(posedge cfg_clk);
+            if (cfg_generation == cfg_reset_count && seen_cfg_ack !== 1'b1) begin
+                fail($sformatf("register %0d: cfg_ack fell while cfg_req was high", address));
+            end
+            if (!write && cfg_generation == cfg_reset_count && seen_cfg_rdata !== read_data) begin
+                fail($sformatf("register %0d: cfg_rdata changed while cfg_ack was high", address));
             end
         end
         cfg_req <= 1'b0;
@@ -876,43 +887,25 @@ module moberly_rmc_tb;
         close_lanes();
         stream.flush(1'b0);
 
-        // INIT RIGHT AFTER THE LAST VECTOR OF A SLICE
-        for (int gap = 0; gap <= 6; gap++) begin
-            int word;
-            word = 16 + gap;
-            for (int lane = 0; lane < LANES; lane++) begin
-                for (int index = 0; index < 12; index++) begin
-                    push_random_bin(lane, 64 + random.below(448), 8, 2);
-                end
-            end
-            close_lanes();
-            stream.flush(1'b0);
-            stream.push_idle(gap);
-            for (int lane = 0; lane < LANES; lane++) begin
-                bit bin;
-                int group;
-                int block_class;
-                int estimate;
-                bin = random.chance(1, 2);
-                group = random.below(16);
-                block_class = random.below(8);
-                estimate = random.below(4000);
-                stream.push_slot(lane, stream.make_slot(2 * word + (lane & 1), bin, 1'b0, group, block_class, 1'b1,
-                                                        1'b1, estimate));
-            end
-            stream.flush(1'b0);
-            stream.begin_slice();
-            stream.push_random_init(word, '1);
-            stream.push_random_init(32 + random.below(224), '1);
-            for (int lane = 0; lane < LANES; lane++) begin
-                for (int index = 0; index < 6; index++) begin
-                    push_random_bin(lane, 2 * word + random.below(2), 0, 2);
-                end
-            end
-            close_lanes();
-            stream.flush(1'b0);
+        // EVERY SHIFT INDEX
+        // Words 4 to 11 hold contexts 8 to 23 with shift indices 0 to 15.
+        stream.begin_slice();
+        for (int word = 4; word < 12; word++) begin
+            context_t odd_context;
+            context_t even_context;
+            odd_context = stream.random_context();
+            even_context = stream.random_context();
+            even_context.shift_index = 2 * (word - 4);
+            odd_context.shift_index = 2 * (word - 4) + 1;
+            stream.push_init(word, odd_context, even_context, '1);
         end
-        stream.push_empty_vector(1'b1);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = 0; index < 160; index++) begin
+                push_random_bin(lane, 8 + random.below(16), 10, 2);
+            end
+        end
+        close_lanes();
+        stream.flush(1'b0);
 
         // SATURATION
         // Lane 0 codes 1,100 bypass bins in one element, past 0xFFFF. Lane 1
@@ -931,6 +924,18 @@ module moberly_rmc_tb;
             stream.push_element(3, 11, 4, 8, 16'h0FFF, element == 11);
         end
         stream.flush(1'b1);
+        wait_quiet();
+
+        for (int shifts = 0; shifts < 7; shifts++) begin
+            if (model.shift_counts[shifts] == 0) begin
+                fail($sformatf("bench stimulus: no regular bin renormalized by %0d", shifts));
+            end
+        end
+        for (int shift_index = 0; shift_index < 16; shift_index++) begin
+            if (!model.shift_index_coded[shift_index]) begin
+                fail($sformatf("bench stimulus: no regular bin with shift index %0d", shift_index));
+            end
+        end
         finish_run();
     endtask
 
@@ -996,88 +1001,14 @@ module moberly_rmc_tb;
             stream.flush(1'b1);
             wait_quiet();
         end
-
-        // EMPTY PICTURES
-        write_register(ADDR_DECAY, 1);
-        stream.push_empty_vector(1'b1);
-        wait_quiet();
-        write_register(ADDR_DECAY, 0);
-        stream.push_empty_vector(1'b1);
-        stream.push_empty_vector(1'b1);
-        stream.push_empty_vector(1'b1);
-        wait_quiet();
-
-        // ALL BUCKETS UNDER FLOOR, THEN TRAFFIC AT ONCE
-        set_refit_registers(32'h1_0000, 2, 12'h100, 12'hFFF);
-        for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-            int length;
-            int estimate;
-            length = random.between(1, 3);
-            estimate = random.between(100, 1000);
-            stream.push_bypass_element(bucket % LANES, bucket >> 3, bucket & 7, length, estimate, 1'b1);
+        if (model.square_sum[43] == 0 || model.cross_sum[43] != 0) begin
+            fail("bench stimulus: bucket 43 did not get a zero cross sum");
         end
-        stream.flush(1'b1);
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int index = 0; index < 40; index++) begin
-                push_random_one_bin_cu(lane, 100, 1000);
-            end
-        end
-        stream.flush(1'b1);
-        wait_quiet();
-
-        // BUCKETS 0 TO 60, THEN TRAFFIC AT ONCE
-        write_register(ADDR_FLOOR, 64);
-        for (int bucket = 0; bucket <= 60; bucket++) begin
-            int length;
-            int estimate;
-            length = random.between(1, 3);
-            estimate = random.between(200, 2000);
-            stream.push_bypass_element(bucket % LANES, bucket >> 3, bucket & 7, length, estimate, 1'b1);
-        end
-        stream.flush(1'b1);
-        for (int lane = 0; lane < LANES; lane++) begin
-            for (int index = 0; index < 30; index++) begin
-                push_random_one_bin_cu(lane, 100, 3000);
-            end
-        end
-        stream.flush(1'b1);
-        wait_quiet();
-
-        // MERGE DISTANCES
-        // Lane 0 alone sends bucket 77 every first to fourth observation and
-        // in CUs of one to four bins. Then all lanes hit it in one vector,
-        // and in pairs of lanes two and three apart.
-        for (int distance = 1; distance <= 4; distance++) begin
-            for (int round = 0; round < 8; round++) begin
-                push_one_bin_cu(0, 77, random.between(64, 4000));
-                for (int filler = 1; filler < distance; filler++) begin
-                    push_one_bin_cu(0, 78 + filler, random.between(64, 4000));
-                end
-            end
-        end
-        for (int distance = 1; distance <= 4; distance++) begin
-            for (int round = 0; round < 6; round++) begin
-                stream.push_element(0, 77 >> 3, 77 & 7, distance, random.between(64, 4000), 1'b1);
-            end
-        end
-        stream.flush(1'b0);
-        for (int round = 0; round < 18; round++) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                int bucket;
-                case (round / 6)
-                    0: bucket = 77;
-                    1: bucket = (lane % 2 == 0) ? 77 : 90;
-                    default: bucket = (lane == 0 || lane == 3) ? 77 : 90;
-                endcase
-                push_one_bin_cu(lane, bucket, random.between(64, 4000));
-            end
-        end
-        stream.flush(1'b1);
-        wait_quiet();
 
         // SATURATED SUMS
         // Fresh corner contexts make each LPS bin cost about six bits, so
         // 22 CUs of 200 bins a lane take both sums of bucket 127 past 2^32.
+        set_refit_registers(64, 2, 12'h100, 12'hFFF);
         stream.begin_slice();
         for (int word = 0; word < 256; word++) begin
             stream.push_init(word, '{4'd15, 14'd0, 10'd0}, '{4'd15, 14'd0, 10'd0}, '1);
@@ -1178,6 +1109,53 @@ module moberly_rmc_tb;
             end
         end
         stream.flush(1'b1);
+
+        // EMPTY PICTURES AND A DECAY OF 0
+        wait_quiet();
+        write_register(ADDR_DECAY, 1);
+        stream.push_empty_vector(1'b1);
+        wait_quiet();
+        write_register(ADDR_DECAY, 0);
+        stream.push_empty_vector(1'b1);
+        stream.push_empty_vector(1'b1);
+        stream.push_empty_vector(1'b1);
+        wait_quiet();
+
+        // ALL BUCKETS UNDER FLOOR, THEN TRAFFIC AT ONCE
+        set_refit_registers(32'h1_0000, 2, 12'h100, 12'hFFF);
+        for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+            int length;
+            int estimate;
+            length = random.between(1, 3);
+            estimate = random.between(100, 1000);
+            stream.push_bypass_element(bucket % LANES, bucket >> 3, bucket & 7, length, estimate, 1'b1);
+        end
+        stream.flush(1'b1);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = 0; index < 40; index++) begin
+                push_random_one_bin_cu(lane, 100, 1000);
+            end
+        end
+        stream.flush(1'b1);
+        wait_quiet();
+
+        // BUCKETS 0 TO 60, THEN TRAFFIC AT ONCE
+        write_register(ADDR_FLOOR, 64);
+        for (int bucket = 0; bucket <= 60; bucket++) begin
+            int length;
+            int estimate;
+            length = random.between(1, 3);
+            estimate = random.between(200, 2000);
+            stream.push_bypass_element(bucket % LANES, bucket >> 3, bucket & 7, length, estimate, 1'b1);
+        end
+        stream.flush(1'b1);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int index = 0; index < 30; index++) begin
+                push_random_one_bin_cu(lane, 100, 3000);
+            end
+        end
+        stream.flush(1'b1);
+        wait_quiet();
 
         // EMPTY PICTURE RIGHT AFTER A PICTURE
         push_short_picture(20, 3, 3);
@@ -1299,6 +1277,45 @@ module moberly_rmc_tb;
         stream.push_init_stream('1, 25);
         push_short_picture(20, 3, 3);
 
+        // INIT RIGHT AFTER THE LAST VECTOR OF A SLICE
+        for (int gap = 0; gap <= 6; gap++) begin
+            int word;
+            word = 16 + gap;
+            for (int lane = 0; lane < LANES; lane++) begin
+                for (int index = 0; index < 12; index++) begin
+                    push_random_bin(lane, 64 + random.below(448), 8, 2);
+                end
+            end
+            close_lanes();
+            stream.flush(1'b0);
+            stream.push_idle(gap);
+            for (int lane = 0; lane < LANES; lane++) begin
+                bit bin;
+                int group;
+                int block_class;
+                int estimate;
+                bin = random.chance(1, 2);
+                group = random.below(16);
+                block_class = random.below(8);
+                estimate = random.below(4000);
+                stream.push_slot(lane, stream.make_slot(2 * word + (lane & 1), bin, 1'b0, group, block_class, 1'b1,
+                                                        1'b1, estimate));
+            end
+            stream.flush(1'b0);
+            stream.begin_slice();
+            stream.push_random_init(word, '1);
+            stream.push_random_init(32 + random.below(224), '1);
+            for (int lane = 0; lane < LANES; lane++) begin
+                for (int index = 0; index < 6; index++) begin
+                    push_random_bin(lane, 2 * word + random.below(2), 0, 2);
+                end
+            end
+            close_lanes();
+            stream.flush(1'b0);
+        end
+        stream.push_empty_vector(1'b1);
+
+        // LANE MASKS AND REPEATED ADDRESSES
         for (int mask = 0; mask < 16; mask++) begin
             int words[$];
             int word_count;
@@ -1543,6 +1560,7 @@ module moberly_rmc_tb;
     task automatic test_resets();
         logic [31:0] data;
         int transfer_cycles;
+        int filled_bucket;
         longint start_cycle;
 
         // CORE RESET IN MID-TRAFFIC
@@ -1575,12 +1593,22 @@ module moberly_rmc_tb;
         check_sums("after a core reset");
 
         // ACCESS IN THE FIRST CYCLE AFTER A CORE RESET
+        // The snapshot of a bucket that held data waits for the clear pass.
         write_register(ADDR_CLAMP_LOW, 32'h321);
         push_short_picture(300, 3, 4);
         repeat (150) @(posedge clk);
+        filled_bucket = 0;
+        for (int bucket = BUCKETS - 1; bucket >= 0; bucket--) begin
+            if (model.square_sum[bucket] != 0) begin
+                filled_bucket = bucket;
+            end
+        end
         between_edges();
         pulse_core_reset(core_reset_ns);
-        expect_register(ADDR_CLAMP_LOW, 32'h100, "CLAMP_LOW in the first cycle after a core reset");
+        write_register(ADDR_SUM_INDEX, filled_bucket);
+        expect_register(ADDR_SUM_SQUARE, 0, "square sum read right after a core reset");
+        expect_register(ADDR_SUM_CROSS, 0, "cross sum read right after a core reset");
+        expect_register(ADDR_CLAMP_LOW, 32'h100, "CLAMP_LOW after a core reset");
         stream.push_init_stream('1, 0);
         push_short_picture(100, 3, 4);
         wait_quiet();
@@ -1663,7 +1691,6 @@ module moberly_rmc_tb;
     // TEST: BURST
     task automatic measure_burst(string name);
         longint bins_before;
-        longint first_cycle;
         real lane_bins_per_cycle;
         bins_before = bins_accepted;
         first_vector_cycle = -1;
@@ -1676,6 +1703,38 @@ module moberly_rmc_tb;
     task automatic test_burst();
         stream.scramble_unread = 1'b0;
         stream.push_init_stream('1, 0);
+        wait_quiet();
+
+        // MERGE DISTANCES
+        // Lane 0 alone sends bucket 77 every first to fourth observation and
+        // in CUs of one to four bins. Then all lanes hit it in one vector,
+        // and in pairs of lanes two and three apart.
+        for (int distance = 1; distance <= 4; distance++) begin
+            for (int round = 0; round < 8; round++) begin
+                push_one_bin_cu(0, 77, random.between(64, 4000));
+                for (int filler = 1; filler < distance; filler++) begin
+                    push_one_bin_cu(0, 78 + filler, random.between(64, 4000));
+                end
+            end
+        end
+        for (int distance = 1; distance <= 4; distance++) begin
+            for (int round = 0; round < 6; round++) begin
+                stream.push_element(0, 77 >> 3, 77 & 7, distance, random.between(64, 4000), 1'b1);
+            end
+        end
+        stream.flush(1'b0);
+        for (int round = 0; round < 18; round++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                int bucket;
+                case (round / 6)
+                    0: bucket = 77;
+                    1: bucket = (lane % 2 == 0) ? 77 : 90;
+                    default: bucket = (lane == 0 || lane == 3) ? 77 : 90;
+                endcase
+                push_one_bin_cu(lane, bucket, random.between(64, 4000));
+            end
+        end
+        stream.flush(1'b1);
         wait_quiet();
 
         // 16 BINS IN 4 GROUPS, ENDS ALIGNED

@@ -185,6 +185,8 @@ package rmc_ref_model;
         int          picture_scales[$];
         longint      observations;
         longint      bin_count;
+        longint      shift_counts[7];          // regular bins by renormalization shifts
+        bit          shift_index_coded[16];
         int          stimulus_errors;
         string       last_stimulus_error;
 
@@ -194,6 +196,12 @@ package rmc_ref_model;
             end
             pictures = 0;
             stimulus_errors = 0;
+            for (int shifts = 0; shifts < 7; shifts++) begin
+                shift_counts[shifts] = 0;
+            end
+            for (int shift_index = 0; shift_index < 16; shift_index++) begin
+                shift_index_coded[shift_index] = 1'b0;
+            end
             last_stimulus_error = "";
             reset_core();
         endfunction
@@ -314,7 +322,9 @@ package rmc_ref_model;
                     stimulus_error($sformatf("bin on context %0d of lane %0d before its init word",
                                              slot.context_index, lane));
                 end
+                shift_index_coded[contexts[lane][slot.context_index].shift_index] = 1'b1;
                 code_regular_bin(contexts[lane][slot.context_index], range[lane], slot.bin, shifts);
+                shift_counts[shifts]++;
                 element_bits[lane] += 64 * shifts;
             end
 
