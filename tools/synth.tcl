@@ -33,7 +33,8 @@ link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx2_ASAP7_75t_L" *]
 
 # Register enables become clock gates near the leaves. Registers already
-# behind a lane's stall gate get none, so the tree has one level of gates.
+# behind a lane's stall gate get none, which keeps the tree to one level of
+# gates.
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -not_behind_gates
 
 # CONSTRAINTS

@@ -13,10 +13,10 @@ stages=$(realpath "$3")
 shift 3
 libraries=("$@")
 threads=${EQCHECK_THREADS:-4}
-wall_seconds=${EQCHECK_WALL_SECONDS:-3600}
+wall_seconds=${EQCHECK_WALL_SECONDS:-1800}
 
 # WORKING FOLDER
-# The checker refuses paths through links and inputs in its own folder, so it
+# The checker refuses paths through links and inputs in its own folder. It
 # runs in the real folder behind build/ with copies of its inputs in in/.
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -51,12 +51,14 @@ gatesyn ref --top moberly_rmc $(printf -- '--lib %s ' "${libraries[@]}") \
     "$root"/rtl/*.sv > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; exit 1; }
 
 # JOB
-# An x that the RTL leaves open (a read past the end of an array, say) may take
-# any value in the netlist, so the check then lets the netlist choose it.
+# The reference writes the unused arm of an enable choice as an x constant,
+# which needs no allowance. An x that the RTL leaves open, such as a read past
+# the end of an array, can take any value in the netlist. The check then lets
+# the netlist choose it.
 golden_x=free
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | grep -v '^x Const '; then
     golden_x=dont_care
-    echo "eqcheck: the RTL leaves values open, see above; checking with golden_x: dont_care" >&2
+    echo "eqcheck: the RTL leaves the values above open, checking with golden_x: dont_care" >&2
 fi
 library_list=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
