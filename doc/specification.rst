@@ -39,8 +39,10 @@ keep them.
      - ``LANES``, 4
 
 ``LANES`` may be set to 3 only if trial synthesis of the four-lane block runs
-over the area that the outline allows. The figures for that decision will be
-recorded with the runs. Everything below assumes four lanes.
+over. It did not: the first synthesis gave 49,701 cells, most of them the
+load-enable multiplexers of the staging banks, and with register enables
+turned into clock gates the same RTL gives 35,463 cells, which places at
+about 40,000 before the clock tree (runs, record 01). ``LANES`` is 4.
 
 Function
 --------
@@ -234,9 +236,9 @@ and write enable, init writes included. Its causes are registered flags:
    * - queue
      - a CU end or the marker would reach L6 in a lane with no free bank
    * - refit
-     - from the marker at L5 until the refit pass is done: bucket 127's
-       decayed sums written and the divider empty, whether or not any scale
-       was sent
+     - from the cycle in which the marker will leave L6 at one of the next
+       two edges until the refit pass is done: bucket 127's decayed sums
+       written and the divider empty, whether or not any scale was sent
    * - egress
      - the egress FIFO holds a scale while ``scale_ready`` is low
 
@@ -246,9 +248,16 @@ so both lane causes look ahead:
 - A close (CU end or marker) in L4, L5 or L6 holds a bank. The queue cause is
   raised when the closed banks and the closes in flight together reach three,
   so a close that a raised stall can no longer stop still finds a bank, and
-  two CU ends one cycle apart are both counted.
-- The refit cause is set from the marker at L5, so the lanes hold from the
-  edge at which the marker enters L6 and no vector behind it follows.
+  two CU ends one cycle apart are both counted. Each lane reads its own stall
+  copy to know whether the first of the next two edges moves, and takes the
+  worst case for the second. Banks freed in that window are not credited, so
+  the rule stalls a little more often than an exact one would.
+- The refit cause is set when the marker will leave L6 at one of the next two
+  edges, which the stall copy and its next value already decide. Setting it
+  from the marker at L5 alone would deadlock when a queue or egress stall
+  freezes the marker in L5 or L6 just as the refit stall starts. The marker
+  always passes, and the vector behind it never does. STALL_REFIT therefore
+  starts counting up to two cycles before the marker passes L6.
 
 The refit pass starts only when the marker has passed L6 in every lane and
 every closed bank, the merge queue and the accumulate pipeline are empty. The
@@ -486,7 +495,12 @@ With scan, the clock tree, repair and hold buffers this becomes 40,000 to
   about 43 um tall.
 
 The outline is fixed from the measured area at RTL freeze and then joins the
-sign-off limits. The sizes above are the starting point.
+sign-off limits. The sizes above were the starting point. The synthesized
+netlist with clock gates (35,463 cells) holds 6,107 um2 of standard cells,
+well under the estimate, so the floorplan stage sizes the core from that
+figure: (6,107 + 2,528) / 0.53 = 16,290 um2, snapped to rows and tracks as
+104.1 x 155.5 um (53.3%), and the bands are 38.9 um tall. The SRAM spine then
+leaves about 5 um between SRAMs in a column.
 
 Placement
 ~~~~~~~~~

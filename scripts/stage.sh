@@ -23,8 +23,8 @@ if [[ -z "$output" || $# -eq 0 ]]; then
 fi
 
 # INPUT HASH
-# Inputs are hashed by content, so a file that is touched but unchanged does
-# not rerun the stage. The hash is kept beside the output.
+# Inputs are hashed by content, not by date. A file that is touched but
+# unchanged does not rerun the stage. The hash is kept beside the output.
 stamp="$output.inputs"
 listing=$(
     for file in "${inputs[@]}"; do
