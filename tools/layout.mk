@@ -4,11 +4,15 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_THREADS ?= 8
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+VIEWS_DIR ?= build/views
+LAYOUT_CHECK_DIR ?= build/signoff/layout_check
 
 layout_env = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
 	SDC_FILE=$(LAYOUT_SDC) NUM_CORES=$(LAYOUT_THREADS)
 layout_common = flow/settings.tcl flow/read_design.tcl flow/checks.tcl
 layout_timing = flow/timing_setup.tcl $(LAYOUT_SDC) constraints/boundary.sdc $(SDC_HELPER)
+layout_report = flow/report_stage.tcl flow/clock_network.tcl
 
 # The router's timer only warns when an SDC object matches nothing (ports,
 # pins, instances, clocks, nets, library cells, empty exception lists), so
@@ -49,22 +53,99 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_global_place.odb flow/scan_stit
 	$(call layout_sdc_check,$@)
 
 $(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/5_scan_stitch.odb flow/detail_place.tcl \
-		flow/report_place.tcl $(layout_timing) $(layout_common)
-	$(call layout_stage,$@,flow/detail_place.tcl,$< flow/report_place.tcl $(layout_timing))
+		$(layout_report) $(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/detail_place.tcl,$< $(layout_report) $(layout_timing))
 	$(call layout_sdc_check,$@)
 
 $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/6_detail_place.odb ;
 
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/6_detail_place.odb flow/clock_tree.tcl \
+		$(layout_report) $(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/clock_tree.tcl,$< $(layout_report) $(layout_timing))
+	$(call layout_sdc_check,$@)
+
+$(LAYOUT_DIR)/8_global_route.odb: $(LAYOUT_DIR)/7_cts.odb flow/global_route.tcl \
+		$(layout_report) $(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/global_route.tcl,$< $(layout_report) $(layout_timing))
+	$(call layout_sdc_check,$@)
+
+$(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/8_global_route.odb flow/detail_route.tcl \
+		$(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/detail_route.tcl,$< $(layout_timing))
+	$(call layout_sdc_check,$@)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/finish.tcl \
+		$(layout_report) $(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/finish.tcl,$< $(layout_report) $(layout_timing))
+	$(call layout_sdc_check,$@)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+# GDS
+# The kit's cells are merged by name into the routed DEF. The SRAM macro has
+# no layout and stays an empty cell, which sign-off reads as a black box.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+gds_cells = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_settings = -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd 'lef_files=$(gds_lefs)' \
+	-rd 'cell_gds_files=$(gds_cells)' -rd black_boxes=fakeregfile_128x64
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
+	scripts/stage.sh -o $@ -i $< -i flow/stream_gds.py $(addprefix -i ,$(gds_lefs) $(gds_cells)) \
+		-l $(LAYOUT_DIR)/logs/stream.log \
+		-- $(KLAYOUT) -zz -r flow/stream_gds.py $(gds_settings) -rd def_file=$< -rd gds_file=$@
+
+# PICTURES
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.tcl
 	env $(layout_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
 		> $(LAYOUT_DIR)/logs/picture.log 2>&1
 
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	env $(layout_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1
+
+# VIEWS
+# Each corner's timing view is written in a session of its own, from the SDC
+# without its set_driving_cell lines, which would add the port driver's delay
+# to every arc of the model.
+views_sdc = $(VIEWS_DIR)/constraints/$(notdir $(LAYOUT_SDC))
+
+$(views_sdc): $(LAYOUT_SDC) constraints/boundary.sdc
+	mkdir -p $(@D)
+	cp $(LAYOUT_SDC) $@
+	grep -v '^set_driving_cell' constraints/boundary.sdc > $(@D)/boundary.sdc
+	grep -q '^set_driving_cell' constraints/boundary.sdc
+	! grep -q 'set_driving_cell' $(@D)/boundary.sdc
+
+views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(views_sdc)
+
+$(VIEWS_DIR)/moberly_rmc_%.lib: $(LAYOUT_DIR)/final.odb $(views_sdc) flow/views.tcl $(layout_common)
+	scripts/stage.sh -o $@ $(foreach file,$< $(views_sdc) flow/views.tcl $(layout_common),-i $(file)) \
+		-s "$(views_env) VIEW_CORNER=$*" -l $(VIEWS_DIR)/logs/$*.log \
+		-- env $(views_env) VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl
+
+$(VIEWS_DIR)/moberly_rmc.lef $(VIEWS_DIR)/moberly_rmc_ss.spef: $(VIEWS_DIR)/moberly_rmc_ss.lib ;
+$(VIEWS_DIR)/moberly_rmc_ff.spef: $(VIEWS_DIR)/moberly_rmc_ff.lib ;
+
 # TARGETS
 .PHONY: floorplan global-place place layout-picture check-floorplan
+.PHONY: cts route final views layout layout-check
 floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 global-place: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v
 layout-picture: $(LAYOUT_DIR)/place.png
+cts: $(LAYOUT_DIR)/7_cts.odb
+route: $(LAYOUT_DIR)/9_detail_route.odb
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
+views: $(VIEWS_DIR)/moberly_rmc_ss.lib $(VIEWS_DIR)/moberly_rmc_ff.lib $(VIEWS_DIR)/moberly_rmc.lef
+layout: final views $(LAYOUT_DIR)/final.png
 
 check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl
 	env $(layout_env) $(LAYPNR) -exit scripts/check_floorplan.tcl
+
+# Sign-off's timing, electrical and clock checks on the routed DEF, between
+# layouts. The whole sign-off run is the integrator's.
+layout-check: $(LAYOUT_DIR)/final.def
+	signoff run signoff/moberly_rmc.toml --only slack,electrical,clocks --out $(LAYOUT_CHECK_DIR)
