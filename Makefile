@@ -13,5 +13,18 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
 
+# SIGN-OFF
+# Rebuilds every result from the committed files, then runs the sign-off
+# command and the project's own checks. Both always run, and the target fails
+# if either does.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
+
+.PHONY: signoff
+signoff: layout
+	status=0; \
+	signoff run signoff/moberly_rmc.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR)

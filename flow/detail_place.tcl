@@ -3,6 +3,11 @@ set input_db $results_dir/5_scan_stitch.odb
 source flow/read_design.tcl
 source flow/timing_setup.tcl
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the block presents
+# one known cell at each pin.
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -21,4 +26,5 @@ write_def $results_dir/place.def
 write_verilog -remove_cells $tap_master $results_dir/place.v
 
 estimate_parasitics -placement
-source flow/report_place.tcl
+set stage_name place
+source flow/report_stage.tcl

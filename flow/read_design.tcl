@@ -3,9 +3,22 @@ set_thread_count $thread_count
 file mkdir $results_dir $reports_dir
 
 # LIBRARIES
+# Stages up to placement time the slow corner alone. From the clock tree on
+# they set analysis_corners, and hold is then repaired at the fast corner.
+# A session that writes a timing view reads its one corner as library_corner.
 source $platform_dir/liberty_suppressions.tcl
-foreach liberty_file $liberty_files {
-    read_liberty $liberty_file
+if {[info exists analysis_corners]} {
+    define_corners {*}$analysis_corners
+    foreach corner $analysis_corners {
+        foreach liberty_file [dict get $corner_liberty $corner] {
+            read_liberty -corner $corner $liberty_file
+        }
+    }
+} else {
+    set library_corner [expr {[info exists library_corner] ? $library_corner : "ss"}]
+    foreach liberty_file [dict get $corner_liberty $library_corner] {
+        read_liberty $liberty_file
+    }
 }
 
 # DESIGN

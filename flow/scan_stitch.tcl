@@ -21,9 +21,8 @@ proc sorted_by_y {flops} {
     return [lmap point [lsort -real -index 1 $points] {lindex $point 0}]
 }
 
-proc serpentine_order {flops} {
+proc serpentine {points} {
     global scan_stripe_height
-    set points [lmap flop $flops {concat [list $flop] [center_of $flop]}]
     set bottom [lindex [lsort -real -index 2 $points] 0 2]
     set stripes [dict create]
     foreach point $points {
@@ -35,6 +34,47 @@ proc serpentine_order {flops} {
         foreach point [lsort -real $direction -index 1 [dict get $stripes $stripe]] {
             lappend order [lindex $point 0]
         }
+    }
+    return $order
+}
+
+# Flops behind one clock gate share their whole clock path once the tree
+# stands, so a chain that takes them one after another needs no hold buffer
+# between them. A gate's flops travel the serpentine as one unit at their
+# centroid. Flops of larger groups (the stall gates, the ungated clock) go
+# alone and are left to the tree's clustering by place.
+proc serpentine_order {flops} {
+    global scan_gate_group
+    set groups [dict create]
+    foreach flop $flops {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        dict lappend groups [expr {$driver eq "NULL" ? "" : [$driver getInst]}] $flop
+    }
+    set units {}
+    dict for {gate members} $groups {
+        if {$gate ne "" && [llength $members] <= $scan_gate_group} {
+            lappend units $members
+        } else {
+            foreach flop $members {
+                lappend units [list $flop]
+            }
+        }
+    }
+
+    set points {}
+    foreach unit $units {
+        set x 0.0
+        set y 0.0
+        foreach flop $unit {
+            lassign [center_of $flop] flop_x flop_y
+            set x [expr {$x + $flop_x / [llength $unit]}]
+            set y [expr {$y + $flop_y / [llength $unit]}]
+        }
+        lappend points [list $unit $x $y]
+    }
+    set order {}
+    foreach unit [serpentine $points] {
+        lappend order {*}[serpentine [lmap flop $unit {concat [list $flop] [center_of $flop]}]]
     }
     return $order
 }

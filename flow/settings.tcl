@@ -27,15 +27,21 @@ foreach vt $vt_tags {
 set macro_master fakeregfile_128x64
 set macro_lefs [list $platform_dir/lef/$macro_master.lef]
 
-set liberty_files {}
-foreach vt {LVT SLVT RVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# The macro has a typical view only, so both corners read the same file and
+# the SDC derates it.
+set corner_liberty [dict create]
+foreach {corner process} {ss SS ff FF} {
+    set files {}
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+        }
     }
+    lappend files $platform_dir/lib/NLDM/$macro_master.lib
+    dict set corner_liberty $corner $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/$macro_master.lib
 
 # FLOORPLAN
 set core_utilization 0.53
@@ -88,6 +94,11 @@ set cut_pitch_m8_m9 0.114
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M5-M7
+set clock_wire_layer M5
+
+# The platform gives the grid's top layers no resistance. These are the
+# extraction rules' values, per micron.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # SCAN
 set scan_flop_map {
@@ -99,6 +110,7 @@ set scan_core_clock clk
 set scan_config_clock cfg_clk
 set scan_core_chains 16
 set scan_stripe_height 2.16               ;# serpentine step inside a chain's stripe
+set scan_gate_group 64                    ;# largest clock gate group kept together
 set synchronizer_first_stage {*first_stage*}
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
@@ -109,3 +121,31 @@ set scan_chain_file $results_dir/scan_chains.txt
 # PLACEMENT
 set place_density 0.65
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# CLOCK TREE
+set clock_ports {clk cfg_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25                     ;# ps, with the tree's routing reserve
+set clock_rule clock_trunk
+set clock_rule_layers M5:M7
+set clock_rule_spacing *2                 ;# the layers' own width, since cuts limit it
+
+# SRAM CLOCK BRANCH
+# The macros need 50 ps of hold on every input, so their clock pins take an
+# earlier branch than the flops that drive them. The lead is buffer delay and
+# is smallest at FF, where it is set. It comes to about 100 ps at SS. The
+# least lead keeps 10 ps for what routing and extraction take off it.
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_lead_ff 60                       ;# ps, least at FF, taken midway between early and late
+
+# TIMING REPAIR
+set setup_margin 10                       ;# ps
+set hold_margin 6                         ;# ps, what flat timing at the top costs a block
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run that decided something, and its record is the file with
+the same number. For layout runs, WNS, TNS and hold are sign-off's (setup at
+SS, hold at FF, worst of the ``func`` and ``shift`` modes) where sign-off ran
+and the flow's own otherwise. Their cells are placed instances with taps,
+macros and hold buffers, without fill. The layout runs below used one
+netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
+155.52 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or netlist
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold WNS ps
+     - Overflow
+     - DRC count
+     - Core area um2
+     - Cells
+   * - 01 first synthesis
+     - a914e5b RTL; f7e1e93 synthesis with clock gates
+     - detailed placement
+     - +101 (ideal clocks)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 49,701 then 35,463 synthesized
+   * - 02 SRAM clock branch
+     - a914e5b RTL
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - n/a
+   * - 03 hold margin
+     - a914e5b RTL
+     - clock tree
+     - +62.0
+     - 0
+     - +9.2
+     - n/a
+     - n/a
+     - 16,191.5
+     - not recorded
+   * - 04 port buffers
+     - a914e5b RTL
+     - routed, sign-off subset
+     - +77.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,191.5
+     - 44,386
+   * - 05 scan chain order
+     - a914e5b RTL
+     - routed, sign-off subset
+     - +106.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 16,191.5
+     - 43,418
+   * - 06 SRAM lead after routing
+     - a914e5b RTL
+     - routed, views, sign-off subset
+     - +75.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 16,191.5
+     - 43,421
