@@ -106,6 +106,12 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.
 	env $(layout_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1
 
+# The README's picture is committed, so it is made only on request.
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
+	env $(layout_env) PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1
+
 # VIEWS
 # Each corner's timing view is written in a session of its own, from the SDC
 # without its set_driving_cell lines, which would add the port driver's delay
