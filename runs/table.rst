@@ -82,3 +82,13 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,421
+   * - 07 first whole sign-off
+     - 3b0265e
+     - whole sign-off, 26 checks pass, crossings and ir fail
+     - +75.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 16,191.5
+     - 43,421
