@@ -29,7 +29,7 @@ signoff_only() {
 }
 
 # FUNCTION
-step function signoff_only lock,design,bench,mutants build/signoff/ci_function
+step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_function
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make place

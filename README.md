@@ -46,7 +46,12 @@ Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, scan, clock tree, routing,
 GDS, LEF and Liberty views, and every sign-off check but the IR drop.
 
-Open: static IR drop; RTL freeze is not declared yet.
+Open: static IR drop.
+
+RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
+reason from a report, a review or a failing test. The core outline at freeze
+is 104.112 x 155.52 um in a die of 108.432 x 159.84 um. CI measures coverage
+from here on (99.7% of lines and branches in run 07).
 
 The block is flat, with one level, so the sign-off tool's levels check and
 flat timing across a hierarchy do not apply. The own checks that stand
