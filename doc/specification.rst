@@ -573,17 +573,93 @@ Clocking
 Power grid and IR drop
 ----------------------
 
-- M1 and M2 rails, straps on M5 and M6 (dense over the SRAMs, whose supply
-  pins are M4 stripes), an M8 and M9 mesh, block pins on M9. Signal routing
-  stays on M1 to M7.
-- Static drop at most 2% per rail at the sign-off power corner, which is the
-  typical one: 14 mV of 0.7 V on each of VDD and VSS.
-- Each SRAM is taken at 4 mW, 36 mW for the nine, about 51 mA. The eight
-  context SRAMs draw it in the spine and the sums SRAM in the shared strip, so
-  the straps are densest there. The logic's share comes from the sustained
-  run's activity.
-- The 2% is this block's own share, measured from its M9 pins. The chip adds
-  its own drop above the block.
+The block is fed only from its M9 pins. The grid takes the current down to
+the M1 and M2 rails of the rows and to the M4 supply stripes of the SRAMs.
+Signal routing stays on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Layer
+     - Width um
+     - Pitch um
+     - Where
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along every row
+   * - M5
+     - 0.12
+     - 5.4
+     - core
+   * - M5
+     - 0.12
+     - 2.16
+     - over each SRAM, across its M4 stripes
+   * - M6
+     - 0.288
+     - 10.8
+     - core, stopping at the SRAM halos
+   * - M6
+     - 0.288
+     - 5.4
+     - over each SRAM
+   * - M7
+     - 0.544
+     - 5.4
+     - core
+   * - M8
+     - 1.6
+     - 5.4
+     - core
+   * - M9
+     - 1.6
+     - 10.8
+     - core, the block pins (ten for each net, over the full height)
+
+A pitch holds one VDD and one VSS strap. M6 to M7 vias use a cut pitch of
+0.078 um and M8 to M9 vias one of 0.114 um, because the default via arrays
+break the kit's cut spacing rules there.
+
+Budget
+~~~~~~
+
+- Static drop is at most 2% per rail at the sign-off power corner, which is
+  the typical one: 14 mV of 0.7 V on each of VDD and VSS. We design to 1.6%
+  (11.2 mV) to keep room for later layout changes.
+- The 2% is this block's own share, measured from its M9 pins taken as ideal
+  sources. The chip adds its own drop above the block.
+- Each SRAM is analyzed at its Liberty power from the sustained workload
+  (4.44 mW) plus the required 4 mW, so at 8.44 mW or 12.1 mA at 0.7 V.
+  The nine SRAMs take 75.9 of the 84.0 mW, and the logic's 8.1 mW comes from
+  the sustained run's activity.
+- A spine column of four SRAMs draws 48 mA on 8.36 um of width, which is why
+  the grid is densest there.
+
+Grid over the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+- Each SRAM has four M5 straps of each net across its M4 stripes and six M6
+  straps of each net over it. With M7 at half the M6 pitch, both spine
+  columns and the sums SRAM have at least one M7 pair over them.
+- The current of an SRAM then runs at most 3.4 um sideways on M6 from an M7
+  strap and at most 2.7 um along M5 from an M6 strap.
+- The SRAM grid's M6 joins the core grid only through M7, since the core's
+  M6 stops at the halos.
+
+The routed layout of run 08 drops 1.02% on VDD (7.16 mV, at the sums SRAM)
+and 1.10% on VSS (7.67 mV, at the lane 1 east-column SRAM). Standard cells
+drop at most 3.0 mV.
+
+Routing cost
+~~~~~~~~~~~~
+
+- The M7 straps take 1.18 um of every 5.4 um, about 22% of the M7 tracks.
+  M7 is 18% used at global routing.
+- Over an SRAM, the M6 straps take about 13% of its 525 M6 tracks, and the
+  paths that cross the spine use about 36%. The pin channels in the halos
+  have no M6 strap.
 
 Vt mix
 ------

@@ -84,10 +84,13 @@ set supply_pin_layer M9
 set rail_width 0.018
 set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set core_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.5}
-set core_strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
-set core_strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+# M7 and M8 have half the M6 pitch, which puts an M7 pair over each spine
+# column. M8 carries no signals.
+set core_strap_m7 {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
+set core_strap_m8 {width 1.6 spacing 1.0 pitch 5.4 offset 3.0}
 set core_strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
 set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

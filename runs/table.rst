@@ -92,3 +92,13 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,421
+   * - 08 SRAM supply grid
+     - a914e5b RTL
+     - routed, views, sign-off subset with ir
+     - +74.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,256
