@@ -108,7 +108,10 @@ mode both clocks run at 10 ns. The chain order is written to
 Power
 -----
 
-Supply pins (VDD, VSS) are on M9. Signal routing uses M1 to M7 only, so the
-core's M8 and M9 can pass over the block. The static IR-drop limit is 2% per
-rail at the block's pins, with 4 mW for each SRAM. The drop of the core's
-own grid comes on top and must be budgeted there.
+Supply pins (VDD, VSS) are ten full-height M9 stripes each. Signal routing
+uses M1 to M7 only, so the core's M8 and M9 can pass over the block. The
+static IR-drop limit is 2% per rail at the block's pins. The analysis adds
+the 4 mW allowance of each SRAM to the macro's own power from the workload,
+so each SRAM is taken at about 8.4 mW, and the nine SRAMs draw about 76 of
+the block's 84 mW. The drop of the core's own grid comes on top of the
+block's and must be budgeted there.
