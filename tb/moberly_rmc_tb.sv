@@ -1700,7 +1700,38 @@ module moberly_rmc_tb;
         $display("FIGURE %s_lane_bins_per_cycle %0.4f", name, lane_bins_per_cycle);
     endtask
 
+    // The served lane is granted alone twice, so the round robin searches
+    // from the waiting lane next. The contender and the waiting lane then
+    // close four-group CUs in one vector, and the waiting lane follows with
+    // two one-bin CUs, the second of which must wait for a free bank.
+    task automatic merge_order_case(int rotation, output logic [31:0] stall_queue);
+        int served;
+        int contender;
+        int waiting;
+        served = (rotation + 1) % LANES;
+        contender = rotation % LANES;
+        waiting = (rotation + 2) % LANES;
+
+        write_register(ADDR_STALL_QUEUE, 0);
+        for (int index = 0; index < 2; index++) begin
+            push_one_bin_cu(served, 9, random.between(64, 4000));
+            stream.flush(1'b0);
+            stream.push_idle(30);
+        end
+        for (int element = 0; element < 4; element++) begin
+            stream.push_element(contender, 4 * element, 3, 1, random.between(32, 96), element == 3);
+            stream.push_element(waiting, 4 * element + 1, 4, 1, random.between(32, 96), element == 3);
+        end
+        push_one_bin_cu(waiting, 8 * 6 + 4, random.between(64, 4000));
+        push_one_bin_cu(waiting, 8 * 7 + 4, random.between(64, 4000));
+        stream.flush(1'b0);
+        wait_quiet();
+        read_register(ADDR_STALL_QUEUE, stall_queue);
+    endtask
+
     task automatic test_burst();
+        logic [31:0] stall_queue[LANES];
+
         stream.scramble_unread = 1'b0;
         stream.push_init_stream('1, 0);
         wait_quiet();
@@ -1777,6 +1808,24 @@ module moberly_rmc_tb;
         end
         stream.flush(1'b1);
         measure_burst("burst_one_bin_cus");
+
+        // MERGE ORDER AFTER A LONE LANE
+        // The lanes are alike and the search order turns with them, so the
+        // case gives one STALL_QUEUE count in all four rotations.
+        for (int rotation = 0; rotation < LANES; rotation++) begin
+            merge_order_case(rotation, stall_queue[rotation]);
+            $display("STALL_QUEUE %0d for the merge order case with lane %0d served alone", stall_queue[rotation],
+                     (rotation + 1) % LANES);
+        end
+        if (stall_queue[0] == 0) begin
+            fail("bench stimulus: the merge order case raised no queue stall");
+        end
+        for (int rotation = 1; rotation < LANES; rotation++) begin
+            if (stall_queue[rotation] !== stall_queue[0]) begin
+                fail($sformatf("merge order: STALL_QUEUE %0d after lane %0d was served alone, %0d after lane 1",
+                               stall_queue[rotation], (rotation + 1) % LANES, stall_queue[0]));
+            end
+        end
         finish_run();
     endtask
 
