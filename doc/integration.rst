@@ -85,6 +85,11 @@ The ready outputs (``bin_ready``, ``init_ready``) and ``scale_valid`` come
 from registers, and no input reaches an output through logic. Inputs are
 timed with a BUFx4_ASAP7_75t_L driver and outputs with a 5 fF load.
 
+Inside the block, hold at FF has 7.1 ps of margin and setup at SS 74.7 ps
+(run 09). A chip-level timing run that reads the Liberty views in place of
+the netlist can see hold a few picoseconds better than flat timing does, so
+hold at the block's edges should be judged on the netlist with its SPEF.
+
 Producer rules
 --------------
 

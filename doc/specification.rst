@@ -742,7 +742,8 @@ Runs
        transfer, and an access in the first cycle after each reset
    * - burst
      - one bucket at merge distances 1 to 4, back-to-back one-bin CUs, the
-       short-CU burst case; prints its figure
+       short-CU burst case with its figure, and the merge order after one
+       lane was granted alone, in all four rotations of the lanes
 
 Checked elsewhere
 ~~~~~~~~~~~~~~~~~

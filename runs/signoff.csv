@@ -8,16 +8,16 @@ moberly_rmc,bench_marker_to_last_scale_max,173
 moberly_rmc,bench_stall_egress_cycles,0
 moberly_rmc,bench_stall_queue_cycles,2
 moberly_rmc,bench_stall_refit_cycles,335
-moberly_rmc,cell_area_um2,7590.65
+moberly_rmc,cell_area_um2,7575.39
 moberly_rmc,core_area_um2,16191.5
 moberly_rmc,die_area_um2,17331.8
 moberly_rmc,excepted_endpoints,568
 moberly_rmc,exceptions,15
-moberly_rmc,hold_slack_ns,0.007307
+moberly_rmc,hold_slack_ns,0.007129
 moberly_rmc,max_delays_ns,11.25
 moberly_rmc,period_ns,1.25
-moberly_rmc,power_mw,84.0264
-moberly_rmc,setup_slack_ns,0.075193
+moberly_rmc,power_mw,84.0315
+moberly_rmc,setup_slack_ns,0.074715
 moberly_rmc,synth_cells,35454
 moberly_rmc,timed_endpoints,48984
-moberly_rmc,wire_length_um,288070
+moberly_rmc,wire_length_um,287951

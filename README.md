@@ -8,50 +8,67 @@ refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C).
 
-![Routed layout, run 07: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
+![Routed layout, run 09: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
 The picture is made by `make readme-picture` from the routed layout.
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it and the commit of that run.
-Sign-off figures are from the whole sign-off run 07 on the layout of commit
-3b0265e.
+Sign-off figures are from the whole sign-off run 09 on the layout of commit
+7fc351c, which gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +75.2 ps, worst of both modes | 07, 3b0265e |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.3 ps | 07, 3b0265e |
-| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 292 ps at SS, 173 ps at FF | 06, 3b0265e |
-| SRAM clock lead over their registers at FF | >= 50 ps | 56.4 ps | 06, 3b0265e |
-| Port budgets, drivers and loads | as specified | sign-off sdc, constrained and clocks pass | 07, 3b0265e |
-| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 07, 3b0265e |
-| Marker to last scale | <= 1,200 cycles | 173 | 07, 3b0265e |
-| Bit-exact scales and sums | RTL and every netlist | 11 of 11 runs on RTL, 22 of 22 on the synthesized and routed netlists | 07, 3b0265e |
-| Static IR drop, 4 mW per SRAM | <= 2% per rail | 2.76% VDD, 2.24% VSS (fails) | 07, 3b0265e |
-| SLVT share | <= 28% of cells | 0% (LVT only) | 06, 3b0265e |
-| Outline | 3:2, long west and east edges, 53% | 104.1 x 155.5 um core, 53.3% at floorplan, 63% placed | 07, 3b0265e |
-| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 07, 3b0265e |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 07, 3b0265e |
-| Power at TT, sustained workload | none | 84.0 mW | 07, 3b0265e |
-| Cells | about 50,000 placed | 35,454 synthesized, 43,421 placed without fill | 07, 3b0265e |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +74.7 ps, worst of both modes | 09, 7fc351c |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.1 ps at FF, +25.2 ps at SS | 09, 7fc351c |
+| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 294.7 ps at SS, 173.9 ps at FF | 09, 7fc351c |
+| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps | 09, 7fc351c |
+| Port budgets, drivers and loads, port register skew | as specified | sign-off sdc, constrained and clocks pass, port skew 11.1 ps | 09, 7fc351c |
+| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 09, 7fc351c |
+| Marker to last scale | <= 1,200 cycles | 173 | 09, 7fc351c |
+| Bit-exact scales and sums | RTL and every netlist | 11 of 11 runs on RTL, 22 of 22 on the synthesized and routed netlists | 09, 7fc351c |
+| Static IR drop, 4 mW per SRAM | <= 2% per rail | 1.02% VDD, 1.10% VSS (estimate) | 09, 7fc351c |
+| SLVT share | <= 28% of cells | 0% (LVT only) | 09, 7fc351c |
+| Outline | 3:2, long west and east edges, 53% | 104.1 x 155.5 um core, 53.3% at floorplan, 63% placed | 09, 7fc351c |
+| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 09, 7fc351c |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 09, 7fc351c |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 09, 7fc351c |
+| Mutants caught | >= 85% | 27 of 30 (90%) | 09, 7fc351c |
+| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 09, 7fc351c |
+| Cells | about 50,000 placed | 35,454 synthesized, 43,256 placed without fill | 09, 7fc351c |
 
 ## Status
 
-Not signed off. The whole sign-off run passes every check but the static IR
-drop, which stands in signoff/pending with its figures; the grid over the
-SRAM spine is being reworked.
+Signed off. The whole sign-off run 09 gives SIGNOFF PASS with nothing
+pending, and the project's own checks (`make checks`) pass on the same
+layout.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
-constraints for both modes, synthesis, floorplan, scan, clock tree, routing,
-GDS, LEF and Liberty views, and every sign-off check but the IR drop.
+constraints for both modes, synthesis, floorplan, power grid, scan, clock
+tree, routing, GDS, LEF and Liberty views, every sign-off check and the own
+checks.
 
-Open: static IR drop.
+Open: nothing is pending. The known limits of what was checked are:
+
+- The SRAM model is typical only, so every SRAM timing figure, the power and
+  the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW, its
+  Liberty power from the workload plus the specification's 4 mW.
+- DRC ran on the command's sample of 36 of 176 windows, and on two more
+  samples of 36 in run 08. The other windows were not checked.
+- Hold at FF has 7.1 ps of margin. A chip-level timing run that reads the
+  block's views should keep a few picoseconds for the difference between
+  flat and view-based hold.
+- Three mutants survive. Each is shown in run 09 to change nothing at the
+  ports, and no test can catch them.
+- The placed design has 43,256 cells, under the 50,000 estimated. Four lanes
+  is the most that the specification allows, and no logic is added for size.
+- Current density is not checked, since the kit gives no limit.
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
 reason from a report, a review or a failing test. The core outline at freeze
 is 104.112 x 155.52 um in a die of 108.432 x 159.84 um. CI measures coverage
-from here on (99.7% of lines and branches in run 07).
+from here on.
 
 The block is flat, with one level, so the sign-off tool's levels check and
 flat timing across a hierarchy do not apply. The own checks that stand
@@ -62,12 +79,19 @@ the clock insertion and SRAM lead.
 ## Building and testing
 
 The test command is `bash scripts/ci.sh`. It runs the sign-off command's
-lock, design, bench and mutant checks, the flow through detailed placement,
-equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF and the floorplan check.
+lock, design, bench, coverage and mutant checks, the flow through detailed
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed DEF and the floorplan check.
 
+- `make signoff`: rebuilds every result from the checkout, then runs the
+  whole sign-off and the own checks (the sign-off run took 35 minutes in
+  run 09).
+- `make layout`: the routed layout (build/layout: final.gds, final.def,
+  final.v, final.spef) and the hand-off views (build/views: LEF, Liberty at
+  SS and FF, SPEF, and the SDC that wrote them).
 - `make synth`, `make place`: synthesis and the layout through detailed
   placement, into build/ (make it a link to a scratch folder).
+- `make checks`: the own checks on the routed layout.
 - `make eqcheck NETLIST=...`: equivalence of a netlist with the RTL.
 - `bash scripts/run_bench.sh`: every testbench run on RTL in Verilator.
 
