@@ -14,6 +14,7 @@ module moberly_rmc_tb;
     localparam int READY_LOW_AFTER_RELEASE = 2 + CLEAR_CYCLES;
     localparam int LAST_SCALE_LIMIT = 1200;
     localparam int CFG_TIMEOUT = 2000;                 // cfg_clk cycles for one handshake phase
+    localparam real CFG_DRIVE_NS = 1.0;                // register port inputs change after the edge
     localparam int PROGRESS_TIMEOUT = 20000;           // clk cycles without any transfer
     localparam int QUIET_TIMEOUT = 60000;
     localparam longint RUN_CYCLE_LIMIT = 1000000;
@@ -570,6 +571,9 @@ module moberly_rmc_tb;
     // REGISTER PORT
     // A transfer lost to cfg_rst_n returns with acknowledged low. A write
     // enters the model at its acknowledge, unless a core reset came during it.
+    // The port's inputs change CFG_DRIVE_NS after a cfg_clk edge. Driven at
+    // the edge itself from this task, Verilator let the block take them at
+    // that edge, one cycle before the simulator of the own checks did.
     task automatic cfg_access(input bit write, input logic [3:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acknowledged);
         int waited;
@@ -582,6 +586,7 @@ module moberly_rmc_tb;
         @(posedge cfg_clk);
         cfg_generation = cfg_reset_count;
         core_generation = core_reset_count;
+        #(CFG_DRIVE_NS);
         cfg_write <= write;
         cfg_addr <= address;
         cfg_wdata <= data;
@@ -600,6 +605,7 @@ module moberly_rmc_tb;
         end
         if (waited >= CFG_TIMEOUT) begin
             fail($sformatf("register %0d: no acknowledge in %0d cfg_clk cycles", address, CFG_TIMEOUT));
+            #(CFG_DRIVE_NS);
             cfg_req <= 1'b0;
             cfg_busy = 1'b0;
             return;
@@ -625,6 +631,7 @@ module moberly_rmc_tb;
                 fail($sformatf("register %0d: cfg_rdata changed while cfg_ack was high", address));
             end
         end
+        #(CFG_DRIVE_NS);
         cfg_req <= 1'b0;
 
         waited = 0;
@@ -639,6 +646,7 @@ module moberly_rmc_tb;
         if (waited >= CFG_TIMEOUT) begin
             fail($sformatf("register %0d: cfg_ack stayed high after cfg_req fell", address));
         end
+        #(CFG_DRIVE_NS);
         cfg_write <= cfg_noise.chance(1, 2);
         cfg_addr <= cfg_noise.below(16);
         cfg_wdata <= cfg_noise.next();
