@@ -2,7 +2,7 @@ name,figure,value
 moberly_rmc,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
-moberly_rmc,bench_cycles,56983
+moberly_rmc,bench_cycles,63175
 moberly_rmc,bench_lane_bins_per_cycle,0.9706
 moberly_rmc,bench_marker_to_last_scale_max,173
 moberly_rmc,bench_stall_egress_cycles,0
@@ -16,7 +16,7 @@ moberly_rmc,exceptions,15
 moberly_rmc,hold_slack_ns,0.007129
 moberly_rmc,max_delays_ns,11.25
 moberly_rmc,period_ns,1.25
-moberly_rmc,power_mw,84.0315
+moberly_rmc,power_mw,84.0312
 moberly_rmc,setup_slack_ns,0.074715
 moberly_rmc,synth_cells,35454
 moberly_rmc,timed_endpoints,48984

@@ -112,3 +112,13 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,256
+   * - 10 register port driver
+     - e13a0a0
+     - whole sign-off, SIGNOFF PASS
+     - +74.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,256

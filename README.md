@@ -8,39 +8,40 @@ refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C).
 
-![Routed layout, run 09: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
+![Routed layout, runs 09 and 10: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
 The picture is made by `make readme-picture` from the routed layout.
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it and the commit of that run.
-Sign-off figures are from the whole sign-off run 09 on the layout of commit
-7fc351c, which gave SIGNOFF PASS.
+Sign-off figures are from the whole sign-off run 10 of commit e13a0a0,
+which gave SIGNOFF PASS. Its layout is that of run 09 (commit 7fc351c),
+rebuilt unchanged.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +74.7 ps, worst of both modes | 09, 7fc351c |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.1 ps at FF, +25.2 ps at SS | 09, 7fc351c |
-| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 294.7 ps at SS, 173.9 ps at FF | 09, 7fc351c |
-| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps | 09, 7fc351c |
-| Port budgets, drivers and loads, port register skew | as specified | sign-off sdc, constrained and clocks pass, port skew 11.1 ps | 09, 7fc351c |
-| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 09, 7fc351c |
-| Marker to last scale | <= 1,200 cycles | 173 | 09, 7fc351c |
-| Bit-exact scales and sums | RTL and every netlist | 11 of 11 runs on RTL, 22 of 22 on the synthesized and routed netlists | 09, 7fc351c |
-| Static IR drop, 4 mW per SRAM | <= 2% per rail | 1.02% VDD, 1.10% VSS (estimate) | 09, 7fc351c |
-| SLVT share | <= 28% of cells | 0% (LVT only) | 09, 7fc351c |
-| Outline | 3:2, long west and east edges, 53% | 104.1 x 155.5 um core, 53.3% at floorplan, 63% placed | 09, 7fc351c |
-| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 09, 7fc351c |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 09, 7fc351c |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 09, 7fc351c |
-| Mutants caught | >= 85% | 27 of 30 (90%) | 09, 7fc351c |
-| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 09, 7fc351c |
-| Cells | about 50,000 placed | 35,454 synthesized, 43,256 placed without fill | 09, 7fc351c |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +74.7 ps, worst of both modes | 10, e13a0a0 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.1 ps at FF, +25.2 ps at SS | 10, e13a0a0 |
+| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 294.7 ps at SS, 173.9 ps at FF | 10, e13a0a0 |
+| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps | 10, e13a0a0 |
+| Port budgets, drivers and loads, port register skew | as specified | sign-off sdc, constrained and clocks pass, port skew 11.1 ps | 10, e13a0a0 |
+| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 10, e13a0a0 |
+| Marker to last scale | <= 1,200 cycles | 173 | 10, e13a0a0 |
+| Bit-exact scales and sums | RTL and every netlist | 11 of 11 runs on RTL, 22 of 22 on the synthesized and routed netlists | 10, e13a0a0 |
+| Static IR drop, 4 mW per SRAM | <= 2% per rail | 1.02% VDD, 1.10% VSS (estimate) | 10, e13a0a0 |
+| SLVT share | <= 28% of cells | 0% (LVT only) | 10, e13a0a0 |
+| Outline | 3:2, long west and east edges, 53% | 104.1 x 155.5 um core, 53.3% at floorplan, 63% placed | 10, e13a0a0 |
+| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 10, e13a0a0 |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 10, e13a0a0 |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10, e13a0a0 |
+| Mutants caught | >= 85% | 27 of 30 (90%) | 10, e13a0a0 |
+| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 10, e13a0a0 |
+| Cells | about 50,000 placed | 35,454 synthesized, 43,256 placed without fill | 10, e13a0a0 |
 
 ## Status
 
-Signed off. The whole sign-off run 09 gives SIGNOFF PASS with nothing
+Signed off. The whole sign-off run 10 gives SIGNOFF PASS with nothing
 pending, and the project's own checks (`make checks`) pass on the same
 layout.
 
@@ -59,8 +60,8 @@ Open: nothing is pending. The known limits of what was checked are:
 - Hold at FF has 7.1 ps of margin. A chip-level timing run that reads the
   block's views should keep a few picoseconds for the difference between
   flat and view-based hold.
-- Three mutants survive. Each is shown in run 09 to change nothing at the
-  ports, and no test can catch them.
+- Three mutants survive. Run 09 shows that none of them changes what the
+  ports see, so no test can catch them.
 - The placed design has 43,256 cells, under the 50,000 estimated. Four lanes
   is the most that the specification allows, and no logic is added for size.
 - Current density is not checked, since the kit gives no limit.
