@@ -57,3 +57,8 @@ power, 84.0312 against 84.0315 mW. The same three mutants survive.
 
 The own checks (`make checks`) passed again on this commit and layout, with
 the figures of run 09.
+
+A third whole run of the same layout, with the row ``limit-cells`` of the
+project's own in signoff/pending, also gave SIGNOFF PASS and the same
+figures. The row records that the sign-off limits plan 100,000 cells where
+the block is estimated at about 50,000 placed cells.

@@ -41,16 +41,18 @@ rebuilt unchanged.
 
 ## Status
 
-Signed off. The whole sign-off run 10 gives SIGNOFF PASS with nothing
-pending, and the project's own checks (`make checks`) pass on the same
-layout.
+Signed off. The whole sign-off run 10 gives SIGNOFF PASS, and the
+project's own checks (`make checks`) pass on the same layout.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, GDS, LEF and Liberty views, every sign-off check and the own
 checks.
 
-Open: nothing is pending. The known limits of what was checked are:
+Open: no check fails. signoff/pending holds one row of the project's own,
+which the sign-off command does not judge. The sign-off limits plan 100,000
+cells, twice the block's estimate of about 50,000 placed cells, so the size
+check allows up to 150,000. The known limits of what was checked are:
 
 - The SRAM model is typical only, so every SRAM timing figure, the power and
   the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW, its
