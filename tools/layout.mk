@@ -98,25 +98,30 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/stream_gds.py
 		-- $(KLAYOUT) -zz -r flow/stream_gds.py $(gds_settings) -rd def_file=$< -rd gds_file=$@
 
 # PICTURES
+# $(call draw_picture,DEF,PNG,WIDTH,LOG)
+define draw_picture
+	env $(layout_env) PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(4) 2>&1
+endef
+
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.tcl
-	env $(layout_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
-		> $(LAYOUT_DIR)/logs/picture.log 2>&1
+	$(call draw_picture,$<,$@,1200,$(LAYOUT_DIR)/logs/picture.log)
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
-	env $(layout_env) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1
+	$(call draw_picture,$<,$@,800,$(LAYOUT_DIR)/logs/final_picture.log)
 
 # The README's picture is committed, so it is made only on request.
 .PHONY: readme-picture
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
-	env $(layout_env) PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/readme_picture.log 2>&1
+	$(call draw_picture,$<,doc/layout.png,360,$(LAYOUT_DIR)/logs/readme_picture.log)
 
 # VIEWS
 # Each corner's timing view is written in a session of its own, from the SDC
 # without its set_driving_cell lines, which would add the port driver's delay
 # to every arc of the model.
 views_sdc = $(VIEWS_DIR)/constraints/$(notdir $(LAYOUT_SDC))
+views_boundary = $(VIEWS_DIR)/constraints/boundary.sdc
+views_inputs = $(views_sdc) $(views_boundary) $(SDC_HELPER) flow/views.tcl $(layout_common)
 
 $(views_sdc): $(LAYOUT_SDC) constraints/boundary.sdc
 	mkdir -p $(@D)
@@ -125,10 +130,12 @@ $(views_sdc): $(LAYOUT_SDC) constraints/boundary.sdc
 	grep -q '^set_driving_cell' constraints/boundary.sdc
 	! grep -q 'set_driving_cell' $(@D)/boundary.sdc
 
+$(views_boundary): $(views_sdc) ;
+
 views_env = $(layout_env) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(views_sdc)
 
-$(VIEWS_DIR)/moberly_rmc_%.lib: $(LAYOUT_DIR)/final.odb $(views_sdc) flow/views.tcl $(layout_common)
-	scripts/stage.sh -o $@ $(foreach file,$< $(views_sdc) flow/views.tcl $(layout_common),-i $(file)) \
+$(VIEWS_DIR)/moberly_rmc_%.lib: $(LAYOUT_DIR)/final.odb $(views_inputs)
+	scripts/stage.sh -o $@ $(foreach file,$< $(views_inputs),-i $(file)) \
 		-s "$(views_env) VIEW_CORNER=$*" -l $(VIEWS_DIR)/logs/$*.log \
 		-- env $(views_env) VIEW_CORNER=$* $(LAYPNR) -exit flow/views.tcl
 
@@ -152,6 +159,6 @@ check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_NETLIST) scripts/check_floorpl
 	env $(layout_env) $(LAYPNR) -exit scripts/check_floorplan.tcl
 
 # Sign-off's timing, electrical and clock checks on the routed DEF, between
-# layouts. The whole sign-off run is the integrator's.
+# layouts. The whole run is `make signoff`.
 layout-check: $(LAYOUT_DIR)/final.def
 	signoff run signoff/moberly_rmc.toml --only slack,electrical,clocks --out $(LAYOUT_CHECK_DIR)
