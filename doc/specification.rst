@@ -483,10 +483,13 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-Synthesis is expected to give about 11,500 flops and 18,000 other cells.
-With scan, the clock tree, repair and hold buffers this becomes 40,000 to
-50,000 placed cells, about 8,300 um2. The nine fakeregfile_128x64 macros
-(8.36 x 33.6 um each) add 9 x 280.9 = 2,528 um2.
+The planned size is the measured one. With four lanes, the most that the
+requirements allow, synthesis gives 35,454 cells, and scan, the clock tree,
+repair and hold buffers bring the placed design to 43,256 cells without
+fill (run 10). The starting estimate, before any synthesis, was about 11,500
+flops and 18,000 other cells from synthesis and 40,000 to 50,000 placed
+cells, about 8,300 um2. The nine fakeregfile_128x64 macros (8.36 x 33.6 um
+each) add 9 x 280.9 = 2,528 um2.
 
 - Core area at 53% utilization: (8,300 + 2,528) / 0.53 = 20,430 um2.
 - Outline 3:2, taller than wide: W x 1.5 W = 20,430 gives W = 117 um and
@@ -494,13 +497,18 @@ With scan, the clock tree, repair and hold buffers this becomes 40,000 to
 - Four lane bands stacked north to south, lane 0 at the north, each 175 / 4,
   about 43 um tall.
 
-The outline is fixed from the measured area at RTL freeze and then joins the
-sign-off limits. The sizes above were the starting point. The synthesized
-netlist with clock gates (35,463 cells) holds 6,107 um2 of standard cells,
-well under the estimate, so the floorplan stage sizes the core from that
-figure: (6,107 + 2,528) / 0.53 = 16,290 um2, snapped to rows and tracks as
-104.1 x 155.5 um (53.3%), and the bands are 38.9 um tall. The SRAM spine then
-leaves about 5 um between SRAMs in a column.
+The sizes in this list were the starting point. The synthesized netlist at
+RTL freeze (35,463 cells with clock gates) holds 6,107 um2 of standard
+cells, well under the estimate, so the floorplan stage sizes the core from
+that figure: (6,107 + 2,528) / 0.53 = 16,290 um2, snapped to rows and tracks
+as 104.1 x 155.5 um (53.3%), and the bands are 38.9 um tall. The SRAM spine
+then leaves about 5 um between SRAMs in a column. This outline was fixed at
+RTL freeze and stands in the sign-off limits as a die area of at most
+17,332 um2 (108.432 x 159.84 um).
+
+The sign-off limits cap the synthesized netlist at 100,000 cells. That is a
+ceiling, twice the starting estimate, because synthesis settings alone can
+move a count by half, and not a planned size.
 
 Placement
 ~~~~~~~~~

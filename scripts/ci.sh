@@ -33,7 +33,7 @@ step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_f
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make place
-step equivalence make eqcheck NETLIST=build/layout/place.v
+step equivalence make equivalence NETLIST=build/layout/place.v
 step early signoff run signoff/moberly_rmc.toml --early build/layout/place.def --out build/signoff/ci_early
 step floorplan make check-floorplan
 

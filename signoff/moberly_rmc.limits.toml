@@ -68,3 +68,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_bins_per_cycle"
 min = 0.9
+
+# Outline fixed at RTL freeze: die 108.432 x 159.84 um (core 104.112 x 155.52 um at 53% utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 17332

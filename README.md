@@ -37,7 +37,7 @@ rebuilt unchanged.
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10, e13a0a0 |
 | Mutants caught | >= 85% | 27 of 30 (90%) | 10, e13a0a0 |
 | Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 10, e13a0a0 |
-| Cells | about 50,000 placed | 35,454 synthesized, 43,256 placed without fill | 10, e13a0a0 |
+| Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized, 43,256 placed without fill | 10, e13a0a0 |
 
 ## Status
 
@@ -49,10 +49,8 @@ constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, GDS, LEF and Liberty views, every sign-off check and the own
 checks.
 
-Open: no check fails. signoff/pending holds one row of the project's own,
-which the sign-off command does not judge. The sign-off limits plan 100,000
-cells, twice the block's estimate of about 50,000 placed cells, so the size
-check allows up to 150,000. The known limits of what was checked are:
+Open: no check fails and signoff/pending is empty. The known limits of
+what was checked are:
 
 - The SRAM model is typical only, so every SRAM timing figure, the power and
   the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW, its
@@ -64,8 +62,9 @@ check allows up to 150,000. The known limits of what was checked are:
   flat and view-based hold.
 - Three mutants survive. Run 09 shows that none of them changes what the
   ports see, so no test can catch them.
-- The placed design has 43,256 cells, under the 50,000 estimated. Four lanes
-  is the most that the specification allows, and no logic is added for size.
+- The placed design has 43,256 cells, under the starting estimate of
+  50,000. Four lanes is the most that the specification allows, and no logic
+  is added for size.
 - Current density is not checked, since the kit gives no limit.
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
@@ -95,7 +94,7 @@ sign-off on the placed DEF and the floorplan check.
 - `make synth`, `make place`: synthesis and the layout through detailed
   placement, into build/ (make it a link to a scratch folder).
 - `make checks`: the own checks on the routed layout.
-- `make eqcheck NETLIST=...`: equivalence of a netlist with the RTL.
+- `make equivalence NETLIST=...`: equivalence of a netlist with the RTL.
 - `bash scripts/run_bench.sh`: every testbench run on RTL in Verilator.
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout
