@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set input_db $results_dir/9_detail_route.odb
+set input_db $results_dir/10_eco.odb
 set analysis_corners {ss ff}
 source flow/read_design.tcl
 set clock_tree_built 1
@@ -21,6 +21,8 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] $results_dir/fina
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+foreach corner $analysis_corners {
+    read_spef -corner $corner $results_dir/final.spef
+}
 set stage_name final
 source flow/report_stage.tcl

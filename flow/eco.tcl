@@ -1,0 +1,183 @@
+source flow/settings.tcl
+set input_db $results_dir/9_detail_route.odb
+set analysis_corners {ss ff}
+source flow/read_design.tcl
+set clock_tree_built 1
+set eco_report $reports_dir/eco.rpt
+
+# PARASITICS
+# The routed wires are extracted as at sign-off: the platform's wire and via
+# values, the extraction rules' values for M8 and M9, and one SPEF read into
+# each corner.
+proc extract_routed {spef_file} {
+    global platform_dir supply_layer_resistance analysis_corners
+    source $platform_dir/setRC.tcl
+    foreach {layer resistance} $supply_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+    foreach corner $analysis_corners {
+        read_spef -corner $corner $spef_file
+    }
+}
+
+proc slack_line {label} {
+    global analysis_corners
+    set fields [list $label]
+    foreach corner $analysis_corners {
+        lappend fields [format "%s setup %.1f hold %.1f" $corner \
+            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+    return [join $fields "  "]
+}
+
+proc limit_count {} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {\(VIOLATED\)} $report]
+}
+
+extract_routed $reports_dir/eco_before.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# BEFORE
+# The functional constraints hold scan_en low. The repair then frees it, as
+# every layout stage does, so that the shift paths are timed and repaired too.
+set report [open $eco_report w]
+puts $report [slack_line "before, scan_en low: "]
+unset_case_analysis [get_ports scan_en]
+puts $report [slack_line "before, scan_en free:"]
+set limits_before [limit_count]
+puts $report "before: $limits_before slew, capacitance and fanout violations"
+close $report
+tee -file $reports_dir/eco_before_paths.rpt -quiet {
+    report_checks -path_delay min_max -group_path_count 5 -fields {slew capacitance fanout} -digits 1
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Cells are neither moved nor placed again, and the clock tree stays as built.
+# Only new and resized cells are legalized afterwards. Hold repair pads only
+# the ends under the flow's margin. Without -hold_missed_only the repair also
+# pads ends that already meet it, so the stage would never settle.
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+        lappend added "$name $master"
+    } elseif {[dict get $masters_before $name] ne $master} {
+        lappend resized "$name [dict get $masters_before $name] $master"
+    }
+}
+set removed 0
+set names_after [dict create]
+foreach inst [$block getInsts] {
+    dict set names_after [$inst getName] 1
+}
+foreach name [dict keys $masters_before] {
+    if {![dict exists $names_after $name]} {
+        incr removed
+    }
+}
+
+set report [open $eco_report a]
+puts $report "repair: [llength $added] cells added, [llength $resized] resized, $removed removed"
+foreach line $added {
+    puts $report "added $line"
+}
+foreach line $resized {
+    puts $report "resized $line"
+}
+close $report
+
+if {[llength $added] == 0 && [llength $resized] == 0 && $removed == 0} {
+    # NOTHING TO REPAIR
+    global_route -end_incremental
+    puts "eco: nothing to repair, the routed database is passed on unchanged"
+    set report [open $eco_report a]
+    puts $report "nothing to repair, the routed database is passed on unchanged"
+    close $report
+    file copy -force $input_db $results_dir/10_eco.odb
+    file mtime $results_dir/10_eco.odb [clock seconds]
+    exit
+}
+
+# LEGALIZE
+set changed [dict create]
+foreach line [concat $added $resized] {
+    dict set changed [lindex $line 0] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTE
+# Every net on a new or resized cell loses its wires, so that the router
+# does not keep a stub that ends at an old pin position.
+set touched [dict create]
+foreach name [dict keys $changed] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+global_connect
+check_supply_pins
+
+set drc_file $reports_dir/eco_drc.rpt
+detailed_route -output_drc $drc_file -verbose 1
+set drc_report [open $drc_file]
+set markers [regexp -all -line {^\s*violation type} [read $drc_report]]
+close $drc_report
+if {$markers > 0} {
+    error "$markers routing violations left after the ECO, see $drc_file"
+}
+set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+if {$antenna_count > 0} {
+    error "$antenna_count antenna violations after the ECO"
+}
+
+# AFTER
+extract_routed $reports_dir/eco_after.spef
+set report [open $eco_report a]
+puts $report "rerouted [dict size $touched] nets"
+puts $report [slack_line "after, scan_en free: "]
+puts $report "after: [limit_count] slew, capacitance and fanout violations"
+set_case_analysis 0 [get_ports scan_en]
+puts $report [slack_line "after, scan_en low:  "]
+close $report
+unset_case_analysis [get_ports scan_en]
+check_endpoints
+write_db $results_dir/10_eco.odb
