@@ -74,7 +74,30 @@ $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/8_global_route.odb flow/detail_r
 	$(call layout_stage,$@,flow/detail_route.tcl,$< $(layout_timing))
 	$(call layout_sdc_check,$@)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/finish.tcl \
+# The ECO stage times the routed wires at sign-off's extraction, repairs what
+# misses the flow's margins and routes the changes. The mode report times
+# both modes at SS and FF before and after it.
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/eco.tcl \
+		$(layout_timing) $(layout_common)
+	$(call layout_stage,$@,flow/eco.tcl,$< $(layout_timing))
+	$(call layout_sdc_check,$@)
+	@grep -v '^added\|^resized' $(LAYOUT_DIR)/reports/eco.rpt
+
+eco_mode_inputs = $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/10_eco.odb flow/mode_timing.tcl \
+	constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc $(SDC_HELPER) $(layout_common)
+eco_mode_sessions = $(foreach db,9_detail_route 10_eco,$(foreach mode,func shift,\
+	env $(layout_env) MODE_DB=$(LAYOUT_DIR)/$(db).odb MODE_SDC=constraints/$(mode).sdc \
+	MODE_REPORT=$(LAYOUT_DIR)/reports/mode_$(db)_$(mode).rpt $(LAYPNR) -exit flow/mode_timing.tcl \
+	&& cat $(LAYOUT_DIR)/reports/mode_$(db)_$(mode).rpt >> $(LAYOUT_DIR)/reports/eco_modes.part &&))
+
+$(LAYOUT_DIR)/reports/eco_modes.rpt: $(eco_mode_inputs)
+	rm -f $(LAYOUT_DIR)/reports/eco_modes.part
+	scripts/stage.sh -o $@ $(addprefix -i ,$(eco_mode_inputs)) -s "$(layout_env)" \
+		-l $(LAYOUT_DIR)/logs/eco_modes.log \
+		-- sh -c '$(eco_mode_sessions) mv $(LAYOUT_DIR)/reports/eco_modes.part $@'
+	@cat $@
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/10_eco.odb flow/finish.tcl \
 		$(layout_report) $(layout_timing) $(layout_common)
 	$(call layout_stage,$@,flow/finish.tcl,$< $(layout_report) $(layout_timing))
 	$(call layout_sdc_check,$@)
@@ -144,16 +167,17 @@ $(VIEWS_DIR)/moberly_rmc_ff.spef: $(VIEWS_DIR)/moberly_rmc_ff.lib ;
 
 # TARGETS
 .PHONY: floorplan global-place place layout-picture check-floorplan
-.PHONY: cts route final views layout layout-check
+.PHONY: cts route eco final views layout layout-check
 floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 global-place: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.v
 layout-picture: $(LAYOUT_DIR)/place.png
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/9_detail_route.odb
+eco: $(LAYOUT_DIR)/10_eco.odb $(LAYOUT_DIR)/reports/eco_modes.rpt
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds
 views: $(VIEWS_DIR)/moberly_rmc_ss.lib $(VIEWS_DIR)/moberly_rmc_ff.lib $(VIEWS_DIR)/moberly_rmc.lef
-layout: final views $(LAYOUT_DIR)/final.png
+layout: eco final views $(LAYOUT_DIR)/final.png
 
 check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl
 	env $(layout_env) $(LAYPNR) -exit scripts/check_floorplan.tcl
