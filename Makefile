@@ -18,11 +18,13 @@ include tools/checks.mk
 # command and the project's own checks. Both always run, and the target fails
 # if either does.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: layout
 	status=0; \
-	signoff run signoff/moberly_rmc.toml --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/moberly_rmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
