@@ -29,6 +29,23 @@ signoff: layout
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# RELEASE
+# Only a commit is released, so a working tree with changes to tracked files
+# stops the target. Every result is removed and rebuilt, the hand-off set is
+# gathered and timed, and the whole sign-off runs with its release bars
+# beside the own checks.
+.PHONY: release
+release:
+	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
+		echo "release: the working tree differs from its commit" >&2; exit 1; fi
+	$(MAKE) clean
+	$(MAKE) layout
+	$(MAKE) handoff-timing view-timing
+	status=0; \
+	signoff run signoff/moberly_rmc.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 # HAND-OFF TIMING
 # A fresh timer session for each mode and corner reads the hand-off set and
 # the kit's Liberty alone. A session that stops early prints no slack line and
@@ -56,6 +73,43 @@ handoff-timing: handoff
 	done; done; \
 	cat $$table; exit $$failed
 
+# VIEW TIMING
+# The Liberty views against flat timing of the routed netlist, port by port
+# at both corners, and the clock insertion of the routed netlist. They read
+# the layout and views as they find them and never build one.
+VIEW_TIMING_DIR ?= $(BUILD_DIR)/view_timing
+VIEW_TIMING_THREADS ?= 4
+view_timing_inputs = $(LAYOUT_DIR)/final.v $(foreach corner,ss ff,$(VIEWS_DIR)/moberly_rmc_$(corner).lib \
+	$(VIEWS_DIR)/moberly_rmc_$(corner).spef)
+view_timing_env = RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) COMPARE_DIR=$(VIEW_TIMING_DIR)
+view_timing_sta = $(STA) -no_init -no_splash -threads $(VIEW_TIMING_THREADS) -exit scripts/compare_views.tcl
+
+# $(call view_timing_session,SIDE,CORNER,LOG,OTHER SETTINGS)
+define view_timing_session
+	env $(view_timing_env) COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) $(4) $(view_timing_sta) > $(3) 2>&1 \
+		|| { tail -n 20 $(3); echo "view-timing: $(1) $(2) failed, see $(3)" >&2; exit 1; }
+endef
+
+.PHONY: view-timing clock-insertion
+view-timing:
+	@for file in $(view_timing_inputs); do \
+		if [ ! -f "$$file" ]; then echo "view-timing: $$file is missing" >&2; exit 1; fi; \
+	done
+	@rm -f $(addprefix $(VIEW_TIMING_DIR)/,flat_ss.txt flat_ff.txt view_ss.txt view_ff.txt budget_ss.txt budget_ff.txt differences.txt)
+	@mkdir -p $(VIEW_TIMING_DIR)/logs
+	@for corner in ss ff; do for side in flat view budget; do \
+		$(call view_timing_session,$$side,$$corner,$(VIEW_TIMING_DIR)/logs/$${side}_$$corner.log); \
+	done; done
+	@env $(view_timing_env) COMPARE_SIDE=table $(view_timing_sta)
+
+clock-insertion:
+	@mkdir -p $(VIEW_TIMING_DIR)/logs
+	@for mode in func shift; do for corner in ss ff; do \
+		log=$(VIEW_TIMING_DIR)/logs/insertion_$${mode}_$$corner.log; \
+		$(call view_timing_session,insertion,$$corner,$$log,COMPARE_MODE=$$mode); \
+		grep '^insertion' $$log || { echo "clock-insertion: no result in $$log" >&2; exit 1; }; \
+	done; done
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) \
-		$(HANDOFF_DIR) $(HANDOFF_WORK)
+		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR)
