@@ -48,3 +48,15 @@ reason = "held in a clk register while the acknowledge is high and taken on cfg_
 [[goal]]
 figure = "bench_marker_to_last_scale_max"
 max = 1200
+
+[[rebuilt]]
+committed = "views/moberly_rmc.lef"
+built = "build/views/moberly_rmc.lef"
+
+[[rebuilt]]
+committed = "views/moberly_rmc_ss.lib"
+built = "build/views/moberly_rmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/moberly_rmc_ff.lib"
+built = "build/views/moberly_rmc_ff.lib"
