@@ -1,64 +1,138 @@
 Moberly-RMC integration notes
 =============================
 
-Moberly-RMC is delivered as one flat hard macro. These notes are for the team
-that places it in the encoder core. Ports, formats and registers are in the
-interface specification, and the function in the specification.
+Moberly-RMC is delivered as one flat hard macro of 108.432 x 159.84 um. These
+notes are for the team that places it in the encoder core. Ports, formats,
+registers and the outcome of every conflict are in the interface
+specification, and the function in the specification.
 
-Views
------
+Hand-off set
+------------
 
-``make layout views`` builds everything from a clean checkout into build/.
+``make handoff`` builds the whole set from a clean checkout into
+build/handoff and writes ``manifest.txt`` beside it, with the size and
+SHA-256 of each file and the commit that it was built from. ``make release``
+builds the same set before it runs the release sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 18 50
 
-   * - View
-     - Where it is built
-   * - GDS
-     - ``build/layout/final.gds``, the kit's cells as instances; the nine
-       fakeregfile_128x64 macros are black boxes, as the kit ships no layout
-       for them
-   * - LEF abstract
-     - ``build/views/moberly_rmc.lef``
-   * - Liberty, SS and FF
-     - ``build/views/``, one file per corner, each written in a session of
-       its own from the constraints without the input driver lines
-   * - Netlist
-     - ``build/layout/final.v``
-   * - SPEF
-     - ``build/layout/final.spef``
-   * - Constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, with
-       ``constraints/boundary.sdc`` (drivers, loads and derates)
+   * - File
+     - Made by
+     - Contents
+   * - ``moberly_rmc.gds``
+     - ``make layout``
+     - Final layout with the kit's cells as instances. The nine
+       fakeregfile_128x64 macros are empty cells, since the kit ships no
+       layout for them.
+   * - ``moberly_rmc.lef``
+     - ``make views``
+     - Abstract, also committed in views/.
+   * - ``moberly_rmc.v``
+     - ``make layout``
+     - Routed netlist without fill and tap cells.
+   * - ``moberly_rmc_ss.spef``, ``moberly_rmc_ff.spef``
+     - ``make views``
+     - Extracted parasitics. The kit has one set of extraction rules, so the
+       two files hold the same values.
+   * - ``moberly_rmc_ss.lib``, ``moberly_rmc_ff.lib``
+     - ``make views``
+     - Timing views, each written in a session that loads its corner alone.
+       Also committed in views/.
+   * - ``moberly_rmc_func.sdc``, ``moberly_rmc_shift.sdc``
+     - ``make handoff``
+     - Constraints of each mode, readable without any other file.
+   * - ``moberly_rmc_scan_chains.txt``
+     - ``make place``
+     - Scan chain order, one line a flop (chain, position, clock, instance).
+
+The committed views in views/ are proven equal to the views of the signed-off
+database by every whole sign-off run.
+
+Constraints
+-----------
+
+The project's own SDC files take every port budget from the mean clock
+arrival at the block's registers through a helper of the sign-off tools,
+which the chip team does not have. The hand-off SDC of each mode is written
+from the routed database with that helper resolved. Every port delay is a
+number, and its ``-reference_pin`` is a literal register clock pin
+(``g_lane[2].u_lane.l3_estimate[15]$_DFF_P_/CLK`` for ``clk``,
+``u_config.held_wdata[7]$_DFFE_PP_/CLK`` for ``cfg_clk``). The timer takes
+that pin's arrival at whatever corner it loads, so one file serves SS and FF.
+The file starts with ``set_units -time ps -capacitance fF``.
+
+A fresh OpenSTA session that reads only the hand-off netlist, SPEF and SDC
+with the kit's Liberty gives these worst slacks (run 12, ``make
+handoff-timing``), against the whole sign-off run:
+
+======  ======  ===============  ===============
+Mode    Corner  Setup ps         Hold ps
+======  ======  ===============  ===============
+func    SS      +67.8 (+74.7)    +26.5 (+25.2)
+func    FF      +361.2 (+364.4)  +7.1 (+7.1)
+======  ======  ===============  ===============
+
+The setup difference at SS comes from the parasitics. The hand-off SPEF is
+the router's extraction, which holds 11% more wire capacitance than the
+extraction that sign-off makes from the same rules, so it is pessimistic.
+
+In shift mode the kit's ICGx2 model must be changed before OpenSTA can time
+it. With ``scan_en`` held at 1 the model's conditional falling-edge arc
+switches off the plain clock arc, so no rising edge passes any clock gate
+and 14,927 endpoints are left unconstrained. Sign-off times shift with the
+condition removed from its copy of the model.
 
 Clocks and resets
 -----------------
 
-- ``clk`` (800 MHz) and ``cfg_clk`` (100 MHz) are asynchronous. Both enter on
-  their own pins: ``clk`` at the middle of the west edge, ``cfg_clk`` on the
-  south edge.
-- The insertion delay of ``clk`` is held to 350 ps at SS and FF in both
-  modes, to balance with the binarizer and the search lanes, which share
-  single-cycle paths with the block. The context SRAMs are clocked ahead of
-  their registers by design (at least 50 ps at FF), which is internal and
-  not seen at the ports.
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous inputs, synchronized inside.
-  ``rst_n`` must stay low for at least 16 ``clk`` and 3 ``cfg_clk`` cycles,
-  ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. After ``rst_n`` the block
-  clears its sums for 128 cycles and keeps ``bin_ready`` and ``init_ready``
-  low meanwhile.
+``clk`` (800 MHz) enters at the middle of the west edge and ``cfg_clk``
+(100 MHz) on the south edge. They are asynchronous. The insertion delay
+below counts from the clock pin, with the BUFx4_ASAP7_75t_L port driver, to
+every register and SRAM clock pin, on the routed netlist with its SPEF (run
+13, ``make clock-insertion``). It is the same in both modes.
+
+=========================  ======  =========  ==========  ==========
+Sinks                      Corner  Least ps   Mean ps     Latest ps
+=========================  ======  =========  ==========  ==========
+``clk``, 11,418 flops      SS      227.8      261.2       294.5
+``clk``, 11,418 flops      FF      132.4      153.2       173.8
+``clk``, 18 SRAM pins      SS      118.6      141.2       169.1
+``clk``, 18 SRAM pins      FF      70.5       85.9        98.8
+``cfg_clk``, 78 flops      SS      76.8       86.0        95.7
+``cfg_clk``, 78 flops      FF      45.6       50.9        56.7
+=========================  ======  =========  ==========  ==========
+
+The specification allows at most 350 ps at both corners in both modes. The
+SRAMs are clocked ahead of their registers on purpose (at least 50 ps at
+FF), which is internal and not seen at the ports.
+
+The 289 ``clk`` registers that face a port spread over 19.7 ps at SS (6.9 ps
+above and 12.8 ps below their mean of 264.3 ps) and 13.9 ps at FF. The 74
+``cfg_clk`` port registers spread over 2.4 ps. Sign-off's port skew figure,
+measured its own way, is 11.1 ps (run 14). For balancing with the binarizer
+and the search lanes, use the mean arrival at the port registers, 264 ps at
+SS and 156 ps at FF.
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous inputs, synchronized inside.
+``rst_n`` must stay low for at least 16 ``clk`` and 3 ``cfg_clk`` cycles,
+and ``cfg_rst_n`` for at least 4 ``cfg_clk`` cycles. After ``rst_n`` the
+block clears its sums for 128 cycles and keeps ``bin_ready`` and
+``init_ready`` low meanwhile. The timing views give the resets ordinary
+setup arcs and leave out their maximum delay, so the top must constrain the
+reset nets itself.
 
 Port timing
 -----------
 
 Every budget counts from the mean clock arrival at the block's registers, so
-the block's own tree is inside it.
+the block's own tree is inside it. Inputs are timed with a
+BUFx4_ASAP7_75t_L driver and outputs with a 5 fF load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 40
+   :widths: 30 25 20 25
 
    * - Ports
      - Clock
@@ -82,13 +156,21 @@ the block's own tree is inside it.
      - south
 
 The ready outputs (``bin_ready``, ``init_ready``) and ``scale_valid`` come
-from registers, and no input reaches an output through logic. Inputs are
-timed with a BUFx4_ASAP7_75t_L driver and outputs with a 5 fF load.
+from registers, and no input reaches an output through logic.
 
-Inside the block, hold at FF has 7.1 ps of margin and setup at SS 74.7 ps
-(run 09). A chip-level timing run that reads the Liberty views in place of
-the netlist can see hold a few picoseconds better than flat timing does, so
-hold at the block's edges should be judged on the netlist with its SPEF.
+Inside the block, setup at SS has 74.7 ps of margin and hold at FF 7.1 ps
+(run 14). Run 13 compared the Liberty views with flat timing of the routed
+netlist at every port:
+
+- Input hold constraints are 0.4 to 13.4 ps larger in the views, so the views
+  never hide a hold miss at an input. The least flat hold margin at an input
+  at FF is 8.5 ps (``scan_in[16]``), and 17.9 ps on ``bin_slot``.
+- Input setup constraints are up to 2.1 ps smaller in the views, against a
+  least flat setup margin of 168 ps.
+- The latest clock-to-output is up to 3.1 ps later in the views.
+- The earliest clock-to-output is up to 2.2 ps later in the views, so a top
+  timed on the views sees output hold up to 2.2 ps better than flat timing.
+  The least flat hold margin at an output at FF is 41.3 ps.
 
 Producer rules
 --------------
@@ -104,19 +186,39 @@ A producer that breaks either rule gets wrong scales, never a hang.
 Scan
 ----
 
-17 chains: chains 0 to 15 on ``clk``, chain 16 on ``cfg_clk``, stitched by
-location, each chain inverting (the scan flops have only an inverted output).
-``scan_en`` is the test enable of every scan flop and clock gate. In shift
-mode both clocks run at 10 ns. The chain order is written to
-``build/layout/scan_chains.txt``.
+Every flop is a scan flop, and ``scan_en`` is the test enable of every scan
+flop and clock gate. The chains are stitched by location, and each chain
+inverts, since the kit's scan flops have only an inverted output. In shift
+mode both clocks run at 10 ns.
+
+=============  =========  ========  ==========================
+Chains         Clock      Flops     Ports
+=============  =========  ========  ==========================
+0 to 9         clk        714 each  ``scan_in[i]`` to ``scan_out[i]``
+10 to 15       clk        713 each  ``scan_in[i]`` to ``scan_out[i]``
+16             cfg_clk    78        ``scan_in[16]`` to ``scan_out[16]``
+=============  =========  ========  ==========================
+
+The chain order is written by the scan stitch stage to
+``build/layout/scan_chains.txt`` and is delivered as
+``moberly_rmc_scan_chains.txt``.
 
 Power
 -----
 
-Supply pins (VDD, VSS) are ten full-height M9 stripes each. Signal routing
-uses M1 to M7 only, so the core's M8 and M9 can pass over the block. The
-static IR-drop limit is 2% per rail at the block's pins. The analysis adds
-the 4 mW allowance of each SRAM to the macro's own power from the workload,
-so each SRAM is taken at about 8.4 mW, and the nine SRAMs draw about 76 of
-the block's 84 mW. The drop of the core's own grid comes on top of the
-block's and must be budgeted there.
+The supply pins are on M9, ten full-height stripes for each net, 1.6 um
+wide, from y = 2.151 to 157.689 um. Their left edges are at x = 6.96 +
+10.8 k um for VDD and x = 4.36 + 10.8 k um for VSS (k = 0 to 9), so each
+net has a pitch of 10.8 um. The block's own grid has M5 to M7 straps and an
+M8 and M9 mesh. The LEF obstructs M1 to M9 over the whole block apart from
+the pins, so no core wire or strap can pass over it. The core's M9 stripes
+must run over the block at the pins' positions and widths and join the pins
+on M9, since M8 below them is the block's own.
+
+The static IR-drop limit is 2% per rail. With ideal supplies at its M9 pins
+the block drops 1.02% on VDD and 1.10% on VSS (run 14), so the core's grid
+must stay within the rest of whatever share of the chip's drop the block is
+given. The analysis adds the 4 mW allowance of each SRAM to the macro's own
+power from the workload, so each SRAM is taken at about 8.4 mW, and the
+nine SRAMs draw about 76 of the block's 84 mW. All SRAM figures rest on the
+macro's typical-only model and are estimates.

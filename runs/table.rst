@@ -122,3 +122,43 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,256
+   * - 11 ECO stage
+     - 58a9e1d
+     - ECO on the routed database, nothing to repair
+     - +67.7 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - 16,191.5
+     - 43,256
+   * - 12 hand-off constraints
+     - 70fff5f with the hand-off rules
+     - hand-off set, timed in OpenSTA
+     - +67.8 (OpenSTA)
+     - 0
+     - +7.1 (OpenSTA)
+     - n/a
+     - n/a
+     - 16,191.5
+     - 43,256
+   * - 13 views against flat timing
+     - 70fff5f with the comparison script
+     - views compared port by port
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 43,256
+   * - 14 outline goal and ECO stage
+     - 548a5c4
+     - whole sign-off, SIGNOFF PASS
+     - +74.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,256

@@ -8,69 +8,95 @@ refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C).
 
-![Routed layout, runs 09 and 10: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
+![Routed layout, runs 09 to 14: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
 The picture is made by `make readme-picture` from the routed layout.
 
 ## Targets and results
 
 Each figure names the run in runs/ that made it and the commit of that run.
-Sign-off figures are from the whole sign-off run 10 of commit e13a0a0,
-which gave SIGNOFF PASS. Its layout is that of run 09 (commit 7fc351c),
-rebuilt unchanged.
+Sign-off figures are from the whole sign-off run 14 of commit 548a5c4, which
+rebuilt every result from a clean clone and gave SIGNOFF PASS. Its layout is
+that of run 09 (commit 7fc351c), rebuilt unchanged, since the ECO stage found
+nothing to repair.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +74.7 ps, worst of both modes | 10, e13a0a0 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.1 ps at FF, +25.2 ps at SS | 10, e13a0a0 |
-| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 294.7 ps at SS, 173.9 ps at FF | 10, e13a0a0 |
-| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps | 10, e13a0a0 |
-| Port budgets, drivers and loads, port register skew | as specified | sign-off sdc, constrained and clocks pass, port skew 11.1 ps | 10, e13a0a0 |
-| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 10, e13a0a0 |
-| Marker to last scale | <= 1,200 cycles | 173 | 10, e13a0a0 |
-| Bit-exact scales and sums | RTL and every netlist | 11 of 11 runs on RTL, 22 of 22 on the synthesized and routed netlists | 10, e13a0a0 |
-| Static IR drop, 4 mW per SRAM | <= 2% per rail | 1.02% VDD, 1.10% VSS (estimate) | 10, e13a0a0 |
-| SLVT share | <= 28% of cells | 0% (LVT only) | 10, e13a0a0 |
-| Outline | 3:2, long west and east edges, 53% | 104.1 x 155.5 um core, 53.3% at floorplan, 63% placed | 10, e13a0a0 |
-| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 10, e13a0a0 |
-| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 10, e13a0a0 |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 10, e13a0a0 |
-| Mutants caught | >= 85% | 27 of 30 (90%) | 10, e13a0a0 |
-| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 10, e13a0a0 |
-| Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized, 43,256 placed without fill | 10, e13a0a0 |
+| Core clock at SS, 5% OCV, 40 ps uncertainty | 1.25 ns, setup slack >= 0 | +74.7 ps, worst of both modes | 14, 548a5c4 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +7.1 ps at FF, +25.2 ps at SS | 14, 548a5c4 |
+| Core clock insertion delay, SS and FF, both modes | <= 350 ps | 294.7 ps at SS, 173.9 ps at FF | 14, 548a5c4 |
+| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps | 14, 548a5c4 |
+| Port budgets, drivers and loads, port register skew | as specified | sign-off sdc, constrained and clocks pass, port skew 11.1 ps | 14, 548a5c4 |
+| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 | 14, 548a5c4 |
+| Marker to last scale | <= 1,200 cycles | 173 | 14, 548a5c4 |
+| Bit-exact scales and sums | RTL and every netlist | sign-off bench 15 of 15 items on RTL, gatesim 22 of 22 on the synthesized and routed netlists | 14, 548a5c4 |
+| Static IR drop, 4 mW per SRAM | <= 2% per rail | 1.02% VDD, 1.10% VSS (estimate) | 14, 548a5c4 |
+| SLVT share | <= 28% of cells | 0% (LVT only) | 14, 548a5c4 |
+| Outline | 3:2, long west and east edges, 53%, die at most 17,332 um2 | die 108.432 x 159.84 um (17,331.8 um2), core 104.1 x 155.5 um, 53.3% at floorplan | 14, 548a5c4 |
+| Routing layers | signal M1 to M7, M8 and M9 power | held by the floorplan check and sign-off routing | 14, 548a5c4 |
+| DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 14, 548a5c4 |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 14, 548a5c4 |
+| Mutants caught | >= 85% | 27 of 30 (90%), control 20 of 20 | 14, 548a5c4 |
+| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 14, 548a5c4 |
+| Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized, 43,256 placed without fill | 14, 548a5c4 |
+| Liberty views against flat timing | no view optimistic for hold at an input beyond its flat margin | inputs 0.4 to 13.4 ps pessimistic for hold, outputs at most 2.2 ps optimistic | 13, 70fff5f |
+| Hand-off SDC in a fresh timer | same slack as sign-off | func within 6.9 ps setup and 1.3 ps hold, from the parasitics | 12, 70fff5f |
+
+## Release
+
+Release 1.0 is built with `make release` from a clean checkout of the
+commit to be released. No release run has passed yet.
 
 ## Status
 
-Signed off. The whole sign-off run 10 gives SIGNOFF PASS, and the
-project's own checks (`make checks`) pass on the same layout.
+Signed off. The whole sign-off run 14 gives SIGNOFF PASS, and the project's
+own checks (`make checks`) pass on the same layout.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
-tree, routing, GDS, LEF and Liberty views, every sign-off check and the own
-checks.
+tree, routing, the ECO stage, GDS, LEF and Liberty views, the hand-off set
+with its own constraints, every sign-off check and the own checks.
 
-Open: no check fails and signoff/pending is empty. The known limits of
-what was checked are:
+Open: no check fails and signoff/pending is empty. The known limits of what
+was checked are:
 
 - The SRAM model is typical only, so every SRAM timing figure, the power and
   the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW, its
   Liberty power from the workload plus the specification's 4 mW.
 - DRC ran on the command's sample of 36 of 176 windows, and on two more
   samples of 36 in run 08. The other windows were not checked.
-- Hold at FF has 7.1 ps of margin. A chip-level timing run that reads the
-  block's views should keep a few picoseconds for the difference between
-  flat and view-based hold.
-- Three mutants survive. Run 09 shows that none of them changes what the
-  ports see, so no test can catch them.
-- The placed design has 43,256 cells, under the starting estimate of
-  50,000. Four lanes is the most that the specification allows, and no logic
-  is added for size.
+- Hold at FF has 7.1 ps of margin. Run 13 shows that the Liberty views never
+  hide hold at an input, and hide at most 2.2 ps at an output, where the
+  least flat margin is 41.3 ps.
+- The hand-off SPEF is the router's extraction, with 11% more wire
+  capacitance than sign-off's. A chip-level run on it reads setup at SS
+  6.9 ps worse than sign-off (run 12).
+- Shift mode cannot be timed in OpenSTA with the kit's clock gate model as it
+  stands, since a gate with its test enable held high passes no rising edge
+  there. Sign-off times it with the condition removed (run 12).
+- Three mutants survive. None of them changes what the ports see, for the
+  reasons below (run 09), so no test can catch them. A later change that lets
+  one reach a port would need a new bench case.
+  - Survivor 5 inverts bit 0 of `claimed_before_l4` in
+    `claimed_before_l4 >= 3'd2` (lane 3). For a 3-bit value that comparison
+    depends on bits 2 and 1 only.
+  - Survivor 12 ties `!refit_active` to 1 in the merge queue's issue enable.
+    A pass starts only with the queue and the accumulate unit empty and every
+    lane drained, and the refit stall freezes the lanes until a cycle after
+    `refit_active` falls, so no observation enters the queue during a pass.
+  - Survivor 27 removes the reset of `closed_count` in lane 3's staging.
+    A core reset clears every entry at its first edge, so the count drains to
+    0 within four edges, and the shortest specified `rst_n` pulse keeps the
+    core in reset for at least 15.
+- The placed design has 43,256 cells, under the starting estimate of 50,000.
+  Four lanes is the most that the specification allows, and no logic is
+  added for size.
 - Current density is not checked, since the kit gives no limit.
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
 reason from a report, a review or a failing test. The core outline at freeze
-is 104.112 x 155.52 um in a die of 108.432 x 159.84 um. CI measures coverage
-from here on.
+is 104.112 x 155.52 um in a die of 108.432 x 159.84 um, and the sign-off
+limits hold the die to that area. CI measures coverage from here on.
 
 The block is flat, with one level, so the sign-off tool's levels check and
 flat timing across a hierarchy do not apply. The own checks that stand
@@ -86,26 +112,38 @@ placement, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF and the floorplan check.
 
 - `make signoff`: rebuilds every result from the checkout, then runs the
-  whole sign-off and the own checks (the sign-off run took 35 minutes in
-  run 09).
-- `make layout`: the routed layout (build/layout: final.gds, final.def,
-  final.v, final.spef) and the hand-off views (build/views: LEF, Liberty at
-  SS and FF, SPEF, and the SDC that wrote them).
+  whole sign-off and the own checks (38 minutes of sign-off in run 14).
+  `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+- `make release`: refuses a changed working tree, removes every result,
+  rebuilds the layout and the hand-off set, times the set and the views, and
+  runs the whole sign-off with `--release` and the own checks.
+- `make layout`: the routed layout in build/layout (final.gds, final.def,
+  final.v, final.spef), with the ECO stage (`make eco`) ahead of finish, and
+  the views in build/views (LEF, Liberty at SS and FF, SPEF).
+- `make handoff`: the hand-off set in build/handoff with its manifest.
+  `make handoff-timing` times it in OpenSTA, `make view-timing` compares the
+  Liberty views with flat timing, and `make clock-insertion` gives the
+  insertion delay of each clock.
+- `make update-views`: copies freshly built LEF and Liberty views into
+  views/, which sign-off holds equal to the layout it signs off.
 - `make synth`, `make place`: synthesis and the layout through detailed
   placement, into build/ (make it a link to a scratch folder).
 - `make checks`: the own checks on the routed layout.
 - `make equivalence NETLIST=...`: equivalence of a netlist with the RTL.
 - `bash scripts/run_bench.sh`: every testbench run on RTL in Verilator.
 
-The project needs the sign-off command `signoff`, OpenROAD, Verilator, KLayout
-and the ASAP7 platform of OpenROAD-flow-scripts. The synthesis, layout,
-simulation and equivalence tools, their versions and the steps that each
-runs are listed in tools/README.rst.
+The project needs the sign-off command `signoff`, OpenROAD with OpenSTA,
+Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+steps that each runs are listed in tools/README.rst.
 
 ## Documents
 
 - doc/specification.rst: the block, its function, pipeline, floorplan,
   clocking and verification plan.
 - doc/interface.rst: ports, registers and the outcome of every conflict.
+- doc/integration.rst: the hand-off set, constraints, clocks, port timing,
+  scan and power for the team that places the block.
 - doc/design_review.rst: the review findings and the tests that cover them.
 - runs/: the table of runs and a record of each run that decided something.
+- views/: the committed LEF and Liberty views.
