@@ -162,3 +162,13 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,256
+   * - 15 release 1.0
+     - e905a7a
+     - whole sign-off with --release, SIGNOFF PASS
+     - +74.7
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,256

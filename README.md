@@ -44,13 +44,18 @@ nothing to repair.
 
 ## Release
 
-Release 1.0 is built with `make release` from a clean checkout of the
-commit to be released. No release run has passed yet.
+Release 1.0 is commit e905a7a. Run 15 built it with `make release` from a
+fresh clone: every result rebuilt, the hand-off set gathered and timed, and
+the whole sign-off with `--release` gave SIGNOFF PASS (30 passed, nothing
+open) beside the own checks. The figures above are those of the release
+too, since its layout is the same. The hand-off set and its manifest are in
+runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 
 ## Status
 
-Signed off. The whole sign-off run 14 gives SIGNOFF PASS, and the project's
-own checks (`make checks`) pass on the same layout.
+Signed off and released as 1.0. The whole sign-off runs 14 and 15 (the
+release) give SIGNOFF PASS, and the project's own checks (`make checks`) pass
+on the same layout.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
