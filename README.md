@@ -8,7 +8,7 @@ refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C).
 
-![Routed layout, runs 09 to 14: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
+![Routed layout, runs 09 to 15: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
 The picture is made by `make readme-picture` from the routed layout.
 
