@@ -54,9 +54,9 @@ Constraints
 -----------
 
 The project's own SDC files take every port budget from the mean clock
-arrival at the block's registers through a helper of the sign-off tools,
+arrival at the block's registers through SDC procedures of the sign-off tools,
 which the chip team does not have. The hand-off SDC of each mode is written
-from the routed database with that helper resolved. Every port delay is a
+from the routed database with those procedures resolved. Every port delay is a
 number, and its ``-reference_pin`` is a literal register clock pin
 (``g_lane[2].u_lane.l3_estimate[15]$_DFF_P_/CLK`` for ``clk``,
 ``u_config.held_wdata[7]$_DFFE_PP_/CLK`` for ``cfg_clk``). The timer takes
@@ -81,7 +81,7 @@ extraction that sign-off makes from the same rules, so it is pessimistic.
 In shift mode the kit's ICGx2 model must be changed before OpenSTA can time
 it. With ``scan_en`` held at 1 the model's conditional falling-edge arc
 switches off the plain clock arc, so no rising edge passes any clock gate
-and 14,927 endpoints are left unconstrained. Sign-off times shift with the
+and 14,927 endpoints are left unconstrained (run 12). Sign-off times shift with the
 condition removed from its copy of the model.
 
 Clocks and resets
@@ -220,5 +220,5 @@ the block drops 1.02% on VDD and 1.10% on VSS (run 14), so the core's grid
 must stay within the rest of whatever share of the chip's drop the block is
 given. The analysis adds the 4 mW allowance of each SRAM to the macro's own
 power from the workload, so each SRAM is taken at about 8.4 mW, and the
-nine SRAMs draw about 76 of the block's 84 mW. All SRAM figures rest on the
+nine SRAMs draw about 76 of the block's 84 mW (run 14). All SRAM figures rest on the
 macro's typical-only model and are estimates.
