@@ -44,3 +44,19 @@ proc check_endpoints {} {
         error "[llength $missing] unconstrained endpoints"
     }
 }
+
+# Routes in detail and stops the stage on any routing or antenna violation
+# that is left.
+proc route_and_check {drc_file antenna_file} {
+    detailed_route -output_drc $drc_file -verbose 1
+    set drc_report [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type} [read $drc_report]]
+    close $drc_report
+    if {$markers > 0} {
+        error "$markers routing violations left, see $drc_file"
+    }
+    set antenna_count [check_antennas -report_file $antenna_file]
+    if {$antenna_count > 0} {
+        error "$antenna_count antenna violations, see $antenna_file"
+    }
+}

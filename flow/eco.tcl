@@ -6,21 +6,7 @@ set clock_tree_built 1
 set eco_report $reports_dir/eco.rpt
 
 # PARASITICS
-# The routed wires are extracted as at sign-off: the platform's wire and via
-# values, the extraction rules' values for M8 and M9, and one SPEF read into
-# each corner.
-proc extract_routed {spef_file} {
-    global platform_dir supply_layer_resistance analysis_corners
-    source $platform_dir/setRC.tcl
-    foreach {layer resistance} $supply_layer_resistance {
-        set_layer_rc -layer $layer -resistance $resistance
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
-    foreach corner $analysis_corners {
-        read_spef -corner $corner $spef_file
-    }
-}
+source flow/extraction.tcl
 
 proc slack_line {label} {
     global analysis_corners
@@ -74,25 +60,20 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
 set added {}
 set resized {}
+set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $masters_before $name]} {
         lappend added "$name $master"
-    } elseif {[dict get $masters_before $name] ne $master} {
+        continue
+    }
+    incr kept
+    if {[dict get $masters_before $name] ne $master} {
         lappend resized "$name [dict get $masters_before $name] $master"
     }
 }
-set removed 0
-set names_after [dict create]
-foreach inst [$block getInsts] {
-    dict set names_after [$inst getName] 1
-}
-foreach name [dict keys $masters_before] {
-    if {![dict exists $names_after $name]} {
-        incr removed
-    }
-}
+set removed [expr {[dict size $masters_before] - $kept}]
 
 set report [open $eco_report a]
 puts $report "repair: [llength $added] cells added, [llength $resized] resized, $removed removed"
@@ -156,18 +137,7 @@ global_route -end_incremental
 global_connect
 check_supply_pins
 
-set drc_file $reports_dir/eco_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
-set drc_report [open $drc_file]
-set markers [regexp -all -line {^\s*violation type} [read $drc_report]]
-close $drc_report
-if {$markers > 0} {
-    error "$markers routing violations left after the ECO, see $drc_file"
-}
-set antenna_count [check_antennas -report_file $reports_dir/eco_antenna.rpt]
-if {$antenna_count > 0} {
-    error "$antenna_count antenna violations after the ECO"
-}
+route_and_check $reports_dir/eco_drc.rpt $reports_dir/eco_antenna.rpt
 
 # AFTER
 extract_routed $reports_dir/eco_after.spef

@@ -6,16 +6,9 @@ set analysis_corners {ss ff}
 source flow/read_design.tcl
 
 # PARASITICS
-source $platform_dir/setRC.tcl
-foreach {layer resistance} $supply_layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extraction.tcl
 set spef_file [file rootname $mode_report].spef
-write_spef $spef_file
-foreach corner $analysis_corners {
-    read_spef -corner $corner $spef_file
-}
+extract_routed $spef_file
 file delete $spef_file
 
 # CONSTRAINTS
