@@ -77,13 +77,13 @@ $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_DIR)/8_global_route.odb flow/detail_r
 # The ECO stage times the routed wires at sign-off's extraction, repairs what
 # misses the flow's margins and routes the changes. The mode report times
 # both modes at SS and FF before and after it.
-$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/eco.tcl \
+$(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/eco.tcl flow/extraction.tcl \
 		$(layout_timing) $(layout_common)
-	$(call layout_stage,$@,flow/eco.tcl,$< $(layout_timing))
+	$(call layout_stage,$@,flow/eco.tcl,$< flow/extraction.tcl $(layout_timing))
 	$(call layout_sdc_check,$@)
 	@grep -v '^added\|^resized' $(LAYOUT_DIR)/reports/eco.rpt
 
-eco_mode_inputs = $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/10_eco.odb flow/mode_timing.tcl \
+eco_mode_inputs = $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/10_eco.odb flow/mode_timing.tcl flow/extraction.tcl \
 	constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc $(SDC_HELPER) $(layout_common)
 eco_mode_sessions = $(foreach db,9_detail_route 10_eco,$(foreach mode,func shift,\
 	env $(layout_env) MODE_DB=$(LAYOUT_DIR)/$(db).odb MODE_SDC=constraints/$(mode).sdc \
