@@ -41,10 +41,7 @@ release:
 	$(MAKE) clean
 	$(MAKE) layout
 	$(MAKE) handoff-timing view-timing
-	status=0; \
-	signoff run signoff/moberly_rmc.toml -j $(SIGNOFF_JOBS) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # HAND-OFF TIMING
 # A fresh timer session for each mode and corner reads the hand-off set and
