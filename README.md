@@ -57,6 +57,11 @@ Signed off and released as 1.0. The whole sign-off runs 14 and 15 (the
 release) give SIGNOFF PASS, and the project's own checks (`make checks`) pass
 on the same layout.
 
+The commits after the release change no result. The one that shares the
+extraction and routing checks between flow stages (5a30ac4) was rebuilt in
+full: the DEF, netlist, views and ECO report came out identical, and the own
+checks passed. No whole sign-off ran on it.
+
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, the ECO stage, GDS, LEF and Liberty views, the hand-off set
