@@ -1,0 +1,75 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.port]]
+name = ["bin_*", "init_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scale_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_lane_bins_per_cycle"
+min = 0.9
+
+# Outline fixed at RTL freeze: die 108.432 x 159.84 um (core 104.112 x 155.52 um at 53% utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 17332
