@@ -13,27 +13,32 @@ include tools/synthesis.mk
 include tools/layout.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco1.mk
 
 # SIGN-OFF
-# Rebuilds every result from the committed files, then runs the sign-off
-# command and the project's own checks. Both always run, and the target fails
-# if either does.
+# Rebuilds release 1.0 and the saturation ECO on top of it from the committed
+# files, then runs the sign-off command on both configurations and the
+# project's own checks on both layouts. Every part always runs, and the
+# target fails if any does.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
+SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: layout
+signoff: layout eco1-views
 	status=0; \
 	signoff run signoff/moberly_rmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/moberly_rmc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO1_DIR) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # RELEASE
 # Only a commit is released, so a working tree with changes to tracked files
-# stops the target. Every result is removed and rebuilt, the hand-off set is
-# gathered and timed, and the whole sign-off runs with its release bars
-# beside the own checks.
+# stops the target. Every result is removed and rebuilt, the hand-off sets of
+# 1.0 and 1.1 are gathered and timed, and the whole sign-off runs with its
+# release bars beside the own checks.
 .PHONY: release
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
@@ -41,6 +46,7 @@ release:
 	$(MAKE) clean
 	$(MAKE) layout
 	$(MAKE) handoff-timing view-timing
+	$(MAKE) eco1-handoff
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # HAND-OFF TIMING
@@ -109,4 +115,4 @@ clock-insertion:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) \
-		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR)
+		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR) $(ECO1_DIR) $(ECO1_HANDOFF)
