@@ -159,3 +159,89 @@ testbench run, sign-off check or project script that covers the case.
        vector follows its last init word. The block gives wrong scales, and
        no lock-up, when the rule is broken.
      - init (idle cycles in streams, driver assertion of the rule)
+
+Saturation register (release 1.1)
+---------------------------------
+
+The saturation register was added as an ECO on the routed release 1.0. Its
+plan was reviewed in the same way, by a reader with the requirements, the
+ECO plan and the released design's documents and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 1.0 final database has fill in every empty site. With every 1.0
+       cell locked the new cells could not be legalized, and making room by
+       moving cells broke the frozen placement.
+     - serious
+     - The ECO takes out only the fill under each new cell, places the cell
+       there, and fills the gaps again. A first frozen-only run showed how
+       the check counts fill before the goals were bounded.
+     - sign-off frozen and goals (cells_moved = 0); run 16
+   * - E2
+     - A second configuration that includes the 1.0 limits file under
+       another name passes the lock check without the check holding its
+       limits.
+     - serious
+     - The ECO's configuration includes a limits file of its own, kept
+       locked with the same content.
+     - sign-off lock of the ECO configuration, in CI
+   * - E3
+     - Two new flops on one clk chain give 716 against 713 flops, over the
+       one-flop spread. A flop near the register port could join the
+       cfg_clk chain, which the shift simulation rejects.
+     - minor
+     - Each new flop joins a different one of the shortest clk chains, and
+       none the cfg_clk chain.
+     - floorplan and scan check and scan shift on the ECO's layout
+   * - E4
+     - A SATURATION clear lost to ``cfg_rst_n`` and repeated as the
+       interface advised clears an event set between the two attempts.
+     - minor
+     - The Resets section names SATURATION as an exception: the master reads
+       it again and clears only the bits it read.
+     - saturation (``cfg_rst_n`` during a SATURATION write)
+   * - E5
+     - The A3 adder also runs on stale operands while ``a3_valid`` is low. A
+       bucket decayed to 0xFFFFFFFE met a stale square of 1000 during the
+       refit read, and a set taken from the adder alone fired.
+     - minor
+     - The set is ``a3_valid`` and the carry, registered at A4.
+     - saturation (a saturated bucket across a refit with DECAY 31);
+       mutants
+   * - E6
+     - A clear one cycle before a set and a clear in the same cycle both
+       leave the bit set, and without stated latencies the testbench could
+       not place the meeting, so a mutant in which the clear wins survived.
+     - minor
+     - The interface gives the edges from a write's take to its clear and
+       from the add to the set. The testbench places the meeting from them
+       and asserts both internal events at that edge.
+     - saturation; mutants
+   * - E7
+     - The existing timing repair leaves resized cells free for
+       legalization, so resizing a 1.0 cell could move it.
+     - minor
+     - In the ECO's repair every 1.0 cell is marked do-not-touch, so it is
+       neither resized nor moved. Only patch cells and new buffers change.
+     - sign-off frozen placement; goal cells_moved = 0
+   * - E8
+     - A test with large estimates and a small DECAY cannot saturate. A
+       small DECAY decays more, and 64 observations at estimate 0xFFFF
+       (67,106,816 each) stay under 2^32 - 1.
+     - minor
+     - About 65 observations in one bucket within a picture, large actuals
+       for the cross sum, and DECAY 31 across a refit.
+     - saturation
+   * - E9
+     - The ECO plan took the 1.0 RTL as locked before it was.
+     - minor
+     - The 1.0 RTL is in the lock.
+     - sign-off lock

@@ -321,8 +321,9 @@ into the core and back. A write of SUM_INDEX is acknowledged only after its
 snapshot has been taken (see below).
 
 All registers are in the core domain and are reset by ``rst_n``. Unused bits
-read 0 and ignore writes. Addresses 10 to 15 read 0 and ignore writes, and
-every address is acknowledged.
+read 0 and ignore writes. Addresses 11 to 15 read 0 and ignore writes, and
+every address is acknowledged. SATURATION is new in release 1.1. In release
+1.0 address 10 reads 0 and ignores writes like the unused addresses.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +395,12 @@ every address is acknowledged.
      - 32
      - RO
      - cross sum of the snapshot
+   * - 10
+     - SATURATION
+     - 0
+     - 2
+     - W1C
+     - bit 0: a square-sum add saturated; bit 1: a cross-sum add saturated
 
 The stall counters count ``clk`` cycles and saturate at 0xFFFFFFFF. A write
 of any data to one of them (RC) clears it. Writes to SUM_SQUARE and
@@ -404,6 +411,31 @@ empty, no refit pass runs and the clear pass after a core reset has ended.
 Both sums come from the same instant, between two whole observations and
 never in the middle of a pass. The testbench compares the sums with its model
 only after the traffic and the refit of a picture have finished.
+
+A SATURATION bit is set by an add that the accumulate unit makes for an
+observation whose true result is above 2^32 - 1, so that the stored sum
+saturates at 0xFFFFFFFF. An add of a non-zero term to a sum that is already
+0xFFFFFFFF sets the bit too, and a term of 0 never does. The clear pass after
+a core reset and the decay writes of a refit never set a bit. Firmware that
+finds a bit set should use a smaller DECAY, because a scale refitted from a
+saturated bucket is biased. Writing 1 to a bit clears it and writing 0 leaves
+it.
+
+The core takes a register transfer at one ``clk`` edge, and a write changes
+its register at that edge. For SATURATION the edges are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Effect on SATURATION
+   * - write of 1 to a bit, taken at edge T
+     - the bit is cleared at edge T
+   * - saturating add in the accumulate's add stage (A3 in the
+       specification, section Accumulate) in the cycle that ends with edge F
+     - the bit is set at edge F + 1
+
 
 Resets
 ------
@@ -423,7 +455,7 @@ while the logic behind it is in reset.
      - Seen at the ports
    * - ``rst_n`` alone
      - lanes, staged observations, merge queue, accumulate, refit, scales
-       waiting, all registers (FLOOR to SUM_CROSS back to reset values); the
+       waiting, all registers (FLOOR to SATURATION back to reset values); the
        sums are cleared by a pass of 128 cycles after the release; every
        lane's range returns to 510; context contents are undefined
      - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low. The readies
@@ -434,8 +466,8 @@ while the logic behind it is in reset.
      - the register port on both sides of the crossing: its state, request
        synchronizer, acknowledge and read data
      - ``cfg_ack`` goes low and no request is taken until the release. A
-       transfer in flight is lost. The core ports, the registers, the sums
-       and the coding go on unaffected
+       transfer in flight is lost. The core ports, the registers (SATURATION
+       included), the sums and the coding go on unaffected
    * - both
      - all of the above
      - as both rows; the register port takes requests after both releases
@@ -446,15 +478,19 @@ vector, because the contexts are undefined. ``bin_valid``, ``init_valid`` and
 
 A master treats a transfer that was in flight at ``cfg_rst_n`` as lost and
 repeats it. A write may already have taken effect, and repeating it gives the
-same state, except that a stall counter then also loses the cycles counted
-between the two clears.
+same state, with two exceptions. A stall counter then also loses the cycles
+counted between the two clears. A SATURATION write must not be repeated as it
+stands, because it would clear a bit set after the first attempt: the master
+reads SATURATION again and writes 1 only to the bits that it read as 1 and
+means to clear.
 
 First cycle after each reset:
 
 - After ``rst_n``, the first vector or init word is transferred in the first
   cycle in which its ready is high. A register request raised in the first
   ``cfg_clk`` cycle after the release is taken normally. A SUM_INDEX write
-  raised then waits for the clear pass and reads zeros.
+  raised then waits for the clear pass and reads zeros. A SATURATION read
+  raised then returns 0.
 - After ``cfg_rst_n``, a request held high across the release, or raised in
   the first cycle after it, is taken as a new transfer once the port has left
   reset.
@@ -502,3 +538,15 @@ Requests that meet
        SUM_INDEX write not yet acknowledged is taken again after the reset
    * - register port reset against core traffic
      - independent; the core does not see it
+   * - SATURATION read against a saturating add
+     - a read taken at the edge at which the add sets a bit returns the bit
+       as it was before (0); the next read shows it
+   * - SATURATION clear against a set of the same bit
+     - the set wins when the clear is taken at the set's edge F + 1, and
+       also when the clear is taken at F or earlier, since the set follows
+       it; a clear taken at F + 2 or later clears the bit
+   * - SUM_INDEX snapshot against a set
+     - the snapshot waits until the accumulate pipeline is empty, which is
+       after the set of its last add, so a SATURATION read after the
+       SUM_INDEX write's acknowledge shows every saturation of the adds that
+       the snapshot's sums contain

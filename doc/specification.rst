@@ -208,6 +208,17 @@ lanes, A3 forwards from the three observations whose writes had not
 completed an edge before its read: those in A3 and A4 and the one whose write
 landed at the edge of its read.
 
+Release 1.1 adds the SATURATION register (interface specification, section
+Registers). Release 1.0 reads 0 at address 10. Each sum's A3 add gives its
+carry, and the carry and ``a3_valid`` are registered at A4 as that sum's
+saturation flag, in a register of its own beside the write data. The set
+logic is therefore off the A3 path from the forwarding selects to the write
+data, which is the block's critical path after the range loop. The flag sets
+the SATURATION bit at the next edge, and a write of 1 to the bit in the same
+cycle loses to it. Stale operands while ``a3_valid`` is low, the clear pass
+and the refit's decay writes never reach the A3 adds with ``a3_valid`` high,
+so they set nothing.
+
 Refit and egress
 ~~~~~~~~~~~~~~~~
 
@@ -307,6 +318,7 @@ There are three synchronizers:
    * - ``rst_n``
      - ``clk``
      - ingress, lanes, stall, merge, accumulate, refit, egress, core registers
+       (SATURATION included)
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - port state, held request, ``cfg_ack``, ``cfg_rdata``, acknowledge
@@ -515,8 +527,9 @@ Placement
 
 - A spine of context SRAMs at about 35% of the width (about 41 um from the
   west edge): two columns back to back, 16.7 um wide in all, one SRAM of each
-  column in each band. Each SRAM is 33.6 um tall, which leaves about 10 um
-  between SRAMs in a column for wires that cross the spine.
+  column in each band. Each SRAM is 33.6 um tall, which leaves about 5 um
+  between SRAMs in a column (38.9 um bands) for wires that cross the spine.
+  The starting outline's 43 um bands would have left about 10 um.
 - The west column is R0 with its pins facing the coder, the east column MY
   with its pins facing the staging logic. All pins of each SRAM are on one
   edge, on M4.
@@ -752,6 +765,11 @@ Runs
      - one bucket at merge distances 1 to 4, back-to-back one-bin CUs, the
        short-CU burst case with its figure, and the merge order after one
        lane was granted alone, in all four rotations of the lanes
+   * - saturation
+     - release 1.1 only: each sum saturated in one bucket, a saturated
+       bucket kept across a refit with DECAY 31, each bit cleared alone, a
+       clear that meets a set of the same bit, and SATURATION read in the
+       first cycle after ``rst_n`` and after ``cfg_rst_n`` alone
 
 Checked elsewhere
 ~~~~~~~~~~~~~~~~~
