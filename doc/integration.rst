@@ -222,3 +222,40 @@ given. The analysis adds the 4 mW allowance of each SRAM to the macro's own
 power from the workload, so each SRAM is taken at about 8.4 mW, and the
 nine SRAMs draw about 76 of the block's 84 mW (run 14). All SRAM figures rest on the
 macro's typical-only model and are estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the SATURATION register at address 10 (interface
+specification, section Registers) as an ECO on the routed release 1.0. The
+ports, pins, outline, supply pins and clocks are those of 1.0, and no
+crossing is added. ``make eco1-handoff`` builds the 1.1 set in the same form
+into build/handoff-1.1, and ``views/1.1`` holds its committed LEF and
+Liberty views. What changes for the chip team:
+
+- Address 10 reads SATURATION and takes W1C writes. In 1.0 it reads 0 and
+  ignores writes. Firmware that repeats a write lost to ``cfg_rst_n`` must
+  read SATURATION again first (interface specification, section Resets).
+- Four new scan flops join chains 10 to 13, one each, which grow from 713
+  to 714 flops. Chains 0 to 9 keep 714 and chains 14 and
+  15 keep 713. The 1.1 ``moberly_rmc_scan_chains.txt`` gives the order.
+- The LEF is the same as 1.0's apart from its first line. The Liberty views
+  are written again from the 1.1 layout, and their tables differ from 1.0's
+  in index values and template order. No port, port register or clock pin
+  was changed by the ECO.
+- The port timing classes against flat timing are those of 1.0: inputs 0.5
+  to 13.4 ps pessimistic for hold, outputs at most 2.2 ps optimistic for
+  hold (run 16).
+- In a fresh timer session the 1.1 set reads +48.9 ps of setup at SS and
+  +7.1 ps of hold at FF in the functional mode (+67.8 and +7.1 in 1.0), on
+  the router's extraction. Sign-off reads +56.1 ps at SS on its own
+  extraction. The difference is the A3 path, inside the block.
+
+========  ===========  ===========
+Chains    1.0 flops    1.1 flops
+========  ===========  ===========
+0 to 9    714 each     714 each
+10 to 13  713 each     714 each
+14, 15    713 each     713 each
+16        78           78
+========  ===========  ===========
