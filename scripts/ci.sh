@@ -25,11 +25,20 @@ step() {
 }
 
 signoff_only() {
-    signoff run signoff/moberly_rmc.toml --only "$1" --out "$2"
+    signoff run "signoff/$1.toml" --only "$2" --out "$3"
+}
+
+eco1_function() {
+    make eco1-sources && signoff_only moberly_rmc_eco1 lock,design,bench,coverage,mutants build/signoff/ci_eco1_function
 }
 
 # FUNCTION
-step function signoff_only lock,design,bench,coverage,mutants build/signoff/ci_function
+step function signoff_only moberly_rmc lock,design,bench,coverage,mutants build/signoff/ci_function
+
+# FUNCTION OF RELEASE 1.1
+# The saturation register is a patch on the 1.0 RTL and testbench, applied to
+# a copy under build/.
+step eco1_function eco1_function
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make place
