@@ -112,6 +112,25 @@ eco1_make = $(MAKE) --no-print-directory $(addprefix -o ,$(eco1_outputs)) LAYOUT
 	VIEW_TIMING_DIR=$(ECO1_DIR)/view_timing CHECKS_DIR=$(ECO1_DIR)/checks RESET_RTL_DIR=$(ECO1_DIR)/rtl \
 	CLOCK_DBS=$(ECO1_LAYOUT)/final.odb
 
+# CLEAR AGAINST SET
+# The saturation run on the patched RTL with a monitor bound into the
+# register block. At each edge where a SATURATION clear is taken while the
+# same bit's set flag is high, it prints a MEETING line and asserts that the
+# bit is set after that edge. The sign-off bench cannot name internal
+# signals, so this runs beside it. Both bits must meet once at least.
+ECO1_MEETING_LOG := $(ECO1_DIR)/checks/meeting/simulation.log
+
+.PHONY: eco1-check-meeting
+eco1-check-meeting: $(ECO1_SOURCES)
+	@mkdir -p $(dir $(ECO1_MEETING_LOG))
+	@status=0; $(poppy_sim) --top moberly_rmc_tb $(ECO1_RTL) tb/models/*.sv \
+		$(addprefix $(ECO1_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
+		+test=saturation +period_ns=1.25 > $(ECO1_MEETING_LOG) 2>&1 || status=$$?; \
+	grep -E '^MEETING|^BENCH' $(ECO1_MEETING_LOG); \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(ECO1_MEETING_LOG) \
+		|| ! grep -q '^MEETING bit 0 ' $(ECO1_MEETING_LOG) || ! grep -q '^MEETING bit 1 ' $(ECO1_MEETING_LOG); then \
+		echo "eco1-check-meeting: failed (exit $$status), see $(ECO1_MEETING_LOG)" >&2; exit 1; fi
+
 .PHONY: eco1-views eco1-handoff eco1-checks eco1-update-views
 eco1-views: eco1-layout
 	$(eco1_make) views
@@ -124,6 +143,9 @@ eco1-checks:
 	$(MAKE) --no-print-directory eco1-check-floorplan > $(ECO1_DIR)/check-floorplan.log 2>&1 \
 		&& echo "eco1-check-floorplan PASS" \
 		|| { echo "eco1-check-floorplan FAIL (see $(ECO1_DIR)/check-floorplan.log)"; status=1; }; \
+	$(MAKE) --no-print-directory eco1-check-meeting > $(ECO1_DIR)/check-meeting.log 2>&1 \
+		&& echo "eco1-check-meeting PASS" \
+		|| { echo "eco1-check-meeting FAIL (see $(ECO1_DIR)/check-meeting.log)"; status=1; }; \
 	$(eco1_make) checks || status=1; \
 	exit $$status
 
