@@ -446,3 +446,36 @@ diff -ruN a/tb/rmc_ref_model_tb.sv b/tb/rmc_ref_model_tb.sv
  
          if (failures == 0) begin
              $display("MODEL PASS");
+diff -ruN a/tb/saturation_meeting.sv b/tb/saturation_meeting.sv
+--- a/tb/saturation_meeting.sv
++++ b/tb/saturation_meeting.sv
+@@ -0,0 +1,29 @@
++// Assertion on a SATURATION clear that meets the set of the same bit.
++module saturation_meeting (
++    input logic        clk,
++    input logic        take_write,
++    input logic [3:0]  held_address,
++    input logic [31:0] held_wdata,
++    input logic [1:0]  sums_saturated,
++    input logic [1:0]  saturation
++);
++
++    // At a meeting the clear is taken at the edge at which the set flag
++    // sets the bit, and the bit must be set after that edge.
++    logic [1:0] met;
++
++    always @(posedge clk) begin
++        for (int index = 0; index < 2; index++) begin
++            if (met[index] === 1'b1 && saturation[index] !== 1'b1) begin
++                $error("SATURATION bit %0d cleared by a clear that met its set", index);
++            end
++            met[index] <= take_write && held_address == 4'd10 && held_wdata[index] && sums_saturated[index];
++            if (take_write && held_address == 4'd10 && held_wdata[index] && sums_saturated[index]) begin
++                $display("MEETING bit %0d at %0t", index, $time);
++            end
++        end
++    end
++
++endmodule
++
++bind rmc_config saturation_meeting u_saturation_meeting (.*);
