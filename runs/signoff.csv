@@ -21,3 +21,25 @@ moberly_rmc,setup_slack_ns,0.074715
 moberly_rmc,synth_cells,35454
 moberly_rmc,timed_endpoints,48984
 moberly_rmc,wire_length_um,287951
+moberly_rmc_eco1,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_eco1,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_eco1,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_eco1,bench_cycles,63279
+moberly_rmc_eco1,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_eco1,bench_marker_to_last_scale_max,173
+moberly_rmc_eco1,bench_stall_egress_cycles,0
+moberly_rmc_eco1,bench_stall_queue_cycles,2
+moberly_rmc_eco1,bench_stall_refit_cycles,335
+moberly_rmc_eco1,cell_area_um2,7609.51
+moberly_rmc_eco1,core_area_um2,16191.5
+moberly_rmc_eco1,die_area_um2,17331.8
+moberly_rmc_eco1,excepted_endpoints,576
+moberly_rmc_eco1,exceptions,15
+moberly_rmc_eco1,hold_slack_ns,0.007129
+moberly_rmc_eco1,max_delays_ns,11.25
+moberly_rmc_eco1,period_ns,1.25
+moberly_rmc_eco1,power_mw,84.0505
+moberly_rmc_eco1,setup_slack_ns,0.056119
+moberly_rmc_eco1,synth_cells,35432
+moberly_rmc_eco1,timed_endpoints,49000
+moberly_rmc_eco1,wire_length_um,293379
