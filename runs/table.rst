@@ -7,7 +7,9 @@ SS, hold at FF, worst of the ``func`` and ``shift`` modes) where sign-off ran
 and the flow's own otherwise. Their cells are placed instances with taps,
 macros and hold buffers, without fill. The layout runs below used one
 netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
-155.52 um.
+155.52 um. Runs 16 to 18 are release 1.1, the saturation ECO on the routed
+layout of release 1.0, with the patched RTL's resynthesized netlist as the
+reference for equivalence.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,33 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
      - 0
      - 16,191.5
      - 43,256
+   * - 16 saturation ECO
+     - 643887d on the layout of e905a7a
+     - ECO netlist change, routing and repair; partial sign-off
+     - +56.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,524
+   * - 17 sign-off of the ECO
+     - 6c190de
+     - whole sign-off of the ECO configuration with --record, SIGNOFF PASS
+     - +56.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,524
+   * - 18 release 1.1
+     - ccf2997
+     - make release: both layouts rebuilt, whole sign-off of 1.0 and 1.1 with --release, SIGNOFF PASS for both
+     - +56.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 16,191.5
+     - 43,524

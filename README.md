@@ -6,9 +6,10 @@ chose with the VVC arithmetic coder, measure the bits that each syntax
 element really cost against the search's estimate, and once per picture
 refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
-macros, closed at 800 MHz at SS (0.63 V, 100 C).
+macros, closed at 800 MHz at SS (0.63 V, 100 C). Release 1.1 adds a
+saturation status register to release 1.0 as an ECO on its routed layout.
 
-![Routed layout, runs 09 to 15: lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
+![Routed layout of release 1.0, runs 09 to 15 (release 1.1 adds 268 cells in its fill): lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
 The picture is made by `make readme-picture` from the routed layout.
 
@@ -38,11 +39,52 @@ nothing to repair.
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 14, 548a5c4 |
 | Mutants caught | >= 85% | 27 of 30 (90%), control 20 of 20 | 14, 548a5c4 |
 | Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 14, 548a5c4 |
-| Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized, 43,256 placed without fill | 14, 548a5c4 |
+| Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized; 43,256 placed instances counting taps (the table in runs/), 40,455 in sign-off's placed_cells, which leaves taps out | 14, 548a5c4 |
 | Liberty views against flat timing | no view optimistic for hold at an input beyond its flat margin | inputs 0.4 to 13.4 ps pessimistic for hold, outputs at most 2.2 ps optimistic | 13, 70fff5f |
 | Hand-off SDC in a fresh timer | same slack as sign-off | func within 6.9 ps setup and 1.3 ps hold, from the parasitics | 12, 70fff5f |
 
-## Release
+## Release 1.1: the saturation register
+
+The 32-bit sums saturate without a sign, and a scale refitted from a
+saturated bucket is biased. Release 1.1 adds SATURATION at address 10 (W1C,
+bit 0 for a square-sum add that saturated, bit 1 for a cross-sum add), as
+the interface specification describes. No port, pin, clock, outline or
+crossing changes. It is built as an ECO on the routed and filled 1.0
+database:
+
+- eco/ holds the RTL, model and testbench changes as patches, which
+  `make eco1-sources` applies to a copy in build/eco1. rtl/ and tb/ stay
+  those of 1.0, and `make` still rebuilds and signs off 1.0.
+- flow/eco1_saturation.tcl adds 268 cells (4 of them scan flops) and
+  rewires 336 nets of 1.0, taking out fill only under the new cells. No 1.0
+  cell moves. flow/eco1_repair.tcl then runs the timing repair with every
+  1.0 cell untouchable, and found nothing to repair.
+- signoff/moberly_rmc_eco1.toml signs it off with the same limits, a frozen
+  table against the 1.0 layout and its own goals (run 16 derives them).
+
+| Figure | 1.0 | 1.1 | Runs, commits |
+|---|---|---|---|
+| Setup at SS, worst mode | +74.7 ps | +56.1 ps | 14, 548a5c4; 17, 6c190de |
+| Hold at FF (SS) | +7.1 ps (+25.2 ps) | +7.1 ps (+25.5 ps) | 14; 17 |
+| Clock insertion, SS and FF, both modes | 294.7, 173.9 ps | 294.8, 174.0 ps | 14; 17 |
+| SRAM lead at FF | 57.3 ps | 57.3 ps | 14; 17 |
+| Static IR drop, VDD and VSS (estimate) | 1.02%, 1.10% | 1.02%, 1.10% | 14; 17 |
+| Power at TT (estimate) | 84.03 mW | 84.05 mW | 14; 17 |
+| Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 14; 17 |
+| Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 14; 17 |
+| Cells added, removed, moved; nets rerouted | | 268, 0, 0; 626 (goals 536, 0, 0; 1,208) | 17 |
+| Placed cells, sign-off's count | 40,455 | 40,723 | 14; 17 |
+| Scan chains, clk | 10 of 714, 6 of 713 | 14 of 714, 2 of 713 | 16 |
+
+Release 1.1 is commit ccf2997. Run 18 built it with `make release` from a
+fresh clone: both layouts rebuilt, both hand-off sets gathered and timed, and
+the whole sign-off with `--release` gave SIGNOFF PASS for 1.0 (30 passed)
+and for 1.1 (31 passed, frozen and goals included), with the own checks of
+both layouts. The 1.1 hand-off set and its manifest are in
+runs/18_release_1_1.rst, and doc/integration.rst says what changed for the
+chip team.
+
+## Release 1.0
 
 Release 1.0 is commit e905a7a. Run 15 built it with `make release` from a
 fresh clone: every result rebuilt, the hand-off set gathered and timed, and
@@ -53,19 +95,17 @@ runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 
 ## Status
 
-Signed off and released as 1.0. The whole sign-off runs 14 and 15 (the
-release) give SIGNOFF PASS, and the project's own checks (`make checks`) pass
-on the same layout.
-
-The commits after the release change no result. The one that shares the
-extraction and routing checks between flow stages (5a30ac4) was rebuilt in
-full: the DEF, netlist, views and ECO report came out identical, and the own
-checks passed. No whole sign-off ran on it.
+Signed off and released as 1.0 and 1.1. Run 18 (the release of commit
+ccf2997) gives SIGNOFF PASS on both configurations and the project's own
+checks pass on both layouts. signoff/pending is empty. The commits after
+ccf2997 add only the records of runs 17 and 18, the runs table, these notes
+and the tool notes, and change no result.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, the ECO stage, GDS, LEF and Liberty views, the hand-off set
-with its own constraints, every sign-off check and the own checks.
+with its own constraints, every sign-off check and the own checks, for 1.0
+and for the saturation ECO of 1.1.
 
 Open: no check fails and signoff/pending is empty. The known limits of what
 was checked are:
@@ -102,6 +142,20 @@ was checked are:
   Four lanes is the most that the specification allows, and no logic is
   added for size.
 - Current density is not checked, since the kit gives no limit.
+- The ECO costs 18.6 ps of setup at SS on the 1.0 critical path (A3
+  forwarding select to the sums write data), from the load of the new carry
+  logic on the A3 registers and the rerouted nets around the adder. The
+  margin left is +56.1 ps (run 16).
+- The two status flops sit by the register port at the south edge but join
+  chains 12 and 13, the nearest of the shortest chains, so their scan links
+  are long wires. Shift mode has over 5 ns of setup margin (run 16).
+- The clear that meets a set is asserted on the internal events by
+  `make eco1-check-meeting`, a simulation of its own, since sign-off's bench
+  check rejects internal names. Sign-off's bench checks the same meeting
+  from the ports only.
+- The frozen check counts no fill, and an except entry that matches no
+  change fails, so the fill that the ECO takes out and adds stands under no
+  except; the configuration says so.
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
 reason from a report, a review or a failing test. The core outline at freeze
@@ -117,16 +171,27 @@ the clock insertion and SRAM lead.
 ## Building and testing
 
 The test command is `bash scripts/ci.sh`. It runs the sign-off command's
-lock, design, bench, coverage and mutant checks, the flow through detailed
-placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF and the floorplan check.
+lock, design, bench, coverage and mutant checks on 1.0 and on the patched
+1.1 design, the flow through detailed placement, equivalence of the placed
+netlist with the RTL, the early sign-off on the placed DEF and the
+floorplan check.
 
-- `make signoff`: rebuilds every result from the checkout, then runs the
-  whole sign-off and the own checks (38 minutes of sign-off in run 14).
+- `make signoff`: rebuilds 1.0 and the 1.1 ECO from the checkout, then runs
+  the whole sign-off of both configurations and the own checks on both
+  layouts (38 and 33 minutes of sign-off in runs 14 and 17).
   `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 - `make release`: refuses a changed working tree, removes every result,
-  rebuilds the layout and the hand-off set, times the set and the views, and
-  runs the whole sign-off with `--release` and the own checks.
+  rebuilds both layouts and both hand-off sets, times the sets and the
+  views, and runs the whole sign-off of both with `--release` and the own
+  checks.
+- `make eco1-layout`: the patched copy, its reference synthesis and the ECO
+  on the 1.0 layout, in build/eco1/layout (final.odb, final.def, final.v,
+  final.gds, scan_chains.txt and reports/eco1_modes.rpt, both modes at SS
+  and FF before and after). `make eco1-views`, `make eco1-handoff` and
+  `make eco1-checks` give its views, the 1.1 hand-off set in
+  build/handoff-1.1, and its own checks (floorplan and scan, the meeting
+  monitor, scan shift, reset, Vt and clocks). `make eco1-update-views`
+  copies its LEF and Liberty views into views/1.1.
 - `make layout`: the routed layout in build/layout (final.gds, final.def,
   final.v, final.spef), with the ECO stage (`make eco`) ahead of finish, and
   the views in build/views (LEF, Liberty at SS and FF, SPEF).
@@ -156,4 +221,6 @@ steps that each runs are listed in tools/README.rst.
   scan and power for the team that places the block.
 - doc/design_review.rst: the review findings and the tests that cover them.
 - runs/: the table of runs and a record of each run that decided something.
-- views/: the committed LEF and Liberty views.
+- views/: the committed LEF and Liberty views of 1.0, and of 1.1 in
+  views/1.1.
+- eco/: the patches of release 1.1 and its design description.
