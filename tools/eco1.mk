@@ -122,14 +122,13 @@ ECO1_MEETING_LOG := $(ECO1_DIR)/checks/meeting/simulation.log
 
 .PHONY: eco1-check-meeting
 eco1-check-meeting: $(ECO1_SOURCES)
-	@mkdir -p $(dir $(ECO1_MEETING_LOG))
-	@status=0; $(poppy_sim) --top moberly_rmc_tb $(ECO1_RTL) tb/models/*.sv \
+	$(call simulate,$(ECO1_MEETING_LOG),BENCH PASS,--top moberly_rmc_tb $(ECO1_RTL) tb/models/*.sv \
 		$(addprefix $(ECO1_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
-		+test=saturation +period_ns=1.25 > $(ECO1_MEETING_LOG) 2>&1 || status=$$?; \
-	grep -E '^MEETING|^BENCH' $(ECO1_MEETING_LOG); \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(ECO1_MEETING_LOG) \
-		|| ! grep -q '^MEETING bit 0 ' $(ECO1_MEETING_LOG) || ! grep -q '^MEETING bit 1 ' $(ECO1_MEETING_LOG); then \
-		echo "eco1-check-meeting: failed (exit $$status), see $(ECO1_MEETING_LOG)" >&2; exit 1; fi
+		+test=saturation +period_ns=1.25)
+	@for index in 0 1; do \
+		grep "^MEETING bit $$index " $(ECO1_MEETING_LOG) \
+			|| { echo "eco1-check-meeting: bit $$index met no set, see $(ECO1_MEETING_LOG)" >&2; exit 1; }; \
+	done
 
 .PHONY: eco1-views eco1-handoff eco1-checks eco1-update-views
 eco1-views: eco1-layout
