@@ -98,8 +98,10 @@ runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 Signed off and released as 1.0 and 1.1. Run 18 (the release of commit
 ccf2997) gives SIGNOFF PASS on both configurations and the project's own
 checks pass on both layouts. signoff/pending is empty. The commits after
-ccf2997 add only the records of runs 17 and 18, the runs table, these notes
-and the tool notes, and change no result.
+ccf2997 add the records of runs 17 and 18, the runs table, these notes and
+the tool notes, and let the clear-against-set check use the own checks'
+shared simulation rule. They change no result, and that check passed again
+after the change.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
