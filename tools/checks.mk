@@ -77,7 +77,8 @@ check-clocks:
 		for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 			log=$(CHECKS_DIR)/clocks/$$(basename $$database .odb)_$${mode}_$$corner.log; \
 			env CHECK_DB=$$database CHECK_SPEF=$$spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-				NUM_CORES=$(CHECK_THREADS) $(LAYPNR) -exit scripts/check_clocks.tcl > $$log 2>&1 || failed=1; \
+				CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) NUM_CORES=$(CHECK_THREADS) $(LAYPNR) -exit scripts/check_clocks.tcl \
+				> $$log 2>&1 || failed=1; \
 			grep -E '^(clocks|insertion|sram lead worst|port registers|FAIL)' $$log \
 				|| { echo "check-clocks: no result in $$log"; failed=1; }; \
 			grep -q "^clocks: $$mode $$corner pass$$" $$log || failed=1; \

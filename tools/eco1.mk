@@ -14,7 +14,8 @@ ECO1_SOURCES := $(ECO1_DIR)/sources.done
 # PATCHED COPY
 # Synthesis finds the RTL and constraints beside its script, so the script
 # and the constraints are copied along.
-$(ECO1_SOURCES): $(RTL) $(ECO1_BENCH) $(ECO1_PATCHES) constraints/func.sdc constraints/boundary.sdc tools/synth.tcl
+$(ECO1_SOURCES): $(RTL) $(ECO1_BENCH) $(ECO1_PATCHES) constraints/func.sdc constraints/functional.sdc \
+		constraints/boundary.sdc tools/synth.tcl
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/constraints $(ECO1_DIR)/tools
 	mkdir -p $(ECO1_DIR)/tools
 	cp -r rtl tb constraints $(ECO1_DIR)/
@@ -28,7 +29,8 @@ $(ECO1_RTL): $(ECO1_SOURCES) ;
 # REFERENCE NETLIST
 $(ECO1_SYNTH): $(ECO1_SOURCES) $(SYNTH_LIBERTY) $(SDC_HELPER)
 	@$(STAGE) -o $@ -l $(ECO1_DIR)/synth/synth.log \
-		$(addprefix -i ,$(ECO1_RTL) $(ECO1_DIR)/constraints/func.sdc $(ECO1_DIR)/constraints/boundary.sdc \
+		$(addprefix -i ,$(ECO1_RTL) $(ECO1_DIR)/constraints/func.sdc $(ECO1_DIR)/constraints/functional.sdc \
+			$(ECO1_DIR)/constraints/boundary.sdc \
 			$(ECO1_DIR)/tools/synth.tcl $(SYNTH_LIBERTY) $(SDC_HELPER)) \
 		-s "$(shell gatesyn --version)" \
 		-- gatesyn $(ECO1_DIR)/tools/synth.tcl $(abspath $(ECO1_DIR)/synth) $(SYNTH_FLAVORS)
@@ -72,7 +74,8 @@ endif
 # after the repair, each in a session of its own.
 eco1_mode_dbs = $(LAYOUT_DIR)/final.odb $(ECO1_LAYOUT)/1_patch.odb $(ECO1_LAYOUT)/final.odb
 eco1_mode_inputs = $(eco1_mode_dbs) flow/mode_timing.tcl flow/extraction.tcl \
-	constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc $(SDC_HELPER) $(layout_common)
+	constraints/func.sdc constraints/functional.sdc constraints/shift.sdc constraints/boundary.sdc $(SDC_HELPER) \
+	$(layout_common)
 eco1_mode_report = $(ECO1_LAYOUT)/reports/eco1_modes.rpt
 
 $(eco1_mode_report): $(eco1_mode_inputs)

@@ -41,9 +41,10 @@ $(handoff_name)_%.lib: $(VIEWS_DIR)/moberly_rmc_%.lib
 # The router reads each mode's SDC at SS as sign-off does, and writes it back
 # with every port delay, pin and clock by name. The stage output stays in the
 # work folder with its input hash, and the set gets a copy.
-handoff_env = RESULTS_DIR=$(LAYOUT_DIR) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_WORK=$(HANDOFF_WORK)
-handoff_inputs = $(LAYOUT_DIR)/final.odb constraints/boundary.sdc $(SDC_HELPER) flow/handoff_sdc.tcl \
-	$(layout_common)
+handoff_env = RESULTS_DIR=$(LAYOUT_DIR) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_WORK=$(HANDOFF_WORK) \
+	CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)
+handoff_inputs = $(LAYOUT_DIR)/final.odb constraints/functional.sdc constraints/shift.sdc constraints/boundary.sdc \
+	$(SDC_HELPER) flow/handoff_sdc.tcl $(layout_common)
 handoff_sdc_corner = ss
 handoff_mode = $(word 1,$(subst _, ,$*))
 handoff_corner = $(word 2,$(subst _, ,$*))
@@ -52,7 +53,7 @@ handoff_corner = $(word 2,$(subst _, ,$*))
 # by the chip team, so the stage fails and its output is removed.
 handoff_outside = ^[[:space:]]*(source|proc)[[:space:]]|/opt/signoff|clock_arrival|mean_arrival
 
-$(HANDOFF_WORK)/sdc/moberly_rmc_%.sdc: constraints/%.sdc $(handoff_inputs)
+$(HANDOFF_WORK)/sdc/moberly_rmc_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(handoff_inputs)
 	scripts/stage.sh -o $@ $(foreach file,$< $(handoff_inputs),-i $(file)) \
 		-l $(HANDOFF_WORK)/logs/sdc_$*.log \
 		-- env $(handoff_env) HANDOFF_MODE=$* HANDOFF_CORNER=$(handoff_sdc_corner) HANDOFF_SDC_OUT=$@ \
@@ -79,8 +80,8 @@ handoff_reports = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 	$(foreach source,committed written,$(HANDOFF_WORK)/reports/$(mode)_$(corner)_$(source).rpt)))
 handoff_check = $(HANDOFF_WORK)/sdc_check.txt
 
-$(HANDOFF_WORK)/reports/%_committed.rpt: $(FUNC_SDC) $(SHIFT_SDC) $(handoff_inputs)
-	scripts/stage.sh -o $@ $(foreach file,constraints/$(handoff_mode).sdc $(handoff_inputs),-i $(file)) \
+$(HANDOFF_WORK)/reports/%_committed.rpt: $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(handoff_inputs)
+	scripts/stage.sh -o $@ $(foreach file,$(CONSTRAINTS_DIR)/$(handoff_mode).sdc $(handoff_inputs),-i $(file)) \
 		-l $(@:.rpt=.log) \
 		-- env $(handoff_env) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
 		HANDOFF_REPORT=$@ $(LAYPNR) -exit flow/handoff_sdc.tcl

@@ -6,12 +6,17 @@ LAYPNR ?= laypnr
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 VIEWS_DIR ?= build/views
+CONSTRAINTS_DIR ?= constraints
+FLOW_GRADE ?=
 LAYOUT_CHECK_DIR ?= build/signoff/layout_check
 
+# A grade's settings file and constraints folder join the environment only
+# when it names them, so the stages of release 1.0 keep their settings.
 layout_env = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
-	SDC_FILE=$(LAYOUT_SDC) NUM_CORES=$(LAYOUT_THREADS)
-layout_common = flow/settings.tcl flow/read_design.tcl flow/checks.tcl
-layout_timing = flow/timing_setup.tcl $(LAYOUT_SDC) constraints/boundary.sdc $(SDC_HELPER)
+	SDC_FILE=$(LAYOUT_SDC) NUM_CORES=$(LAYOUT_THREADS) \
+	$(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR))
+layout_common = flow/settings.tcl flow/read_design.tcl flow/checks.tcl $(FLOW_GRADE)
+layout_timing = flow/timing_setup.tcl $(LAYOUT_SDC) constraints/functional.sdc constraints/boundary.sdc $(SDC_HELPER)
 layout_report = flow/report_stage.tcl flow/clock_network.tcl
 
 # The router's timer only warns when an SDC object matches nothing (ports,
@@ -84,9 +89,10 @@ $(LAYOUT_DIR)/10_eco.odb: $(LAYOUT_DIR)/9_detail_route.odb flow/eco.tcl flow/ext
 	@grep -v '^added\|^resized' $(LAYOUT_DIR)/reports/eco.rpt
 
 eco_mode_inputs = $(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_DIR)/10_eco.odb flow/mode_timing.tcl flow/extraction.tcl \
-	constraints/func.sdc constraints/shift.sdc constraints/boundary.sdc $(SDC_HELPER) $(layout_common)
+	$(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc constraints/functional.sdc constraints/shift.sdc \
+	constraints/boundary.sdc $(SDC_HELPER) $(layout_common)
 eco_mode_sessions = $(foreach db,9_detail_route 10_eco,$(foreach mode,func shift,\
-	env $(layout_env) MODE_DB=$(LAYOUT_DIR)/$(db).odb MODE_SDC=constraints/$(mode).sdc \
+	env $(layout_env) MODE_DB=$(LAYOUT_DIR)/$(db).odb MODE_SDC=$(CONSTRAINTS_DIR)/$(mode).sdc \
 	MODE_REPORT=$(LAYOUT_DIR)/reports/mode_$(db)_$(mode).rpt $(LAYPNR) -exit flow/mode_timing.tcl \
 	&& cat $(LAYOUT_DIR)/reports/mode_$(db)_$(mode).rpt >> $(LAYOUT_DIR)/reports/eco_modes.part &&))
 
@@ -141,19 +147,23 @@ readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
 # VIEWS
 # Each corner's timing view is written in a session of its own, from the SDC
 # without its set_driving_cell lines, which would add the port driver's delay
-# to every arc of the model.
-views_sdc = $(VIEWS_DIR)/constraints/$(notdir $(LAYOUT_SDC))
-views_boundary = $(VIEWS_DIR)/constraints/boundary.sdc
-views_inputs = $(views_sdc) $(views_boundary) $(SDC_HELPER) flow/views.tcl $(layout_common)
+# to every arc of the model. The constraints folder is copied whole, since a
+# mode's SDC sources the shared files beside it.
+views_constraints = $(VIEWS_DIR)/constraints
+views_sdc = $(views_constraints)/$(patsubst constraints/%,%,$(LAYOUT_SDC))
+views_boundary = $(views_constraints)/boundary.sdc
+views_inputs = $(views_sdc) $(views_boundary) $(views_constraints)/functional.sdc $(SDC_HELPER) flow/views.tcl \
+	$(layout_common)
 
-$(views_sdc): $(LAYOUT_SDC) constraints/boundary.sdc
-	mkdir -p $(@D)
-	cp $(LAYOUT_SDC) $@
-	grep -v '^set_driving_cell' constraints/boundary.sdc > $(@D)/boundary.sdc
+$(views_sdc): $(LAYOUT_SDC) constraints/functional.sdc constraints/boundary.sdc
+	rm -rf $(views_constraints)
+	mkdir -p $(views_constraints)
+	cp -r constraints/. $(views_constraints)/
+	grep -v '^set_driving_cell' constraints/boundary.sdc > $(views_boundary)
 	grep -q '^set_driving_cell' constraints/boundary.sdc
-	! grep -q 'set_driving_cell' $(@D)/boundary.sdc
+	! grep -q 'set_driving_cell' $(views_boundary)
 
-$(views_boundary): $(views_sdc) ;
+$(views_boundary) $(views_constraints)/functional.sdc: $(views_sdc) ;
 
 views_written = $(VIEWS_DIR)/written
 views_env = $(layout_env) VIEWS_DIR=$(views_written) VIEW_SDC=$(views_sdc)

@@ -38,7 +38,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx2_ASAP7_75t_L" 
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -not_behind_gates
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff -read_dir $root/constraints $root/$sdc_file
 
 # SYNTHESIS
 file delete -force $build_dir/stages

@@ -15,6 +15,8 @@ $(SYNTH_NETLIST): FORCE
 		-s "$(shell gatesyn --version)" \
 		-- gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_FLAVORS)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@if grep -E "SDC-002.*couldn't read|no path is timed" $(SYNTH_DIR)/synth.log; then \
+		echo "synth: the constraints were not read" >&2; rm -f $@; exit 1; fi
 	@sed -n '2,5p' $(SYNTH_DIR)/reports/results.txt
 
 .PHONY: synth

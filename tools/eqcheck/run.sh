@@ -7,6 +7,7 @@ if [[ $# -lt 4 ]]; then
     exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl_dir=${EQCHECK_RTL_DIR:-$root/rtl}
 work=$1
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
@@ -48,7 +49,7 @@ fi
 # REFERENCE
 gatesyn ref --top moberly_rmc $(printf -- '--lib %s ' "${libraries[@]}") \
     "${scan_options[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
-    "$root"/rtl/*.sv > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; exit 1; }
+    "$rtl_dir"/*.sv > "$work/ref.log" 2>&1 || { tail -n 20 "$work/ref.log" >&2; exit 1; }
 
 # JOB
 # The reference writes the unused arm of an enable choice as an x constant,

@@ -1,0 +1,100 @@
+# THE 900 MHZ GRADE
+# Release 1.1's function, synthesized and laid out again at 1.111 ns on the
+# same die and pins. Its source copy, synthesis and layout live under
+# build/grade900, apart from those of 1.0 and 1.1.
+GRADE900_DIR := $(BUILD_DIR)/grade900
+GRADE900_SOURCES := $(GRADE900_DIR)/sources.done
+GRADE900_RTL := $(addprefix $(GRADE900_DIR)/,$(RTL))
+GRADE900_SYNTH := $(GRADE900_DIR)/synth/moberly_rmc.v
+GRADE900_LAYOUT := $(GRADE900_DIR)/layout
+GRADE900_CONSTRAINTS := constraints/grade900
+GRADE900_SETTINGS := flow/grade900.tcl
+GRADE900_PATCHES := eco/rtl.patch eco/bench.patch
+GRADE900_SYNTH_SDC := $(GRADE900_CONSTRAINTS)/func.sdc
+
+# SOURCE COPY
+# The 1.1 patches on a copy of rtl/ and tb/ of the grade's own. Synthesis
+# finds the RTL and constraints beside its script, so both are copied along.
+$(GRADE900_SOURCES): $(RTL) $(ECO1_BENCH) $(GRADE900_PATCHES) $(wildcard constraints/*.sdc $(GRADE900_CONSTRAINTS)/*.sdc) \
+		tools/synth.tcl
+	rm -rf $(GRADE900_DIR)/rtl $(GRADE900_DIR)/tb $(GRADE900_DIR)/constraints $(GRADE900_DIR)/tools
+	mkdir -p $(GRADE900_DIR)/tools
+	cp -r rtl tb constraints $(GRADE900_DIR)/
+	cp tools/synth.tcl $(GRADE900_DIR)/tools/
+	for patch in $(GRADE900_PATCHES); do \
+		patch -d $(GRADE900_DIR) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(GRADE900_RTL): $(GRADE900_SOURCES) ;
+
+# SYNTHESIS AT 1.111 NS
+grade900_synth_inputs = $(GRADE900_RTL) $(addprefix $(GRADE900_DIR)/,$(wildcard constraints/*.sdc $(GRADE900_CONSTRAINTS)/*.sdc)) \
+	$(GRADE900_DIR)/tools/synth.tcl $(SYNTH_LIBERTY) $(SDC_HELPER)
+
+$(GRADE900_SYNTH): $(GRADE900_SOURCES) $(SYNTH_LIBERTY) $(SDC_HELPER)
+	@$(STAGE) -o $@ -l $(GRADE900_DIR)/synth/synth.log $(addprefix -i ,$(grade900_synth_inputs)) \
+		-s "$(shell gatesyn --version) SYNTH_SDC=$(GRADE900_SYNTH_SDC)" \
+		-- env SYNTH_SDC=$(GRADE900_SYNTH_SDC) gatesyn $(GRADE900_DIR)/tools/synth.tcl $(abspath $(GRADE900_DIR)/synth) \
+		$(SYNTH_FLAVORS)
+	@grep -h 'FLOW-040' $(GRADE900_DIR)/synth/synth.log
+	@if grep -E "SDC-002.*couldn't read|no path is timed" $(GRADE900_DIR)/synth/synth.log; then \
+		echo "grade900-synth: the constraints were not read" >&2; rm -f $@; exit 1; fi
+	@sed -n '2,5p' $(GRADE900_DIR)/synth/reports/results.txt
+
+# LAYOUT, VIEWS, HAND-OFF AND CHECKS
+# The 1.0 rules run again with the grade's netlist, constraints, settings and
+# folders.
+GRADE900_VIEWS := $(GRADE900_DIR)/views
+GRADE900_HANDOFF := $(BUILD_DIR)/handoff-1.2
+grade900_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE900_LAYOUT) LAYOUT_NETLIST=$(GRADE900_SYNTH) \
+	LAYOUT_SDC=$(GRADE900_CONSTRAINTS)/func.sdc CONSTRAINTS_DIR=$(GRADE900_CONSTRAINTS) FLOW_GRADE=$(GRADE900_SETTINGS) \
+	VIEWS_DIR=$(GRADE900_VIEWS) HANDOFF_DIR=$(GRADE900_HANDOFF) HANDOFF_WORK=$(GRADE900_DIR)/handoff_work \
+	VIEW_TIMING_DIR=$(GRADE900_DIR)/view_timing CHECKS_DIR=$(GRADE900_DIR)/checks RESET_RTL_DIR=$(GRADE900_DIR)/rtl \
+	LAYOUT_CHECK_DIR=$(BUILD_DIR)/signoff/layout_check_900 SIGNOFF_CONFIG=signoff/moberly_rmc_900.toml
+
+.PHONY: grade900-sources grade900-synth grade900-place grade900-layout grade900-views grade900-checks
+.PHONY: grade900-check-floorplan grade900-equivalence grade900-handoff grade900-update-views
+grade900-sources: $(GRADE900_SOURCES)
+grade900-synth: $(GRADE900_SYNTH)
+
+grade900-place: $(GRADE900_SYNTH)
+	$(grade900_make) place
+
+grade900-layout: $(GRADE900_SYNTH)
+	$(grade900_make) layout
+
+grade900-views: grade900-layout
+	$(grade900_make) views
+
+grade900-check-floorplan: grade900-place
+	$(grade900_make) check-floorplan
+
+# The placed netlist against the grade's RTL, with its own synthesis hints.
+grade900_equivalence = $(GRADE900_DIR)/equivalence/place
+grade900-equivalence: grade900-place
+	@$(STAGE) -o $(grade900_equivalence)/proved -l $(grade900_equivalence)/run.log \
+		$(addprefix -i ,$(GRADE900_LAYOUT)/place.v $(GRADE900_DIR)/synth/stages/hints.lec $(GRADE900_RTL) \
+			tools/eqcheck/run.sh $(EQUIVALENCE_LIBERTY)) \
+		-s "$(shell eqcheck --version)" \
+		-- env EQCHECK_RTL_DIR=$(GRADE900_DIR)/rtl tools/eqcheck/run.sh $(grade900_equivalence) \
+			$(GRADE900_LAYOUT)/place.v $(GRADE900_DIR)/synth/stages $(EQUIVALENCE_LIBERTY)
+	@tail -n 2 $(grade900_equivalence)/run.log
+
+grade900-handoff: grade900-layout
+	$(grade900_make) handoff-timing view-timing
+
+# The floorplan and scan check on the routed DEF, then the own checks of
+# release 1.0 on the grade's layout.
+grade900-checks:
+	@status=0; \
+	$(grade900_make) check-floorplan PLACED_DEF=$(GRADE900_LAYOUT)/final.def > $(GRADE900_DIR)/check-floorplan.log 2>&1 \
+		&& echo "grade900-check-floorplan PASS" \
+		|| { echo "grade900-check-floorplan FAIL (see $(GRADE900_DIR)/check-floorplan.log)"; status=1; }; \
+	$(grade900_make) checks || status=1; \
+	exit $$status
+
+# The committed 1.2 views, held to the grade's layout by sign-off.
+grade900-update-views: grade900-views
+	mkdir -p views/1.2
+	cp $(addprefix $(GRADE900_VIEWS)/,moberly_rmc.lef moberly_rmc_ss.lib moberly_rmc_ff.lib) views/1.2/
