@@ -2,7 +2,7 @@ BUILD_DIR := build
 STAGE := scripts/stage.sh
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/func.sdc constraints/boundary.sdc
+FUNC_SDC := constraints/func.sdc constraints/functional.sdc constraints/boundary.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/boundary.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 
@@ -14,31 +14,53 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/eco1.mk
+include tools/grade900.mk
 
 # SIGN-OFF
-# Rebuilds release 1.0 and the saturation ECO on top of it from the committed
-# files, then runs the sign-off command on both configurations and the
-# project's own checks on both layouts. Every part always runs, and the
-# target fails if any does.
+# Rebuilds release 1.0, the saturation ECO on top of it and the 900 MHz grade
+# from the committed files, then runs the sign-off command on the three
+# configurations, the project's own checks on the three layouts, the digest
+# check of the released layouts and the drop-in check of the grade's LEF.
+# Every part always runs, and the target fails if any does.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
 SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
+SIGNOFF_900_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: layout eco1-views
+signoff: layout eco1-views grade900-views
 	status=0; \
 	signoff run signoff/moberly_rmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	signoff run signoff/moberly_rmc_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO1_DIR) || status=1; \
+	signoff run signoff/moberly_rmc_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_900_DIR) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) grade900-checks || status=1; \
+	$(MAKE) --no-print-directory check-digests || status=1; \
+	$(MAKE) --no-print-directory check-lef || status=1; \
 	exit $$status
+
+# RELEASED LAYOUTS
+# The rebuilt netlists, DEFs and SPEFs of releases 1.0 and 1.1 must have the
+# digests of their release runs, so that a setting added for a later grade
+# cannot move them unnoticed.
+.PHONY: check-digests
+check-digests:
+	python3 scripts/check_digests.py runs/release_digests.txt
+
+# DROP-IN LEF
+# The grade's abstract against the committed 1.1 one: size, signal and supply
+# pins, pin shapes, layers and obstructions.
+.PHONY: check-lef
+check-lef:
+	python3 scripts/compare_lef.py views/1.1/moberly_rmc.lef $(BUILD_DIR)/grade900/views/moberly_rmc.lef
 
 # RELEASE
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
-# 1.0 and 1.1 are gathered and timed, and the whole sign-off runs with its
-# release bars beside the own checks.
+# 1.0, 1.1 and 1.2 are gathered and timed, and the whole sign-off runs with
+# its release bars beside the own checks.
 .PHONY: release
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
@@ -47,7 +69,18 @@ release:
 	$(MAKE) layout
 	$(MAKE) handoff-timing view-timing
 	$(MAKE) eco1-handoff
+	$(MAKE) grade900-handoff
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+
+# HAND-OFF SETS
+# One target for each release: 1.0 in build/handoff, 1.1 in
+# build/handoff-1.1 and 1.2, the 900 MHz grade, in build/handoff-1.2. Each
+# is gathered, timed in fresh sessions and its views compared with flat
+# timing.
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2
+handoff-1.0: handoff-timing view-timing
+handoff-1.1: eco1-handoff
+handoff-1.2: grade900-handoff
 
 # HAND-OFF TIMING
 # A fresh timer session for each mode and corner reads the hand-off set and
@@ -84,7 +117,8 @@ VIEW_TIMING_DIR ?= $(BUILD_DIR)/view_timing
 VIEW_TIMING_THREADS ?= 4
 view_timing_inputs = $(LAYOUT_DIR)/final.v $(foreach corner,ss ff,$(VIEWS_DIR)/moberly_rmc_$(corner).lib \
 	$(VIEWS_DIR)/moberly_rmc_$(corner).spef)
-view_timing_env = RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) COMPARE_DIR=$(VIEW_TIMING_DIR)
+view_timing_env = RESULTS_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) COMPARE_DIR=$(VIEW_TIMING_DIR) \
+	CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)
 view_timing_sta = $(STA) -no_init -no_splash -threads $(VIEW_TIMING_THREADS) -exit scripts/compare_views.tcl
 
 # $(call view_timing_session,SIDE,CORNER,LOG,OTHER SETTINGS)
@@ -115,4 +149,4 @@ clock-insertion:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) \
-		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR) $(ECO1_DIR) $(ECO1_HANDOFF)
+		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR) $(ECO1_DIR) $(ECO1_HANDOFF) $(GRADE900_DIR) $(GRADE900_HANDOFF)

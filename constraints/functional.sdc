@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 40 [get_clocks {clk cfg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
@@ -12,20 +12,26 @@ set_case_analysis 0 [get_ports scan_en]
 # DRIVERS, LOADS AND DERATES
 source [file join [file dirname [info script]] boundary.sdc]
 
+# PORT BUDGETS
+# The west and scan ports get 40% of the core period and the north ports 50%,
+# rounded up to the picosecond so that no budget falls under its share.
+set west_budget [expr {($core_period * 2 + 4) / 5}]
+set north_budget [expr {($core_period + 1) / 2}]
+
 # BIN AND INIT PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set west_inputs [get_ports -filter "direction == input" {bin_* init_*}]
 set west_outputs [get_ports -filter "direction == output" {bin_* init_*}]
-set_input_delay {*}$outside -max 500 $west_inputs
+set_input_delay {*}$outside -max $west_budget $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 500 $west_outputs
+set_output_delay {*}$outside -max $west_budget $west_outputs
 set_output_delay {*}$outside -min 0 $west_outputs
 
 # SCALE PORTS
-set_input_delay {*}$outside -max 625 [get_ports scale_ready]
+set_input_delay {*}$outside -max $north_budget [get_ports scale_ready]
 set_input_delay {*}$outside -min 0 [get_ports scale_ready]
-set_output_delay {*}$outside -max 625 [get_ports {scale_valid scale_bucket* scale_value*}]
+set_output_delay {*}$outside -max $north_budget [get_ports {scale_valid scale_bucket* scale_value*}]
 set_output_delay {*}$outside -min 0 [get_ports {scale_valid scale_bucket* scale_value*}]
 
 # SCAN PORTS ON CLK
@@ -35,9 +41,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside -max 500 [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$outside -max $west_budget [get_ports [concat scan_en $core_scan_in]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $core_scan_in]]
-set_output_delay {*}$outside -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max $west_budget [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # REGISTER PORT
@@ -59,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[16]}]
 # rst_n and cfg_rst_n are asynchronous and reach only the first flop of their
 # reset synchronizers. One period of the capturing clock bounds the wire, and
 # hold is not checked because the first stage may go metastable anyway.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
@@ -68,7 +74,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # acknowledge pass two-flop synchronizers, and the held address, write data and
 # read data are stable for the whole four-phase handshake. A bound of one
 # destination period keeps each crossing within one synchronizer sample.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -166,7 +166,7 @@ tee -file $reports_dir/cts_before_repair.rpt -quiet {report_checks -path_delay m
 tee -file $reports_dir/cts_before_repair.rpt -append -quiet {report_checks -path_delay min -group_path_count 5 -format end}
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]

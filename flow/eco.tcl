@@ -1,6 +1,9 @@
 source flow/settings.tcl
 set input_db $results_dir/9_detail_route.odb
 set analysis_corners {ss ff}
+if {$recover_power > 0} {
+    lappend analysis_corners tt
+}
 source flow/read_design.tcl
 set clock_tree_built 1
 set eco_report $reports_dir/eco.rpt
@@ -14,6 +17,18 @@ proc slack_line {label} {
     foreach corner $analysis_corners {
         lappend fields [format "%s setup %.1f hold %.1f" $corner \
             [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+    return [join $fields "  "]
+}
+
+proc power_line {label} {
+    set fields [list $label]
+    foreach corner {ss tt} {
+        with_output_to_variable report {report_power -corner $corner}
+        if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> internal switching leakage total]} {
+            error "no power total at $corner"
+        }
+        lappend fields [format "%s leakage %.3f mW total %.3f mW" $corner [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
     }
     return [join $fields "  "]
 }
@@ -55,8 +70,23 @@ foreach inst [$block getInsts] {
 # pads ends that already meet it, so the stage would never settle.
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# POWER RECOVERY
+# Where a grade asks for it, cells on paths with slack go back to the slower,
+# lower-leakage flavor, down to the setup margin. Sizes and buffers stay, so
+# that only the flavor changes. Leakage and power from the timer's default
+# activity are reported at SS and TT before and after.
+if {$recover_power > 0} {
+    set report [open $eco_report a]
+    puts $report [power_line "before recovery:"]
+    repair_timing -recover_power $recover_power -setup_margin $setup_margin -skip_size_down -skip_buffer_removal \
+        -skip_cell_moves -skip_placing_again
+    puts $report [power_line "after recovery: "]
+    puts $report [slack_line "after recovery, scan_en free:"]
+    close $report
+}
 
 set added {}
 set resized {}

@@ -14,10 +14,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
-set core_width [expr {round($core_width / $outline_step_x) * $outline_step_x}]
-set core_height [expr {round($core_width * $core_aspect_ratio / $outline_step_y) * $outline_step_y}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_width [expr {sqrt($core_area / $core_aspect_ratio)}]
+    set core_width [expr {round($core_width / $outline_step_x) * $outline_step_x}]
+    set core_height [expr {round($core_width * $core_aspect_ratio / $outline_step_y) * $outline_step_y}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \

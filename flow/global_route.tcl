@@ -17,7 +17,7 @@ tee -file $reports_dir/global_route_before_repair.rpt -append -quiet {report_che
 # INCREMENTAL REPAIR
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -25,7 +25,7 @@ file delete $spef_file
 set written_sdc [env_or_default HANDOFF_SDC_IN ""]
 if {$written_sdc eq ""} {
     set clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $constraints_dir/$mode.sdc
     set_propagated_clock [all_clocks]
 } else {
     read_sdc $written_sdc

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set input_db [env_or_default MODE_DB $results_dir/10_eco.odb]
-set mode_sdc [env_or_default MODE_SDC constraints/func.sdc]
+set mode_sdc [env_or_default MODE_SDC $constraints_dir/func.sdc]
 set mode_report [env_or_default MODE_REPORT $reports_dir/mode_timing.rpt]
 set analysis_corners {ss ff}
 source flow/read_design.tcl

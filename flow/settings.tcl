@@ -11,7 +11,8 @@ set platform_dir [env_or_default PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set results_dir [env_or_default RESULTS_DIR build/layout]
 set reports_dir [env_or_default REPORTS_DIR $results_dir/reports]
 set netlist_file [env_or_default SYNTH_NETLIST_FILES build/synth/moberly_rmc.v]
-set sdc_file [env_or_default SDC_FILE constraints/func.sdc]
+set constraints_dir [env_or_default CONSTRAINTS_DIR constraints]
+set sdc_file [env_or_default SDC_FILE $constraints_dir/func.sdc]
 set thread_count [env_or_default NUM_CORES 8]
 
 # LIBRARIES
@@ -30,7 +31,7 @@ set macro_lefs [list $platform_dir/lef/$macro_master.lef]
 # The macro has a typical view only, so both corners read the same file and
 # the SDC derates it.
 set corner_liberty [dict create]
-foreach {corner process} {ss SS ff FF} {
+foreach {corner process} {ss SS ff FF tt TT} {
     set files {}
     foreach vt {LVT SLVT RVT} {
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -146,9 +147,34 @@ set sram_lead_ff 60                       ;# ps, least at FF, taken midway betwe
 # TIMING REPAIR
 set setup_margin 10                       ;# ps
 set hold_margin 6                         ;# ps, what flat timing at the top costs a block
+set setup_only_cells {}                   ;# freed for setup repair alone
+set setup_only_barred {}                  ;# kept out of it even so
+set recover_power 0                       ;# percent of paths, 0 for no recovery
+
+# Setup repair may use cells that every other step leaves alone, so that
+# only the paths that miss get them.
+proc repair_setup {args} {
+    global setup_only_cells setup_only_barred dont_use_cells
+    if {[llength $setup_only_cells] > 0} {
+        unset_dont_use $setup_only_cells
+        set_dont_use $setup_only_barred
+    }
+    repair_timing -setup {*}$args
+    if {[llength $setup_only_cells] > 0} {
+        set_dont_use $dont_use_cells
+    }
+}
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# GRADE
+# A faster grade of the same macro changes some of the settings above in a
+# file of its own.
+set grade_settings [env_or_default FLOW_GRADE ""]
+if {$grade_settings ne ""} {
+    source $grade_settings
+}

@@ -16,7 +16,7 @@ foreach liberty_file [dict get $corner_liberty $corner] {
 
 # DESIGN AND MODE
 read_db $database
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -77,6 +77,13 @@ set aspect_ratio [expr {$core_height / $core_width}]
 check {abs($aspect_ratio - $target_aspect_ratio) <= $aspect_ratio_band} \
     [format "core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect_ratio]
 
+# A grade with a fixed core is held to it exactly, whatever its netlist's area.
+if {[info exists core_size]} {
+    lassign $core_size fixed_width fixed_height
+    check {abs($core_width - $fixed_width) < 0.0005 && abs($core_height - $fixed_height) < 0.0005} \
+        [format "core equals the fixed %.3f x %.3f um of the grade" $fixed_width $fixed_height]
+}
+
 # The outline was sized from the synthesized netlist, before taps, scan
 # twins and repair buffers, so that netlist's cell area is counted here.
 set synthesized_area 0.0

@@ -4,24 +4,19 @@ cd "$(dirname "$0")/.."
 
 mkdir -p build
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
 
+# A step runs one command into its own log and leaves its exit status beside
+# it. Steps of one lane run in order, and the lanes run side by side.
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
-    if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name passed"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name FAILED (last lines of $log_dir/$name.log)"
-    fi
-    tail -n 15 "$log_dir/$name.log"
+    local started=$SECONDS
+    local status=0
+    "$@" >"$log_dir/$name.log" 2>&1 || status=$?
+    echo "$status $((SECONDS - started))" >"$log_dir/$name.status"
+    return "$status"
 }
 
 signoff_only() {
@@ -32,23 +27,78 @@ eco1_function() {
     make eco1-sources && signoff_only moberly_rmc_eco1 lock,design,bench,coverage,mutants build/signoff/ci_eco1_function
 }
 
-# FUNCTION
-step function signoff_only moberly_rmc lock,design,bench,coverage,mutants build/signoff/ci_function
+grade900_function() {
+    make grade900-sources && signoff_only moberly_rmc_900 lock,design,bench build/signoff/ci_grade900_function
+}
 
-# FUNCTION OF RELEASE 1.1
-# The saturation register is a patch on the 1.0 RTL and testbench, applied to
-# a copy under build/.
-step eco1_function eco1_function
+# LANES
+# Release 1.0's function, with coverage and mutants.
+lane_function() {
+    step function signoff_only moberly_rmc lock,design,bench,coverage,mutants build/signoff/ci_function
+}
 
-# FLOW TO GLOBAL PLACEMENT
-step flow make place
-step equivalence make equivalence NETLIST=build/layout/place.v
-step early signoff run signoff/moberly_rmc.toml --early build/layout/place.def --out build/signoff/ci_early
-step floorplan make check-floorplan
+# Release 1.1's function. The saturation register is a patch on the 1.0 RTL
+# and testbench, applied to a copy under build/. Coverage and mutants of the
+# 900 MHz grade run here too, since its RTL is release 1.1's.
+lane_eco1() {
+    step eco1_function eco1_function
+}
+
+# Release 1.0's flow to global placement.
+lane_flow() {
+    step flow make place || return
+    step equivalence make equivalence NETLIST=build/layout/place.v
+    step early signoff run signoff/moberly_rmc.toml --early build/layout/place.def --out build/signoff/ci_early
+    step floorplan make check-floorplan
+}
+
+# The 900 MHz grade: lock, design and bench at its period, then its flow to
+# global placement.
+lane_grade900() {
+    step grade900_function grade900_function
+    step grade900_flow make grade900-place || return
+    step grade900_equivalence make grade900-equivalence
+    step grade900_early signoff run signoff/moberly_rmc_900.toml --early build/grade900/layout/place.def \
+        --out build/signoff/ci_grade900_early
+    step grade900_floorplan make grade900-check-floorplan
+}
+
+started=$SECONDS
+lane_function &
+lane_eco1 &
+lane_flow &
+lane_grade900 &
+wait
+
+# RESULTS
+steps="function eco1_function flow equivalence early floorplan
+       grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan"
+passed=0
+failed=0
+failures=()
+for name in $steps; do
+    echo "=== $name"
+    if [[ ! -f "$log_dir/$name.status" ]]; then
+        echo "--- $name did not run"
+        failed=$((failed + 1))
+        failures+=("$name")
+        continue
+    fi
+    read -r status seconds <"$log_dir/$name.status"
+    if [[ "$status" -eq 0 ]]; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED with exit $status in $seconds s (last lines of $log_dir/$name.log)"
+    fi
+    tail -n 15 "$log_dir/$name.log"
+done
 
 echo
-if [ "$failed" -gt 0 ]; then
+if [[ "$failed" -gt 0 ]]; then
     echo "failed steps: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "ci: $passed passed, $failed failed in $((SECONDS - started)) s"
+[[ "$failed" -eq 0 ]]

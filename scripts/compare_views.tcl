@@ -7,8 +7,15 @@ set compare_dir [env_or_default COMPARE_DIR build/view_timing]
 set view_name ${design_name}_$corner
 file mkdir $compare_dir
 
-# Times are in ps, the unit of the first library read.
-set periods {clk 1250 cfg_clk 10000}
+# Times are in ps, the unit of the first library read. The core period is
+# the one that the functional SDC of this layout sets.
+set sdc_channel [open $constraints_dir/func.sdc r]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp -line {^set core_period ([0-9.]+)$} $sdc_text -> core_period]} {
+    error "$constraints_dir/func.sdc sets no core_period"
+}
+set periods [list clk $core_period cfg_clk 10000]
 set setup_uncertainty 40
 set hold_uncertainty 8
 set reset_ports {rst_n cfg_rst_n}
@@ -209,7 +216,7 @@ switch $side {
     budget {
         read_flat_design $corner
         set clock_tree_built 1
-        read_sdc constraints/func.sdc
+        read_sdc $constraints_dir/func.sdc
         unset_case_analysis [get_ports scan_en]
         write_budget_slacks $compare_dir/budget_$corner.txt
     }
@@ -217,7 +224,7 @@ switch $side {
     insertion {
         read_flat_design $corner
         set mode [env_or_default COMPARE_MODE func]
-        read_sdc constraints/$mode.sdc
+        read_sdc $constraints_dir/$mode.sdc
         set_propagated_clock [all_clocks]
 
         # The timer passes no clock edge through a clock gate whose test
