@@ -83,6 +83,29 @@ if {$recover_power > 0} {
     puts $report [power_line "before recovery:"]
     repair_timing -recover_power $recover_power -setup_margin $setup_margin -skip_size_down -skip_buffer_removal \
         -skip_cell_moves -skip_placing_again
+
+    # The recovery can leave a few cells of the fast flavor where it saw no
+    # gain. Each goes back to LVT if the worst setup slack stays above the
+    # margin, so that a grade which needs none carries no SLVT implant.
+    set kept_fast 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master_name] || [string match FILLER* $master_name]} {
+            continue
+        }
+        set fast_master [$inst getMaster]
+        set slow_master [$db findMaster [regsub {_SL$} $master_name _L]]
+        if {$slow_master eq "NULL"} {
+            incr kept_fast
+            continue
+        }
+        $inst swapMaster $slow_master
+        if {[worst_slack -max] < $setup_margin} {
+            $inst swapMaster $fast_master
+            incr kept_fast
+        }
+    }
+    puts $report "after recovery: $kept_fast SLVT cells kept"
     puts $report [power_line "after recovery: "]
     puts $report [slack_line "after recovery, scan_en free:"]
     close $report
