@@ -84,13 +84,32 @@ grade900-equivalence: grade900-place
 grade900-handoff: grade900-layout
 	$(grade900_make) handoff-timing view-timing
 
-# The floorplan and scan check on the routed DEF, then the own checks of
-# release 1.0 on the grade's layout.
+# CLEAR AGAINST SET AT THE GRADE'S PERIOD
+# The saturation run with the monitor of release 1.1, on the grade's copy at
+# 1.111 ns. At this period cfg_clk is no whole number of clk periods, so the
+# testbench's placement of a clear against a set is checked here again.
+GRADE900_MEETING_LOG := $(GRADE900_DIR)/checks/meeting/simulation.log
+
+.PHONY: grade900-check-meeting
+grade900-check-meeting: $(GRADE900_SOURCES)
+	$(call simulate,$(GRADE900_MEETING_LOG),BENCH PASS,--top moberly_rmc_tb $(GRADE900_RTL) tb/models/*.sv \
+		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
+		+test=saturation +period_ns=1.111)
+	@for index in 0 1; do \
+		grep "^MEETING bit $$index " $(GRADE900_MEETING_LOG) \
+			|| { echo "grade900-check-meeting: bit $$index met no set, see $(GRADE900_MEETING_LOG)" >&2; exit 1; }; \
+	done
+
+# The floorplan and scan check on the routed DEF and the meeting check, then
+# the own checks of release 1.0 on the grade's layout.
 grade900-checks:
 	@status=0; \
 	$(grade900_make) check-floorplan PLACED_DEF=$(GRADE900_LAYOUT)/final.def > $(GRADE900_DIR)/check-floorplan.log 2>&1 \
 		&& echo "grade900-check-floorplan PASS" \
 		|| { echo "grade900-check-floorplan FAIL (see $(GRADE900_DIR)/check-floorplan.log)"; status=1; }; \
+	$(MAKE) --no-print-directory grade900-check-meeting > $(GRADE900_DIR)/check-meeting.log 2>&1 \
+		&& echo "grade900-check-meeting PASS" \
+		|| { echo "grade900-check-meeting FAIL (see $(GRADE900_DIR)/check-meeting.log)"; status=1; }; \
 	$(grade900_make) checks || status=1; \
 	exit $$status
 
@@ -98,3 +117,9 @@ grade900-checks:
 grade900-update-views: grade900-views
 	mkdir -p views/1.2
 	cp $(addprefix $(GRADE900_VIEWS)/,moberly_rmc.lef moberly_rmc_ss.lib moberly_rmc_ff.lib) views/1.2/
+
+# The grade's picture for the integration notes is committed, so it is made
+# only on request.
+.PHONY: grade900-picture
+grade900-picture: $(GRADE900_LAYOUT)/final.def flow/picture.tcl flow/settings.tcl
+	$(call draw_picture,$<,doc/layout_1_2.png,360,$(GRADE900_LAYOUT)/logs/doc_picture.log)
