@@ -245,3 +245,134 @@ ECO plan and the released design's documents and RTL.
      - minor
      - The 1.0 RTL is in the lock.
      - sign-off lock
+
+900 MHz grade (release 1.2)
+---------------------------
+
+The grade closes release 1.1's function at 1.111 ns as a drop-in for 1.1.
+Its plan was reviewed by a reader who had the requirements, the plan and
+the released documents, and who worked the cases below through it. G1 to
+G9 were named in the plan as hazards to check; G10 to G12 were found by the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan sizes the core from the synthesized cell area at 53%.
+       The grade's netlist has 12.5 um2 more cell area than 1.0's, and a
+       few um2 can move the core by one step (0.432 um in x, 2.16 um in
+       y), which moves every pin and breaks the drop-in.
+     - serious
+     - The grade's settings fix the core at 104.112 x 155.52 um. The
+       floorplan check holds a fixed core exactly and still reports the
+       utilization (53.41%).
+     - floorplan check; sign-off frozen outline and goal die_area_um2;
+       runs 20, 21
+   * - G2
+     - The sign-off frozen check compares signal pins only. A grid or pin
+       script change could move an M9 supply stripe unnoticed.
+     - serious
+     - An own check compares the grade's LEF with the committed 1.1 LEF:
+       size, signal and supply pins, shapes, layers and obstructions. It
+       failed on a copy with one pin moved by 0.192 um.
+     - ``make check-lef``; run 21
+   * - G3
+     - A setting added to a shared script for the grade changes the 1.0
+       and 1.1 layouts. The record and rebuilt checks allow 2% and 1%,
+       and 1.1's frozen start is the rebuilt 1.0, so the drift would pass.
+     - serious
+     - The grade's settings sit in their own file and join a stage only
+       when named. An own check compares the SHA-256 of the rebuilt 1.0
+       and 1.1 netlists, DEFs and SPEFs with runs 15 and 18. It failed on
+       a layout rebuilt with the global route adjustment at 0.26.
+     - ``make check-digests``; runs 21, 22
+   * - G4
+     - A grade that reads build/eco1 signs off whatever 1.1's last build
+       left there, and a change for the grade would reach the 1.1 sign-off.
+     - minor
+     - The grade copies and patches its own sources into build/grade900,
+       and its design description and files name only that folder. Only
+       the frozen start names 1.1's final DEF.
+     - CI grade lane (lock, design, bench); run 21
+   * - G5
+     - 1.1's layout at 1.111 ns misses by 90.5 ps in the flow's timing
+       (about 83 ps at sign-off), and the repair's 10 ps margin makes the
+       gap 93 to 100 ps. Widening the lanes or the A3 add was the fallback.
+     - serious
+     - A profile by path class came first. Synthesis at 1.111 ns restructures
+       the deep paths, and setup repair may use SLVT on paths that miss.
+       No RTL change was needed.
+     - runs 19, 20, 21
+   * - G6
+     - A scale output has 1,111 - 556 - 40 = 515 ps from the mean clock
+       arrival at the port registers to the pin, for clock to output, the
+       port buffer and the wire, against 585 ps in 1.1.
+     - minor
+     - None needed. The port registers sit at the north edge and the
+       least output slack at SS is above 200 ps.
+     - sign-off slack and port skew; run 21
+   * - G7
+     - A bound of 1,250 ps left in the constraints or in a script that
+       reads them times the grade at 1.0's period. The first grade
+       synthesis read no clock, because synthesis could not read the
+       shared SDC from the grade's folder, and only warned.
+     - serious
+     - One period figure in each mode folder sets the clock, the port
+       budgets and the crossing bounds. The scripts take the grade's
+       folder, the view comparison reads the period from the SDC, the
+       bench script reads it from the design description, and synthesis
+       fails when it reads no constraint.
+     - sign-off sdc and record (period_ns 1.111); run 20
+   * - G8
+     - At 1.111 ns cfg_clk is no whole number of clk periods. With 1 ps
+       resolution the testbench's clk runs at 1.112 ns, the cfg_clk phase
+       moves 8 ps a cfg_clk cycle and meets a clk edge every 139 cycles.
+       The saturation run places a clear against a set by a count of clk
+       edges that is one short on about 4% of reference edges, which would
+       move the meeting by an edge.
+     - serious
+     - The testbench is locked and is not changed. The clear-against-set
+       monitor runs again at 1.111 ns (both bits met at offset 41) and
+       failed on a copy in which the clear wins. Gate-level runs of the
+       sign-off bench pass at the grade's period.
+     - ``make grade900-check-meeting``; sign-off bench and gatesim; run 21
+   * - G9
+     - Without a marker goal, a grade that stretches the refit could pass
+       with a marker to last scale over 1,200 cycles.
+     - minor
+     - The grade's locked limits hold the goal
+       ``bench_marker_to_last_scale_max`` of 1,200, and the testbench fails
+       a run over it too.
+     - sign-off goals; run 21
+   * - G10
+     - One SLVT cell puts the SLVT implant into the abstract's
+       obstructions, so any grade that keeps SLVT fails the drop-in LEF.
+       The first complete layout kept one inverter and failed it.
+     - serious
+     - After the flavor recovery, each cell left SLVT goes back to LVT if
+       setup keeps its margin. The grade keeps none. A grade that must keep
+       SLVT will change the abstract, and the chip team must be told.
+     - ``make check-lef``; check-vt; run 20
+   * - G11
+     - The grade's port budgets are 40% and 50% of the period (445 and
+       556 ps). A neighbour still closed to the 800 MHz part's 500 and
+       625 ps would overrun the cycle.
+     - minor
+     - The budgets are those of the grade's limits, for neighbours of the
+       same grade. With 500 and 625 ps the grade's least port slack would
+       still be +59.9 ps (``scale_ready``), and the integration notes give
+       both.
+     - run 21 profile
+   * - G12
+     - 40% of 1,111 ps is 444.4 ps. An SDC with 444 ps would fail the
+       sign-off's budget check.
+     - minor
+     - The SDC rounds each budget up to the picosecond (445 and 556 ps).
+     - sign-off sdc

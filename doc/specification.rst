@@ -689,6 +689,34 @@ Cells are LVT by default. SLVT is used only where timing needs it, and at
 most 28% of the cells are SLVT. The project's own script counts the mix on
 the routed netlist.
 
+900 MHz grade
+-------------
+
+Release 1.2 is release 1.1's function closed at 1.111 ns for encoder cores
+that run at 900 MHz. It is a drop-in for 1.1: the same ports, signal and
+supply pins, pin order, die and power grid, so the chip floorplan does not
+change. The function, registers, latencies in cycles, reset lengths and
+throughput per cycle are those of 1.1. Only the clock and what follows
+from it differ:
+
+=====================================  ============  ============
+Item                                   1.0 and 1.1   1.2
+=====================================  ============  ============
+``clk`` period at SS                   1,250 ps      1,111 ps
+Bin, init and core scan port budget    500 ps        445 ps
+Scale port budget                      625 ps        556 ps
+``cfg_clk`` to ``clk`` crossing bound  1,250 ps      1,111 ps
+SRAM supply current basis              4 mW each     4.5 mW each
+=====================================  ============  ============
+
+The port budgets are 40% and 50% of the period, rounded up to the
+picosecond, and the crossing bound is one destination period. The grade is
+synthesized and laid out again on 1.1's core (104.112 x 155.52 um), which is
+fixed rather than sized from the netlist. Setup repair may use SLVT data
+cells on paths that miss, and after the routed repair every cell goes back
+to LVT where the setup slack allows it. Flops, clock gates and the clock
+tree stay LVT.
+
 Verification
 ------------
 

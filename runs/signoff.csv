@@ -21,6 +21,28 @@ moberly_rmc,setup_slack_ns,0.074715
 moberly_rmc,synth_cells,35454
 moberly_rmc,timed_endpoints,48984
 moberly_rmc,wire_length_um,287951
+moberly_rmc_900,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_900,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_900,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_900,bench_cycles,68453
+moberly_rmc_900,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_900,bench_marker_to_last_scale_max,173
+moberly_rmc_900,bench_stall_egress_cycles,0
+moberly_rmc_900,bench_stall_queue_cycles,2
+moberly_rmc_900,bench_stall_refit_cycles,335
+moberly_rmc_900,cell_area_um2,7657.02
+moberly_rmc_900,core_area_um2,16191.5
+moberly_rmc_900,die_area_um2,17331.8
+moberly_rmc_900,excepted_endpoints,576
+moberly_rmc_900,exceptions,15
+moberly_rmc_900,hold_slack_ns,0.007071
+moberly_rmc_900,max_delays_ns,11.111
+moberly_rmc_900,period_ns,1.111
+moberly_rmc_900,power_mw,94.933
+moberly_rmc_900,setup_slack_ns,0.052934
+moberly_rmc_900,synth_cells,35644
+moberly_rmc_900,timed_endpoints,49000
+moberly_rmc_900,wire_length_um,287026
 moberly_rmc_eco1,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_eco1,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_eco1,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534

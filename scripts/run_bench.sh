@@ -30,6 +30,10 @@ print("\n".join(design["files"] + design["bench"]["files"]))' "$design")
     mapfile -t runs < <(python3 -c '
 import json, sys
 print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+    period_ns=$(python3 -c '
+import json, sys
+clocks = json.load(open(sys.argv[1]))["clocks"]
+print(next(clock["period_ns"] for clock in clocks if clock["port"] == "clk"))' "$design")
     for model in tb/models/*.sv; do
         case " ${sources[*]} " in
             *" $model "*) ;;
@@ -38,6 +42,7 @@ print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
     done
 else
     sources=(rtl/*.sv tb/models/*.sv "${bench_files[@]}")
+    period_ns=1.25
 fi
 
 # REFERENCE MODEL ALONE
@@ -60,7 +65,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     log="$build/$name.log"
     start=$(date +%s.%N)
-    "$build/obj/moberly_rmc_tb" $run +period_ns=1.25 > "$log" 2>&1 || true
+    "$build/obj/moberly_rmc_tb" $run +period_ns=$period_ns > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     # Verilator's own report follows the bench's last line.
     verdict=$(grep -v '^- ' "$log" | tail -n 1)
