@@ -259,3 +259,84 @@ Chains    1.0 flops    1.1 flops
 14, 15    713 each     713 each
 16        78           78
 ========  ===========  ===========
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function closed at 1.111 ns for encoder cores
+that run at 900 MHz (specification, section 900 MHz grade). ``make
+handoff-1.2`` builds its set in the same form into build/handoff-1.2, and
+``views/1.2`` holds its committed LEF and Liberty views. ``make
+handoff-1.0`` and ``make handoff-1.1`` build the sets of the earlier
+releases (build/handoff and build/handoff-1.1).
+
+What stays the same for the chip team:
+
+- The die, the signal pins, their order and shapes, the M9 supply pins and
+  the obstructions. The 1.2 LEF is byte for byte the 1.0 and 1.1 LEF, and
+  the own LEF check compares size, pins, shapes, layers and obstructions
+  with 1.1's.
+- The registers, the function at the ports, every latency in cycles and the
+  reset lengths. Firmware and testbenches of 1.1 serve unchanged.
+- Scan: 17 chains, 16 on ``clk`` and one on ``cfg_clk``, with the lengths
+  of 1.1. The flop order is new, so the 1.2 ``moberly_rmc_scan_chains.txt``
+  must be used.
+- No cell is SLVT, so the abstract has no SLVT implant.
+
+What moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.1
+     - 1.2
+   * - ``clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - Budget outside, ``bin_*``, ``init_*`` and core scan ports
+     - 500 ps
+     - 445 ps
+   * - Budget outside, ``scale_*``
+     - 625 ps
+     - 556 ps
+   * - Setup at SS inside, sign-off
+     - +56.1 ps
+     - +52.9 ps
+   * - Hold at FF inside, sign-off
+     - +7.1 ps
+     - +7.1 ps
+   * - Clock insertion, SS and FF
+     - 294.8, 174.0 ps
+     - 277.1, 166.1 ps
+   * - Power at TT, sustained workload (estimate)
+     - 84.05 mW
+     - 94.9 mW
+   * - Leakage at SS, flow's timer (estimate)
+     - 1.84 mW
+     - 1.85 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.02%, 1.10%
+     - 1.15%, 1.23%
+
+The grade's budgets are 40% and 50% of the period for neighbours of the same
+grade. A neighbour that keeps the 800 MHz part's 500 and 625 ps can still be
+joined: the grade's least port slack would then be +59.9 ps at
+``scale_ready`` (run 21). The IR analysis takes each SRAM at 4.5 mW on top
+of its Liberty power, the 4 mW of 1.1 scaled to the access rate.
+
+The Liberty views are written again from the grade's layout, in a session
+for each corner. Against flat timing of the routed netlist (``make
+handoff-1.2`` compares them port by port):
+
+- Input hold constraints are between 0.5 ps smaller and 2.9 ps larger in
+  the views at FF, against a least flat hold margin of 8.4 ps at an input
+  (``cfg_wdata[24]``). No view hides more than its port's flat margin.
+- Input setup constraints are up to 0.8 ps smaller, against a least flat
+  setup margin of 127.6 ps (``scale_ready``).
+- The earliest clock-to-output is up to 0.8 ps later in the views, against
+  a least flat hold margin of 45.6 ps at an output.
+
+In a fresh timer session the 1.2 set reads +41.1 ps of setup at SS and
++7.5 ps of hold at FF in the functional mode, on the router's extraction.

@@ -5,11 +5,14 @@ Each row is a run that decided something, and its record is the file with
 the same number. For layout runs, WNS, TNS and hold are sign-off's (setup at
 SS, hold at FF, worst of the ``func`` and ``shift`` modes) where sign-off ran
 and the flow's own otherwise. Their cells are placed instances with taps,
-macros and hold buffers, without fill. The layout runs below used one
+macros and hold buffers, without fill. The layout runs up to 18 used one
 netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
 155.52 um. Runs 16 to 18 are release 1.1, the saturation ECO on the routed
 layout of release 1.0, with the patched RTL's resynthesized netlist as the
-reference for equivalence.
+reference for equivalence. Runs 19 on are the 900 MHz grade: its layouts use
+the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
+that period. The overflow of the grade's runs is the global router's after
+its incremental repair, which detailed routing cleared.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +207,33 @@ reference for equivalence.
      - 0
      - 16,191.5
      - 43,524
+   * - 19 profile at 1.111 ns
+     - 1.1 layout of ccf2997
+     - timing of the routed 1.1 layout with the grade's constraints
+     - -90.5 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 43,524
+   * - 20 grade layouts
+     - 2824d9f to 1286464, grade netlist
+     - three layouts to GDS; partial sign-off of the second
+     - +55.2 (layout 2)
+     - 0
+     - +7.1
+     - 30
+     - 0
+     - 16,191.5
+     - 43,759
+   * - 21 sign-off of the grade
+     - 1286464 layout, 5ac2f83 records
+     - whole sign-off of the grade with --record, SIGNOFF PASS
+     - +52.9
+     - 0
+     - +7.1
+     - 30
+     - 0
+     - 16,191.5
+     - 43,759

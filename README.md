@@ -7,7 +7,9 @@ element really cost against the search's estimate, and once per picture
 refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C). Release 1.1 adds a
-saturation status register to release 1.0 as an ECO on its routed layout.
+saturation status register to release 1.0 as an ECO on its routed layout,
+and release 1.2 is 1.1 closed again at 900 MHz as a drop-in on the same die
+and pins.
 
 ![Routed layout of release 1.0, runs 09 to 15 (release 1.1 adds 268 cells in its fill): lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
@@ -84,6 +86,50 @@ both layouts. The 1.1 hand-off set and its manifest are in
 runs/18_release_1_1.rst, and doc/integration.rst says what changed for the
 chip team.
 
+## Release 1.2: the 900 MHz grade
+
+Encoder cores of the faster product run at 900 MHz and take the calibrator
+as the same hard macro. Release 1.2 is 1.1's RTL and testbench, synthesized
+and laid out again at 1.111 ns on 1.1's die, pins and power grid:
+
+- constraints/functional.sdc holds the functional constraints of every
+  release. A mode file sets the core period (constraints/func.sdc 1,250 ps,
+  constraints/grade900/func.sdc 1,111 ps), and the port budgets (40% and
+  50%, rounded up) and crossing bounds follow from it.
+- flow/grade900.tcl fixes the core at 1.1's 104.112 x 155.52 um, lets
+  setup repair alone use SLVT data cells, and returns cells to LVT after
+  the routed repair where slack allows. The 1.0 scripts take it only when
+  the grade's rules name it, and the 1.0 and 1.1 layouts rebuild bit for
+  bit (`make check-digests`).
+- signoff/moberly_rmc_900.toml signs it off against the grade's limits,
+  with 1.1's ports, pins, pin order and outline frozen. `make check-lef`
+  holds its LEF to 1.1's, supply pins included.
+
+Run 19 timed 1.1's layout at 1.111 ns first (-90.5 ps in the flow's timing,
+1,917 cells on failing paths). Synthesis at the new period closed every
+path class without an RTL change (run 20), and the whole sign-off passed
+(run 21).
+
+| Figure | 1.1 | 1.2 | Runs, commits |
+|---|---|---|---|
+| Core clock | 1.25 ns | 1.111 ns | |
+| Setup at SS, worst mode | +56.1 ps | +52.9 ps | 17, 6c190de; 21, 5ac2f83 |
+| Hold at FF | +7.1 ps | +7.1 ps | 17; 21 |
+| Clock insertion, SS and FF, both modes | 294.8, 174.0 ps | 277.1, 166.1 ps | 17; 21 |
+| SRAM lead at FF | 57.3 ps | 63.3 ps | 17; 21 |
+| Static IR drop, VDD and VSS (estimate) | 1.02%, 1.10% (4 mW an SRAM) | 1.15%, 1.23% (4.5 mW) | 17; 21 |
+| Power at TT, sustained workload (estimate) | 84.05 mW | 94.93 mW | 17; 21 |
+| Leakage at SS, flow's timer (estimate) | 1.84 mW | 1.85 mW | 21 |
+| SLVT share | 0% | 0% (116 cells during repair, all returned) | 20, 21 |
+| Synthesized cells, sign-off's placed cells | 35,454 (1.0), 40,723 | 35,644, 40,958 | 17; 21 |
+| Utilization of the synthesized netlist | 53.3% | 53.4% | 14; 21 |
+| Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 17; 21 |
+| Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 17; 21 |
+
+Run 21 ran on the layout of commit 1286464 with the records of 5ac2f83.
+doc/integration.rst says what moved for the chip team, and
+doc/design_review.rst holds the review of the grade's plan (G1 to G12).
+
 ## Release 1.0
 
 Release 1.0 is commit e905a7a. Run 15 built it with `make release` from a
@@ -158,6 +204,23 @@ was checked are:
 - The frozen check counts no fill, and an except entry that matches no
   change fails, so the fill that the ECO takes out and adds stands under no
   except; the configuration says so.
+- The testbench steps time in picoseconds, so at `+period_ns=1.111` its
+  clk runs at 1.112 ns. Its cfg_clk phase then moves 8 ps a cfg_clk cycle
+  and meets a clk edge every 139 cycles, and the saturation run's
+  placement of a clear against a set counts one clk edge too few on about
+  4% of reference edges. The testbench is locked. The sign-off bench, its
+  gate-level runs and `make grade900-check-meeting` pass at the grade's
+  period (run 21), but another seed or stimulus could land a placement on
+  such an edge (design review G8).
+- In the grade, setup repair swapped 116 cells to SLVT on paths inside its
+  own aim, none of them failing, and the recovery returned all of them.
+  The recovery saved 0.01 mW of leakage at SS and took the flow's setup
+  slack from +78.7 to +37.0 ps (run 20).
+- The scan stitch script walks a list of cells while it deletes buffers
+  that it found dead. A placement that buffers a clock gate's test enable
+  (seen with the placement density at 0.66) stops it on a deleted cell.
+  The released settings do not meet the case, and the script is that of
+  1.0, so it is left as it is.
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
 reason from a report, a review or a failing test. The core outline at freeze
@@ -172,20 +235,35 @@ the clock insertion and SRAM lead.
 
 ## Building and testing
 
-The test command is `bash scripts/ci.sh`. It runs the sign-off command's
-lock, design, bench, coverage and mutant checks on 1.0 and on the patched
-1.1 design, the flow through detailed placement, equivalence of the placed
-netlist with the RTL, the early sign-off on the placed DEF and the
-floorplan check.
+The test command is `bash scripts/ci.sh`. It runs four lanes side by
+side: the sign-off command's lock, design, bench, coverage and mutant checks
+on 1.0; the same on the patched 1.1 design; 1.0's flow through detailed
+placement with equivalence of the placed netlist, the early sign-off on the
+placed DEF and the floorplan check; and the 900 MHz grade's lock, design
+and bench at 1.111 ns, its flow through detailed placement, equivalence,
+early sign-off and floorplan check. Coverage and mutants of the grade run
+in the 1.1 lane, since the grade's RTL is 1.1's. On a clean clone with an empty
+HOME, `.ci/run` passed its 11 steps in 6 minutes 20 seconds at commit
+5ac2f83 (15 cores).
 
-- `make signoff`: rebuilds 1.0 and the 1.1 ECO from the checkout, then runs
-  the whole sign-off of both configurations and the own checks on both
-  layouts (38 and 33 minutes of sign-off in runs 14 and 17).
-  `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+- `make signoff`: rebuilds 1.0, the 1.1 ECO and the 900 MHz grade from the
+  checkout, then runs the whole sign-off of the three configurations, the
+  own checks on the three layouts, the digest check of 1.0 and 1.1 and the
+  LEF check of the grade (38, 33 and 29 minutes of sign-off in runs 14, 17
+  and 21). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 - `make release`: refuses a changed working tree, removes every result,
-  rebuilds both layouts and both hand-off sets, times the sets and the
-  views, and runs the whole sign-off of both with `--release` and the own
-  checks.
+  rebuilds the three layouts and hand-off sets, times the sets and the
+  views, and runs the whole sign-off of the three with `--release` and the
+  own checks.
+- `make handoff-1.0`, `make handoff-1.1`, `make handoff-1.2`: the hand-off
+  set of each release (build/handoff, build/handoff-1.1, build/handoff-1.2),
+  timed in fresh sessions, with its views compared with flat timing.
+- `make grade900-layout`: the grade's source copy, synthesis at 1.111 ns
+  and layout in build/grade900. `make grade900-views`, `make
+  grade900-checks` (floorplan, meeting monitor at 1.111 ns, scan shift,
+  reset, Vt, clocks) and `make grade900-update-views` (into views/1.2)
+  follow the 1.1 pattern. `make check-digests` and `make check-lef` are the
+  digest and drop-in LEF checks.
 - `make eco1-layout`: the patched copy, its reference synthesis and the ECO
   on the 1.0 layout, in build/eco1/layout (final.odb, final.def, final.v,
   final.gds, scan_chains.txt and reports/eco1_modes.rpt, both modes at SS
@@ -223,6 +301,8 @@ steps that each runs are listed in tools/README.rst.
   scan and power for the team that places the block.
 - doc/design_review.rst: the review findings and the tests that cover them.
 - runs/: the table of runs and a record of each run that decided something.
-- views/: the committed LEF and Liberty views of 1.0, and of 1.1 in
-  views/1.1.
+- views/: the committed LEF and Liberty views of 1.0, of 1.1 in
+  views/1.1 and of 1.2 in views/1.2.
+- constraints/grade900, flow/grade900.tcl and grade900/: the grade's mode
+  files, layout settings and design description.
 - eco/: the patches of release 1.1 and its design description.
