@@ -9,10 +9,13 @@ specification, and the function in the specification.
 Hand-off set
 ------------
 
-``make handoff`` builds the whole set from a clean checkout into
+``make handoff`` builds the whole 1.0 set from a clean checkout into
 build/handoff and writes ``manifest.txt`` beside it, with the size and
-SHA-256 of each file and the commit that it was built from. ``make release``
-builds the same set before it runs the release sign-off.
+SHA-256 of each file and the commit that it was built from. ``make
+handoff-1.0``, ``handoff-1.1`` and ``handoff-1.2`` build and time the set of
+each release (build/handoff, build/handoff-1.1 and build/handoff-1.2), and
+``make release`` builds all three before it runs the release sign-off. The
+files below are those of 1.0; the later sets have the same form.
 
 .. list-table::
    :header-rows: 1
