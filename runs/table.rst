@@ -237,3 +237,13 @@ its incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 43,759
+   * - 22 release 1.2
+     - 313fbe2
+     - make release: three layouts rebuilt, whole sign-off of 1.0, 1.1 and 1.2 with --release, SIGNOFF PASS for all three
+     - +52.9
+     - 0
+     - +7.1
+     - 30
+     - 0
+     - 16,191.5
+     - 43,759

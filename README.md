@@ -127,8 +127,15 @@ path class without an RTL change (run 20), and the whole sign-off passed
 | Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 17; 21 |
 
 Run 21 ran on the layout of commit 1286464 with the records of 5ac2f83.
-doc/integration.rst says what moved for the chip team, and
-doc/design_review.rst holds the review of the grade's plan (G1 to G12).
+Release 1.2 is commit 313fbe2. Run 22 built it with `make release` from a
+fresh clone: the three layouts rebuilt (the grade's DEF and views byte for
+byte those of run 21), the three hand-off sets gathered and timed, and the
+whole sign-off with `--release` gave SIGNOFF PASS for 1.0 (30 passed), 1.1
+(31) and 1.2 (31, frozen, goals and record included), with the own checks
+of the three layouts, the digest check and the LEF check. The 1.2 hand-off
+set and its manifest are in runs/22_release_1_2.rst. doc/integration.rst
+says what moved for the chip team, and doc/design_review.rst holds the
+review of the grade's plan (G1 to G12).
 
 ## Release 1.0
 
@@ -141,19 +148,17 @@ runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 
 ## Status
 
-Signed off and released as 1.0 and 1.1. Run 18 (the release of commit
-ccf2997) gives SIGNOFF PASS on both configurations and the project's own
-checks pass on both layouts. signoff/pending is empty. The commits after
-ccf2997 add the records of runs 17 and 18, the runs table, these notes and
-the tool notes, and let the clear-against-set check use the own checks'
-shared simulation rule. They change no result, and that check passed again
-after the change.
+Signed off and released as 1.0, 1.1 and 1.2. Run 22 (the release of
+commit 313fbe2) gives SIGNOFF PASS on the three configurations, and the
+project's own checks pass on the three layouts. signoff/pending is empty.
+The commits after 313fbe2 add the record of run 22, the runs table, these
+notes and a paragraph of the integration notes. They change no result.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, the ECO stage, GDS, LEF and Liberty views, the hand-off set
-with its own constraints, every sign-off check and the own checks, for 1.0
-and for the saturation ECO of 1.1.
+with its own constraints, every sign-off check and the own checks, for 1.0,
+for the saturation ECO of 1.1 and for the 900 MHz grade of 1.2.
 
 Open: no check fails and signoff/pending is empty. The known limits of what
 was checked are:
