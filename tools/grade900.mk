@@ -54,7 +54,7 @@ grade900_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE900_LAYOUT) LAYOU
 	LAYOUT_CHECK_DIR=$(BUILD_DIR)/signoff/layout_check_900 SIGNOFF_CONFIG=signoff/moberly_rmc_900.toml
 
 .PHONY: grade900-sources grade900-synth grade900-place grade900-layout grade900-views grade900-checks
-.PHONY: grade900-check-floorplan grade900-equivalence grade900-handoff grade900-update-views
+.PHONY: grade900-check-floorplan grade900-equivalence grade900-handoff grade900-update-views grade900-layout-check
 grade900-sources: $(GRADE900_SOURCES)
 grade900-synth: $(GRADE900_SYNTH)
 
@@ -83,6 +83,10 @@ grade900-equivalence: grade900-place
 
 grade900-handoff: grade900-layout
 	$(grade900_make) handoff-timing view-timing
+
+# Sign-off's timing, electrical and clock checks of the grade, between layouts.
+grade900-layout-check: grade900-layout
+	$(grade900_make) layout-check
 
 # CLEAR AGAINST SET AT THE GRADE'S PERIOD
 # The saturation run with the monitor of release 1.1, on the grade's copy at

@@ -9,6 +9,7 @@ VIEWS_DIR ?= build/views
 CONSTRAINTS_DIR ?= constraints
 FLOW_GRADE ?=
 LAYOUT_CHECK_DIR ?= build/signoff/layout_check
+SIGNOFF_CONFIG ?= signoff/moberly_rmc.toml
 
 # A grade's settings file and constraints folder join the environment only
 # when it names them, so the stages of release 1.0 keep their settings.
@@ -219,4 +220,4 @@ check-floorplan: $(LAYOUT_DIR)/place.def $(LAYOUT_NETLIST) scripts/check_floorpl
 # Sign-off's timing, electrical and clock checks on the routed DEF, between
 # layouts. The whole run is `make signoff`.
 layout-check: $(LAYOUT_DIR)/final.def
-	signoff run signoff/moberly_rmc.toml --only slack,electrical,clocks --out $(LAYOUT_CHECK_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(LAYOUT_CHECK_DIR)
