@@ -152,7 +152,9 @@ Signed off and released as 1.0, 1.1 and 1.2. Run 22 (the release of
 commit 313fbe2) gives SIGNOFF PASS on the three configurations, and the
 project's own checks pass on the three layouts. signoff/pending is empty.
 The commits after 313fbe2 add the record of run 22, the runs table, these
-notes and a paragraph of the integration notes. They change no result.
+notes, a paragraph of the integration notes and a make target that runs
+sign-off's timing checks on the grade between layouts. They change no
+result.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
@@ -268,7 +270,8 @@ HOME, `.ci/run` passed its 11 steps in 6 minutes 20 seconds at commit
   grade900-checks` (floorplan, meeting monitor at 1.111 ns, scan shift,
   reset, Vt, clocks) and `make grade900-update-views` (into views/1.2)
   follow the 1.1 pattern. `make check-digests` and `make check-lef` are the
-  digest and drop-in LEF checks.
+  digest and drop-in LEF checks, and `make grade900-layout-check` runs
+  sign-off's slack, electrical and clock checks on the grade's layout.
 - `make eco1-layout`: the patched copy, its reference synthesis and the ECO
   on the 1.0 layout, in build/eco1/layout (final.odb, final.def, final.v,
   final.gds, scan_chains.txt and reports/eco1_modes.rpt, both modes at SS
