@@ -37,6 +37,11 @@ define simulate
 		echo "simulation failed (exit $$status), see $(1)" >&2; exit 1; fi
 endef
 
+# $(call check_step,NAME,LOG,COMMAND)
+# One check of a group: its output goes to LOG, a PASS or FAIL line to the
+# terminal, and a failure sets the group's status.
+check_step = $(3) > $(2) 2>&1 && echo "$(1) PASS" || { echo "$(1) FAIL (see $(2))"; status=1; };
+
 $(CELL_MODELS): scripts/check_cell_models.py
 	python3 scripts/check_cell_models.py $@
 

@@ -123,15 +123,20 @@ eco1_make = $(MAKE) --no-print-directory $(addprefix -o ,$(eco1_outputs)) LAYOUT
 # signals, so this runs beside it. Both bits must meet once at least.
 ECO1_MEETING_LOG := $(ECO1_DIR)/checks/meeting/simulation.log
 
+# $(call meeting_check,NAME,LOG,SOURCE COPY,RTL,PERIOD NS)
+define meeting_check
+	$(call simulate,$(2),BENCH PASS,--top moberly_rmc_tb $(4) tb/models/*.sv \
+		$(addprefix $(3)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
+		+test=saturation +period_ns=$(5))
+	@for index in 0 1; do \
+		grep "^MEETING bit $$index " $(2) \
+			|| { echo "$(1): bit $$index met no set, see $(2)" >&2; exit 1; }; \
+	done
+endef
+
 .PHONY: eco1-check-meeting
 eco1-check-meeting: $(ECO1_SOURCES)
-	$(call simulate,$(ECO1_MEETING_LOG),BENCH PASS,--top moberly_rmc_tb $(ECO1_RTL) tb/models/*.sv \
-		$(addprefix $(ECO1_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
-		+test=saturation +period_ns=1.25)
-	@for index in 0 1; do \
-		grep "^MEETING bit $$index " $(ECO1_MEETING_LOG) \
-			|| { echo "eco1-check-meeting: bit $$index met no set, see $(ECO1_MEETING_LOG)" >&2; exit 1; }; \
-	done
+	$(call meeting_check,$@,$(ECO1_MEETING_LOG),$(ECO1_DIR),$(ECO1_RTL),1.25)
 
 .PHONY: eco1-views eco1-handoff eco1-checks eco1-update-views
 eco1-views: eco1-layout
@@ -142,12 +147,8 @@ eco1-handoff: eco1-layout
 
 eco1-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory eco1-check-floorplan > $(ECO1_DIR)/check-floorplan.log 2>&1 \
-		&& echo "eco1-check-floorplan PASS" \
-		|| { echo "eco1-check-floorplan FAIL (see $(ECO1_DIR)/check-floorplan.log)"; status=1; }; \
-	$(MAKE) --no-print-directory eco1-check-meeting > $(ECO1_DIR)/check-meeting.log 2>&1 \
-		&& echo "eco1-check-meeting PASS" \
-		|| { echo "eco1-check-meeting FAIL (see $(ECO1_DIR)/check-meeting.log)"; status=1; }; \
+	$(call check_step,eco1-check-floorplan,$(ECO1_DIR)/check-floorplan.log,$(MAKE) --no-print-directory eco1-check-floorplan) \
+	$(call check_step,eco1-check-meeting,$(ECO1_DIR)/check-meeting.log,$(MAKE) --no-print-directory eco1-check-meeting) \
 	$(eco1_make) checks || status=1; \
 	exit $$status
 

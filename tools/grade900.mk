@@ -96,24 +96,16 @@ GRADE900_MEETING_LOG := $(GRADE900_DIR)/checks/meeting/simulation.log
 
 .PHONY: grade900-check-meeting
 grade900-check-meeting: $(GRADE900_SOURCES)
-	$(call simulate,$(GRADE900_MEETING_LOG),BENCH PASS,--top moberly_rmc_tb $(GRADE900_RTL) tb/models/*.sv \
-		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv saturation_meeting.sv) \
-		+test=saturation +period_ns=1.111)
-	@for index in 0 1; do \
-		grep "^MEETING bit $$index " $(GRADE900_MEETING_LOG) \
-			|| { echo "grade900-check-meeting: bit $$index met no set, see $(GRADE900_MEETING_LOG)" >&2; exit 1; }; \
-	done
+	$(call meeting_check,$@,$(GRADE900_MEETING_LOG),$(GRADE900_DIR),$(GRADE900_RTL),1.111)
 
 # The floorplan and scan check on the routed DEF and the meeting check, then
 # the own checks of release 1.0 on the grade's layout.
 grade900-checks:
 	@status=0; \
-	$(grade900_make) check-floorplan PLACED_DEF=$(GRADE900_LAYOUT)/final.def > $(GRADE900_DIR)/check-floorplan.log 2>&1 \
-		&& echo "grade900-check-floorplan PASS" \
-		|| { echo "grade900-check-floorplan FAIL (see $(GRADE900_DIR)/check-floorplan.log)"; status=1; }; \
-	$(MAKE) --no-print-directory grade900-check-meeting > $(GRADE900_DIR)/check-meeting.log 2>&1 \
-		&& echo "grade900-check-meeting PASS" \
-		|| { echo "grade900-check-meeting FAIL (see $(GRADE900_DIR)/check-meeting.log)"; status=1; }; \
+	$(call check_step,grade900-check-floorplan,$(GRADE900_DIR)/check-floorplan.log,\
+		$(grade900_make) check-floorplan PLACED_DEF=$(GRADE900_LAYOUT)/final.def) \
+	$(call check_step,grade900-check-meeting,$(GRADE900_DIR)/check-meeting.log,\
+		$(MAKE) --no-print-directory grade900-check-meeting) \
 	$(grade900_make) checks || status=1; \
 	exit $$status
 
