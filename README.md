@@ -152,9 +152,11 @@ Signed off and released as 1.0, 1.1 and 1.2. Run 22 (the release of
 commit 313fbe2) gives SIGNOFF PASS on the three configurations, and the
 project's own checks pass on the three layouts. signoff/pending is empty.
 The commits after 313fbe2 add the record of run 22, the runs table, these
-notes, a paragraph of the integration notes and a make target that runs
-sign-off's timing checks on the grade between layouts. They change no
-result.
+notes, a paragraph of the integration notes, a make target that runs
+sign-off's timing checks on the grade between layouts, and one shared recipe
+for the 1.1 and 1.2 clear-against-set checks and the check groups' verdict
+lines. They change no result, and the own checks of 1.1 and 1.2 passed again
+after the last of them.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
