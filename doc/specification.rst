@@ -717,6 +717,55 @@ cells on paths that miss, and after the routed repair every cell goes back
 to LVT where the setup slack allows it. Flops, clock gates and the clock
 tree stay LVT.
 
+Low-power 900 MHz grade
+-----------------------
+
+Release 1.3 is release 1.2 with the clock of each SRAM port gated by that
+port's enable. The interface, function, registers, latencies in cycles,
+throughput, period, port budgets, die, pins and power grid are those of
+1.2, so it is a drop-in for 1.2 and 1.1. Only the SRAM clocking, the power
+in traffic and what the block's timing views say inside differ.
+
+SRAM clocking
+~~~~~~~~~~~~~
+
+- The macro draws its clock pin energy on every rise and fall of ``rclk``
+  and ``wclk`` whatever its enables (1.345 pJ an edge in its typical view,
+  4.97 mW a macro at 1.111 ns with both pins running). Each SRAM wrapper
+  therefore drives ``rclk`` from a clock gate enabled by the read enable and
+  ``wclk`` from one enabled by the write enable. The two gates sit in a
+  wrapper of their own beside the macro.
+- The gate enables are the signals on ``ren_in`` and ``wen_in``, which stay
+  driven as in 1.2. A port's clock thus rises only at an edge where its
+  enable is high, which is exactly when the macro acts on that port. A read
+  with a stopped clock holds its data as a read with a low enable does, so
+  the function is that of 1.2 in every cycle. The stall, which freezes every
+  SRAM enable in the following cycle, now also stops the macro's clocks.
+- The gates' test enable is ``scan_en``, as for the register clock gates.
+  During scan shift both gates of every macro pass the clock.
+- Each gate takes the place of 1.2's branch buffer on the clock path, so the
+  macro's clock pins still lead the flops that drive them by at least 50 ps
+  at FF, and the SRAM pins stay within the 350 ps insertion bound at SS and
+  FF in both modes. A gate's enable is checked at the gate's clock pin,
+  ahead of the macro by the gate's delay.
+
+SRAM contents after shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During shift the scan chains carry arbitrary values through the registers
+that drive the SRAM enables, addresses and data, and both SRAM clocks run.
+The SRAM contents after a shift are therefore undefined, as in 1.2. A
+picture after a test must start with the init burst, as after reset.
+
+Power in traffic
+~~~~~~~~~~~~~~~~
+
+Power is taken over the traffic of the sustained workload, from 1,000 to
+23,000 ns of the run, at TT, with 4.5 mW added for each SRAM: the SRAMs
+(``macro_power_mw``) at most 64.0 mW and the block (``power_mw``) at most
+80.0 mW. In that window each context macro's read and write enables are
+high in about 43% of cycles and the sums macro's in about 52%.
+
 Verification
 ------------
 
