@@ -60,9 +60,14 @@ proc macro_launch_pins {inst} {
 }
 
 # How far a macro's clock leads its earliest launching flop in one scene.
+# Behind a gate on each port the two clock pins differ, and the later one
+# counts.
 proc sram_lead {inst scene} {
-    global sram_clock_pins
+    global sram_clock_pins sram_clock_gate
     set launch [tcl::mathfunc::min {*}[lmap pin [macro_launch_pins $inst] {clock_arrival $pin $scene mid}]]
-    set capture [clock_arrival [get_pins "[sta_name $inst]/[lindex $sram_clock_pins 0]"] $scene mid]
+    set capture_pins [expr {$sram_clock_gate eq "" ? [lrange $sram_clock_pins 0 0] : $sram_clock_pins}]
+    set capture [tcl::mathfunc::max {*}[lmap pin_name $capture_pins {
+        clock_arrival [get_pins "[sta_name $inst]/$pin_name"] $scene mid
+    }]]
     return [expr {$launch - $capture}]
 }

@@ -15,13 +15,38 @@ foreach inst [$block getInsts] {
     }
 }
 set core_clock_net [[$block findBTerm [lindex $clock_ports 0]] getNet]
-foreach sram $srams {
-    foreach pin_name $sram_clock_pins {
-        set iterm [$sram findITerm $pin_name]
-        if {[$iterm getNet] ne $core_clock_net} {
-            error "[sta_name $sram]/$pin_name is not on [lindex $clock_ports 0]"
+if {$sram_clock_gate eq ""} {
+    foreach sram $srams {
+        foreach pin_name $sram_clock_pins {
+            set iterm [$sram findITerm $pin_name]
+            if {[$iterm getNet] ne $core_clock_net} {
+                error "[sta_name $sram]/$pin_name is not on [lindex $clock_ports 0]"
+            }
+            $iterm disconnect
         }
-        $iterm disconnect
+    }
+} else {
+    # Behind a gate on each port, each pin's gate leaves the net instead. It
+    # takes the strong size and the branch buffer's place beside its pin.
+    set gate_master [$db findMaster $sram_clock_gate]
+    set sram_gates [dict create]
+    foreach sram $srams {
+        set gates {}
+        foreach pin_name $sram_clock_pins {
+            set driver [[[$sram findITerm $pin_name] getNet] getFirstOutput]
+            set gate [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+            if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+                error "[sta_name $sram]/$pin_name is not behind a clock gate"
+            }
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] ne $core_clock_net} {
+                error "[sta_name $gate]/CLK is not on [lindex $clock_ports 0]"
+            }
+            $gate_clock disconnect
+            $gate swapMaster $gate_master
+            lappend gates $gate
+        }
+        dict set sram_gates [$sram getName] $gates
     }
 }
 
@@ -66,14 +91,34 @@ estimate_parasitics -placement
 # clock path of its earliest launching flop. The buffer starts on the lowest
 # ungated net of that path and moves up one net at a time until the macro
 # leads the flop by the least lead at FF. It never goes onto the port's own
-# net, whose load would slow the whole tree.
-proc hang_on {buffer net} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
+# net, whose load would slow the whole tree. Where the RTL gates each port's
+# clock, the macro's two gates take the buffer's place and move together.
+proc hang_on {cells net} {
+    foreach cell $cells {
+        set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $net
     }
-    $input connect $net
     estimate_parasitics -placement
+}
+
+# A cell beside a macro's clock pin, on the side of the macro that the pin
+# is on.
+proc place_beside_pin {cell sram pin_name} {
+    global dbu
+    set macro_box [$sram getBBox]
+    set pin_box [[$sram findITerm $pin_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - [[$cell getMaster] getWidth] - $dbu}]
+    } else {
+        set x [expr {[$macro_box xMax] + $dbu}]
+    }
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
 }
 
 set buffer_master [$db findMaster $sram_clock_buffer]
@@ -86,26 +131,24 @@ foreach sram $srams {
     set gates [lsearch -all -glob -index 2 $path ICG*]
     set tap_index [expr {[llength $gates] > 0 ? [lindex $gates end] + 1 : 0}]
 
-    set macro_box [$sram getBBox]
-    set pin_box [[$sram findITerm [lindex $sram_clock_pins 0]] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-        set x [expr {[$macro_box xMin] - [$buffer_master getWidth] - $dbu}]
+    if {$sram_clock_gate eq ""} {
+        set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_[llength $branches]]
+        place_beside_pin $buffer $sram [lindex $sram_clock_pins 0]
+        set sram_net [odb::dbNet_create $block sram_clock_[llength $branches]]
+        $sram_net setSigType CLOCK
+        [$buffer findITerm Y] connect $sram_net
+        foreach pin_name $sram_clock_pins {
+            [$sram findITerm $pin_name] connect $sram_net
+        }
+        set cells [list $buffer]
     } else {
-        set x [expr {[$macro_box xMax] + $dbu}]
+        set cells [dict get $sram_gates [$sram getName]]
+        foreach gate $cells pin_name $sram_clock_pins {
+            place_beside_pin $gate $sram $pin_name
+        }
     }
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_[llength $branches]]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block sram_clock_[llength $branches]]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    foreach pin_name $sram_clock_pins {
-        [$sram findITerm $pin_name] connect $sram_net
-    }
-    hang_on $buffer [lindex $path $tap_index 0]
-    lappend branches [list $sram $buffer $path $tap_index]
+    hang_on $cells [lindex $path $tap_index 0]
+    lappend branches [list $sram $cells $path $tap_index]
 }
 
 # Each macro loads the nets that the others hang on, so every lead is
@@ -115,22 +158,24 @@ while {$moved} {
     set moved 0
     set checked {}
     foreach branch $branches {
-        lassign $branch sram buffer path tap_index
+        lassign $branch sram cells path tap_index
         if {[sram_lead $sram ff] < $sram_lead_ff} {
             incr tap_index
             if {$tap_index > [llength $path] - 2} {
                 error "[sta_name $sram] leads its flops by [sram_lead $sram ff] ps at FF even from the clock root"
             }
-            hang_on $buffer [lindex $path $tap_index 0]
+            hang_on $cells [lindex $path $tap_index 0]
             set moved 1
         }
-        lappend checked [list $sram $buffer $path $tap_index]
+        lappend checked [list $sram $cells $path $tap_index]
     }
     set branches $checked
 }
 foreach branch $branches {
-    lassign $branch sram buffer path tap_index
-    set_dont_touch [get_cells [sta_name $buffer]]
+    lassign $branch sram cells path tap_index
+    foreach cell $cells {
+        set_dont_touch [get_cells [sta_name $cell]]
+    }
     puts [format "sram clock: %s on %s, lead %.1f ps at SS, %.1f ps at FF" [sta_name $sram] \
         [sta_name [lindex $path $tap_index 0]] [sram_lead $sram ss] [sram_lead $sram ff]]
 }

@@ -80,8 +80,11 @@ proc serpentine_order {flops} {
 }
 
 # Removes the constant drivers that fed a scan output in the RTL, back to
-# the tie cell, once nothing else reads them.
+# the tie cell, once nothing else reads them. The pins of each removed cell
+# are kept in removed_pins.
+set removed_pins {}
 proc remove_dead_drivers {net} {
+    global removed_pins
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             return
@@ -102,6 +105,7 @@ proc remove_dead_drivers {net} {
                 lappend inputs [$pin getNet]
             }
         }
+        lappend removed_pins {*}[$inst getITerms]
         odb::dbInst_destroy $inst
         foreach input $inputs {
             remove_dead_drivers $input
@@ -242,15 +246,22 @@ foreach flop [concat $core_flops $config_flops] {
 # Synthesis ties the test enable of the gates that it infers low, which
 # would stop the clock of their registers during shift. Each such gate
 # joins the scan enable tree, and its tie cell goes once nothing reads it.
+# The gates are listed first, since a dead buffer deleted on the way would
+# stop a walk over all cells.
 set clock_gates 0
+set gate_insts {}
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_insts $inst
     }
+}
+foreach inst $gate_insts {
     set test_enable [$inst findITerm SE]
     set old_net [$test_enable getNet]
 
     # The gates of the RTL were on scan_en and are already among the loads.
+    # One behind a buffer of scan_en joins the tree itself, and the buffer,
+    # dead then, leaves the loads.
     if {$old_net eq "NULL"} {
         continue
     }
@@ -259,6 +270,12 @@ foreach inst [$block getInsts] {
     lappend loads [concat [list $test_enable] [center_of $inst]]
     incr clock_gates
 }
+set loads [lmap load $loads {
+    if {[lindex $load 0] in $removed_pins} {
+        continue
+    }
+    set load
+}]
 puts "scan enable: $clock_gates clock-gate test enables joined to scan_en"
 
 set buffer_master [$db findMaster $scan_enable_buffer]

@@ -144,6 +144,10 @@ set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_lead_ff 60                       ;# ps, least at FF, taken midway between early and late
 
+# A grade whose RTL gates each macro port's clock names the strong gate that
+# takes the branch buffer's place. Empty: one ungated buffer a macro.
+set sram_clock_gate ""
+
 # TIMING REPAIR
 set setup_margin 10                       ;# ps
 set hold_margin 6                         ;# ps, what flat timing at the top costs a block
