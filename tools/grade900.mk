@@ -1,10 +1,13 @@
 # THE 900 MHZ GRADE
 # Release 1.1's function, synthesized and laid out again at 1.111 ns on the
 # same die and pins. Its source copy, synthesis and layout live under
-# build/grade900, apart from those of 1.0 and 1.1.
+# build/grade900, apart from those of 1.0 and 1.1. A grade derived from it
+# runs these rules with its own folder, patches, settings, configuration and
+# committed views given on make's command line.
 GRADE900_DIR := $(BUILD_DIR)/grade900
 GRADE900_SOURCES := $(GRADE900_DIR)/sources.done
-GRADE900_RTL := $(addprefix $(GRADE900_DIR)/,$(RTL))
+GRADE900_NEW_RTL :=
+GRADE900_RTL := $(addprefix $(GRADE900_DIR)/,$(RTL) $(GRADE900_NEW_RTL))
 GRADE900_SYNTH := $(GRADE900_DIR)/synth/moberly_rmc.v
 GRADE900_LAYOUT := $(GRADE900_DIR)/layout
 GRADE900_CONSTRAINTS := constraints/grade900
@@ -47,11 +50,15 @@ $(GRADE900_SYNTH): $(GRADE900_SOURCES) $(SYNTH_LIBERTY) $(SDC_HELPER)
 # folders.
 GRADE900_VIEWS := $(GRADE900_DIR)/views
 GRADE900_HANDOFF := $(BUILD_DIR)/handoff-1.2
+GRADE900_CONFIG := signoff/moberly_rmc_900.toml
+GRADE900_LAYOUT_CHECK := $(BUILD_DIR)/signoff/layout_check_900
+GRADE900_COMMITTED_VIEWS := views/1.2
+GRADE900_PICTURE := doc/layout_1_2.png
 grade900_make = $(MAKE) --no-print-directory LAYOUT_DIR=$(GRADE900_LAYOUT) LAYOUT_NETLIST=$(GRADE900_SYNTH) \
 	LAYOUT_SDC=$(GRADE900_CONSTRAINTS)/func.sdc CONSTRAINTS_DIR=$(GRADE900_CONSTRAINTS) FLOW_GRADE=$(GRADE900_SETTINGS) \
 	VIEWS_DIR=$(GRADE900_VIEWS) HANDOFF_DIR=$(GRADE900_HANDOFF) HANDOFF_WORK=$(GRADE900_DIR)/handoff_work \
 	VIEW_TIMING_DIR=$(GRADE900_DIR)/view_timing CHECKS_DIR=$(GRADE900_DIR)/checks RESET_RTL_DIR=$(GRADE900_DIR)/rtl \
-	LAYOUT_CHECK_DIR=$(BUILD_DIR)/signoff/layout_check_900 SIGNOFF_CONFIG=signoff/moberly_rmc_900.toml
+	LAYOUT_CHECK_DIR=$(GRADE900_LAYOUT_CHECK) SIGNOFF_CONFIG=$(GRADE900_CONFIG)
 
 .PHONY: grade900-sources grade900-synth grade900-place grade900-layout grade900-views grade900-checks
 .PHONY: grade900-check-floorplan grade900-equivalence grade900-handoff grade900-update-views grade900-layout-check
@@ -109,13 +116,13 @@ grade900-checks:
 	$(grade900_make) checks || status=1; \
 	exit $$status
 
-# The committed 1.2 views, held to the grade's layout by sign-off.
+# The committed views (1.2), held to the grade's layout by sign-off.
 grade900-update-views: grade900-views
-	mkdir -p views/1.2
-	cp $(addprefix $(GRADE900_VIEWS)/,moberly_rmc.lef moberly_rmc_ss.lib moberly_rmc_ff.lib) views/1.2/
+	mkdir -p $(GRADE900_COMMITTED_VIEWS)
+	cp $(addprefix $(GRADE900_VIEWS)/,moberly_rmc.lef moberly_rmc_ss.lib moberly_rmc_ff.lib) $(GRADE900_COMMITTED_VIEWS)/
 
 # The grade's picture for the integration notes is committed, so it is made
 # only on request.
 .PHONY: grade900-picture
 grade900-picture: $(GRADE900_LAYOUT)/final.def flow/picture.tcl flow/settings.tcl
-	$(call draw_picture,$<,doc/layout_1_2.png,360,$(GRADE900_LAYOUT)/logs/doc_picture.log)
+	$(call draw_picture,$<,$(GRADE900_PICTURE),360,$(GRADE900_LAYOUT)/logs/doc_picture.log)

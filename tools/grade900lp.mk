@@ -1,0 +1,59 @@
+# THE LOW-POWER 900 MHZ GRADE (RELEASE 1.3)
+# The 900 MHz grade with a clock gate on each SRAM port. The grade's rules run
+# again with a source copy of its own (the 1.1 patches and the gating patch),
+# its own settings, configuration, hand-off folder and committed views.
+GRADE900LP_DIR := $(BUILD_DIR)/grade900lp
+GRADE900LP_HANDOFF := $(BUILD_DIR)/handoff-1.3
+GRADE900LP_CONFIG := signoff/moberly_rmc_900lp.toml
+grade900lp_make = $(MAKE) --no-print-directory GRADE900_DIR=$(GRADE900LP_DIR) \
+	GRADE900_PATCHES="eco/rtl.patch eco/sram_clock_gating.patch eco/bench.patch" \
+	GRADE900_NEW_RTL=rtl/rmc_ram_clock_gates.sv GRADE900_SETTINGS=flow/grade900lp.tcl \
+	GRADE900_HANDOFF=$(GRADE900LP_HANDOFF) GRADE900_CONFIG=$(GRADE900LP_CONFIG) \
+	GRADE900_LAYOUT_CHECK=$(BUILD_DIR)/signoff/layout_check_900lp GRADE900_COMMITTED_VIEWS=views/1.3 \
+	GRADE900_PICTURE=doc/layout_1_3.png
+
+GRADE900LP_TARGETS := sources synth place layout views checks check-floorplan check-meeting equivalence \
+	handoff layout-check update-views picture
+.PHONY: $(addprefix grade900lp-,$(GRADE900LP_TARGETS))
+$(addprefix grade900lp-,$(GRADE900LP_TARGETS)): grade900lp-%:
+	$(grade900lp_make) grade900-$*
+
+# PROFILES
+# Setup paths of a routed layout timed with the 900 MHz constraints at SS,
+# by class (run 19: PROFILE_LAYOUT=build/eco1/layout, release 1.1).
+PROFILE_LAYOUT ?= build/eco1/layout
+PROFILE_DIR ?= $(GRADE900_DIR)/profile
+PROFILE_NAME ?= release_1_1
+.PHONY: grade900-profile
+grade900-profile:
+	@mkdir -p $(PROFILE_DIR)
+	env RESULTS_DIR=$(PROFILE_LAYOUT) PROFILE_DB=$(PROFILE_LAYOUT)/final.odb \
+		PROFILE_FILE=$(PROFILE_DIR)/$(PROFILE_NAME).tsv \
+		$(LAYPNR) -exit scripts/profile_paths.tcl > $(PROFILE_DIR)/paths.log 2>&1 \
+		|| { tail -n 20 $(PROFILE_DIR)/paths.log; exit 1; }
+	python3 scripts/profile_classes.py $(PROFILE_DIR)/$(PROFILE_NAME).tsv
+
+# Sign-off's power check on release 1.2's routed layout in the low-power
+# grade's window: 1.2's configuration with the low-power grade's limits, run
+# with its own output folder.
+POWER_PROFILE_DIR := $(GRADE900LP_DIR)/profile
+POWER_PROFILE_CONFIG := $(POWER_PROFILE_DIR)/moberly_rmc_900_window.toml
+.PHONY: grade900lp-power-profile
+grade900lp-power-profile:
+	@mkdir -p $(POWER_PROFILE_DIR)
+	sed 's|^include = "signoff/moberly_rmc_900.limits.toml"$$|include = "signoff/moberly_rmc_900lp.limits.toml"|' \
+		signoff/moberly_rmc_900.toml > $(POWER_PROFILE_CONFIG)
+	grep -q '^include = "signoff/moberly_rmc_900lp.limits.toml"$$' $(POWER_PROFILE_CONFIG)
+	signoff run $(POWER_PROFILE_CONFIG) --only power -j 4 --out $(POWER_PROFILE_DIR)/power_1_2
+
+# SRAM ENABLE DUTY
+# The workload run on the RTL of a grade's source copy (GRADE900_DIR) with a
+# monitor bound into each SRAM wrapper: the share of the power window's
+# cycles in which each port's enable is high. The summary reads the log.
+DUTY_DIR ?= $(GRADE900_DIR)/enable_duty
+.PHONY: grade900-enable-duty
+grade900-enable-duty: $(GRADE900_SOURCES)
+	$(call simulate,$(DUTY_DIR)/simulation.log,BENCH PASS,--top moberly_rmc_tb $(GRADE900_RTL) tb/models/*.sv \
+		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv) \
+		scripts/sram_enable_duty.sv +test=workload +period_ns=1.111)
+	python3 scripts/enable_duty.py $(DUTY_DIR)/simulation.log
