@@ -31,6 +31,11 @@ grade900_function() {
     make grade900-sources && signoff_only moberly_rmc_900 lock,design,bench build/signoff/ci_grade900_function
 }
 
+grade900lp_function() {
+    make grade900lp-sources \
+        && signoff_only moberly_rmc_900lp lock,design,bench,coverage,mutants build/signoff/ci_grade900lp_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -63,16 +68,29 @@ lane_grade900() {
     step grade900_floorplan make grade900-check-floorplan
 }
 
+# The low-power 900 MHz grade: lock, design, bench, coverage and mutants of
+# its own RTL, then its flow to detailed placement.
+lane_grade900lp() {
+    step grade900lp_function grade900lp_function
+    step grade900lp_flow make grade900lp-place || return
+    step grade900lp_equivalence make grade900lp-equivalence
+    step grade900lp_early signoff run signoff/moberly_rmc_900lp.toml --early build/grade900lp/layout/place.def \
+        --out build/signoff/ci_grade900lp_early
+    step grade900lp_floorplan make grade900lp-check-floorplan
+}
+
 started=$SECONDS
 lane_function &
 lane_eco1 &
 lane_flow &
 lane_grade900 &
+lane_grade900lp &
 wait
 
 # RESULTS
 steps="function eco1_function flow equivalence early floorplan
-       grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan"
+       grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan
+       grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan"
 passed=0
 failed=0
 failures=()
