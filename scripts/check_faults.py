@@ -74,6 +74,21 @@ def drop_reset(arguments):
     print(f"faults: {arguments.instance} has no core reset in {arguments.output}")
 
 
+def unknown_read_enable(arguments):
+    # The SRAM wrapper drives the macro's read enable with an unknown, so
+    # every macro's ren_in is unknown after reset.
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    for source in arguments.rtl.glob("*.sv"):
+        shutil.copy(source, arguments.output / source.name)
+    wrapper = arguments.output / "rmc_ram_128x64.sv"
+    text = wrapper.read_text()
+    changed, count = re.subn(r"(\.ren_in\s+)\(read_enable\)", r"\1(1'bx)", text)
+    if count != 1:
+        sys.exit(f"faults: no single ren_in connection in {wrapper}")
+    wrapper.write_text(changed)
+    print(f"faults: the SRAM read enable is unknown in {arguments.output}")
+
+
 parser = argparse.ArgumentParser(description="Write broken copies of design files, to see the checks fail.")
 commands = parser.add_subparsers(required=True)
 
@@ -95,6 +110,11 @@ reset_parser.add_argument("rtl", type=Path)
 reset_parser.add_argument("output", type=Path)
 reset_parser.add_argument("--instance", default="u_egress")
 reset_parser.set_defaults(run=drop_reset)
+
+sram_parser = commands.add_parser("sram-enable", help="drive the SRAM read enable with an unknown")
+sram_parser.add_argument("rtl", type=Path)
+sram_parser.add_argument("output", type=Path)
+sram_parser.set_defaults(run=unknown_read_enable)
 
 arguments = parser.parse_args()
 arguments.run(arguments)
