@@ -9,6 +9,7 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(LAYOUT_DIR)/plac
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 RESET_RTL_DIR ?= rtl
 RESET_NETLIST ?= $(SCAN_NETLIST)
+RESET_MONITOR := scripts/sram_reset_x.sv
 VT_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/place.def)
 CLOCK_DBS ?= $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/final.odb
 CLOCK_MODES := func shift
@@ -60,10 +61,10 @@ check-reset-x: $(CELL_MODELS)
 	$(call require_files,$@,$(RESET_NETLIST))
 	@echo "check-reset-x: RTL in $(RESET_RTL_DIR)"
 	$(call simulate,$(CHECKS_DIR)/reset_x/rtl.log,RESET X PASS,\
-		--top reset_x_tb $(sort $(wildcard $(RESET_RTL_DIR)/*.sv)) tb/models/*.sv tb/reset_x_tb.sv)
+		--top reset_x_tb $(sort $(wildcard $(RESET_RTL_DIR)/*.sv)) tb/models/*.sv tb/reset_x_tb.sv $(RESET_MONITOR))
 	@echo "check-reset-x: $(RESET_NETLIST)"
 	$(call simulate,$(CHECKS_DIR)/reset_x/netlist.log,RESET X PASS,\
-		--top reset_x_tb -nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESET_NETLIST) tb/reset_x_tb.sv)
+		--top reset_x_tb -nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESET_NETLIST) tb/reset_x_tb.sv $(RESET_MONITOR))
 
 # THRESHOLD FLAVORS
 check-vt:
@@ -106,23 +107,26 @@ checks:
 
 # BROKEN INPUTS
 # Every check is run once on an input with a known fault and must fail on it:
-# a scan chain that skips one flop, the egress without its core reset, a
-# third of the cells made SLVT, and the placed database before its tree.
+# a scan chain that skips one flop, the egress without its core reset, an
+# unknown SRAM read enable, a third of the cells made SLVT, and the placed
+# database before its tree.
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
 checks-broken:
 	@mkdir -p $(BROKEN_DIR)
 	python3 scripts/check_faults.py chain $(SCAN_NETLIST) $(SCAN_CHAINS) $(BROKEN_DIR)/netlist.v
 	python3 scripts/check_faults.py reset rtl $(BROKEN_DIR)/rtl
+	python3 scripts/check_faults.py sram-enable $(RESET_RTL_DIR) $(BROKEN_DIR)/sram_rtl
 	python3 scripts/check_faults.py slvt $(VT_DEF) $(BROKEN_DIR)/cells.def
-	@failed=0; \
+	@failed=0; index=0; \
 	for run in "check-scan SCAN_NETLIST=$(BROKEN_DIR)/netlist.v" \
 	           "check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/rtl" \
+	           "check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/sram_rtl" \
 	           "check-vt VT_DEF=$(BROKEN_DIR)/cells.def" \
 	           "check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb"; do \
-		name=$${run%% *}; \
-		if $(MAKE) --no-print-directory $$run > $(BROKEN_DIR)/$$name.log 2>&1; then \
-			echo "$$name PASSED a broken input (see $(BROKEN_DIR)/$$name.log)"; failed=1; \
+		name=$${run%% *}; index=$$((index + 1)); log=$(BROKEN_DIR)/$$index-$$name.log; \
+		if $(MAKE) --no-print-directory $$run > $$log 2>&1; then \
+			echo "$$name PASSED a broken input (see $$log)"; failed=1; \
 		else \
 			echo "$$name fails on its broken input"; \
 		fi; \

@@ -33,18 +33,33 @@ grade900-profile:
 		|| { tail -n 20 $(PROFILE_DIR)/paths.log; exit 1; }
 	python3 scripts/profile_classes.py $(PROFILE_DIR)/$(PROFILE_NAME).tsv
 
-# Sign-off's power check on release 1.2's routed layout in the low-power
-# grade's window: 1.2's configuration with the low-power grade's limits, run
-# with its own output folder.
+# POWER PROFILES
+# Sign-off's power and IR checks on a configuration whose limits are swapped,
+# each run with its own output folder:
+# grade900lp-power-profile: release 1.2's layout in the low-power grade's
+#   window (1.2's configuration with the low-power grade's limits).
+# grade900lp-power-whole-run: 1.2 and 1.3 over the whole workload run (1.3's
+#   configuration with its limits less the window).
 POWER_PROFILE_DIR := $(GRADE900LP_DIR)/profile
-POWER_PROFILE_CONFIG := $(POWER_PROFILE_DIR)/moberly_rmc_900_window.toml
-.PHONY: grade900lp-power-profile
-grade900lp-power-profile:
+
+# $(call power_run,NAME,CONFIGURATION,LIMITS)
+define power_run
 	@mkdir -p $(POWER_PROFILE_DIR)
-	sed 's|^include = "signoff/moberly_rmc_900.limits.toml"$$|include = "signoff/moberly_rmc_900lp.limits.toml"|' \
-		signoff/moberly_rmc_900.toml > $(POWER_PROFILE_CONFIG)
-	grep -q '^include = "signoff/moberly_rmc_900lp.limits.toml"$$' $(POWER_PROFILE_CONFIG)
-	signoff run $(POWER_PROFILE_CONFIG) --only power -j 4 --out $(POWER_PROFILE_DIR)/power_1_2
+	sed 's|^include = ".*"$$|include = "$(3)"|' $(2) > $(POWER_PROFILE_DIR)/$(1).toml
+	grep -q '^include = "$(3)"$$' $(POWER_PROFILE_DIR)/$(1).toml
+	signoff run $(POWER_PROFILE_DIR)/$(1).toml --only power,ir -j 4 --out $(POWER_PROFILE_DIR)/$(1)
+endef
+
+.PHONY: grade900lp-power-profile grade900lp-power-whole-run
+grade900lp-power-profile:
+	$(call power_run,window_1_2,signoff/moberly_rmc_900.toml,signoff/moberly_rmc_900lp.limits.toml)
+
+grade900lp-power-whole-run:
+	@mkdir -p $(POWER_PROFILE_DIR)
+	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp.limits.toml > $(POWER_PROFILE_DIR)/whole_run.limits.toml
+	! grep -qE '^(from|to)_ns = ' $(POWER_PROFILE_DIR)/whole_run.limits.toml
+	$(call power_run,whole_run_1_2,signoff/moberly_rmc_900.toml,$(POWER_PROFILE_DIR)/whole_run.limits.toml)
+	$(call power_run,whole_run_1_3,signoff/moberly_rmc_900lp.toml,$(POWER_PROFILE_DIR)/whole_run.limits.toml)
 
 # SRAM ENABLE DUTY
 # The workload run on the RTL of a grade's source copy (GRADE900_DIR) with a
