@@ -651,10 +651,11 @@ Budget
   (11.2 mV) to keep room for later layout changes.
 - The 2% is this block's own share, measured from its M9 pins taken as ideal
   sources. The chip adds its own drop above the block.
-- Each SRAM is analyzed at its Liberty power from the sustained workload
+- Each SRAM is analyzed at its Liberty power from the workload run
   (4.44 mW) plus the required 4 mW, so at 8.44 mW or 12.1 mA at 0.7 V.
   The nine SRAMs take 75.9 of the 84.0 mW, and the logic's 8.1 mW comes from
-  the sustained run's activity.
+  the run's activity. These figures are averaged over the whole workload
+  run, most of which is the register readout of the sums after the traffic.
 - A spine column of four SRAMs draws 48 mA on 8.36 um of width, which is why
   the grid is densest there.
 

@@ -49,7 +49,7 @@ wide.
    * - hold slack, worst mode and corner
      - +7.3 ps
      - 0
-   * - power at TT, sustained workload
+   * - power at TT, whole workload run
      - 84.0 mW
      - none
    * - IR drop VDD, VSS

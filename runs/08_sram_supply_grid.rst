@@ -20,9 +20,10 @@ Cause
 -----
 
 The SRAMs draw more than the specification assumed. Sign-off adds the 4 mW
-of ``macro_mw`` to the macro's own Liberty power from the sustained workload
+of ``macro_mw`` to the macro's own Liberty power from the workload run
 (4.44 mW), so each SRAM is analyzed at 8.44 mW, 12.1 mA at 0.7 V. The nine
-take 75.9 of the 84.0 mW.
+take 75.9 of the 84.0 mW. (Sign-off averages these over the whole workload
+run, most of which is the register readout of the sums.)
 
 To find where the drop builds up, we made the layers ideal one after
 another from the top down, the ones above staying ideal, and read the worst

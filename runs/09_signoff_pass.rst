@@ -31,7 +31,7 @@ Clock arrival at the flops, mean                263 ps SS, 155 ps FF
 Clock skew, port registers                      11.1 ps SS (at most 62.5)
 Clock slew, TT                                  24.8 ps (at most 60)
 IR drop                                         1.02% VDD, 1.10% VSS
-Power, TT, sustained workload                   84.03 mW, 75.93 mW in the SRAMs
+Power, TT, whole workload run                   84.03 mW, 75.93 mW in the SRAMs
 Lines and branches covered                      99.69%, 99.66%
 Mutants caught                                  27 of 30, control 20 of 20
 DRC                                             0 judged markers on 36 of 176 windows

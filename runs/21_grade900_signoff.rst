@@ -34,7 +34,7 @@ Clock insertion, SS and FF, both modes     <= 350 ps        277.1 ps SS, 166.1 p
 SRAM clock lead at FF                      >= 50 ps         63.3 ps
 Port register skew                         as specified     6.5 ps
 Static IR drop, 4.5 mW per SRAM            <= 2% per rail   1.15% VDD, 1.23% VSS (estimate)
-Power at TT, sustained workload            none             94.9 mW (estimate)
+Power at TT, whole workload run            none             94.9 mW (estimate)
 Leakage at SS, flow's timer                none             1.85 mW (estimate)
 SLVT share                                 <= 28%           0% (0 cells)
 Throughput, marker to last scale           >= 0.9, <= 1200  0.9706, 173 cycles

@@ -40,7 +40,7 @@ nothing to repair.
 | DRC, LVS | no marker beyond a stock block's | pass (DRC on 36 of 176 windows) | 14, 548a5c4 |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% | 14, 548a5c4 |
 | Mutants caught | >= 85% | 27 of 30 (90%), control 20 of 20 | 14, 548a5c4 |
-| Power at TT, sustained workload | none | 84.0 mW (estimate, 75.9 mW in the SRAMs) | 14, 548a5c4 |
+| Power at TT, workload run | none | 84.0 mW (estimate, 75.9 mW in the SRAMs), averaged over the whole workload run, most of which is the register readout of the sums | 14, 548a5c4 |
 | Cells | at most 100,000 synthesized, a ceiling; the plan is the measured size | 35,454 synthesized; 43,256 placed instances counting taps (the table in runs/), 40,455 in sign-off's placed_cells, which leaves taps out | 14, 548a5c4 |
 | Liberty views against flat timing | no view optimistic for hold at an input beyond its flat margin | inputs 0.4 to 13.4 ps pessimistic for hold, outputs at most 2.2 ps optimistic | 13, 70fff5f |
 | Hand-off SDC in a fresh timer | same slack as sign-off | func within 6.9 ps setup and 1.3 ps hold, from the parasitics | 12, 70fff5f |
@@ -71,7 +71,7 @@ database:
 | Clock insertion, SS and FF, both modes | 294.7, 173.9 ps | 294.8, 174.0 ps | 14; 17 |
 | SRAM lead at FF | 57.3 ps | 57.3 ps | 14; 17 |
 | Static IR drop, VDD and VSS (estimate) | 1.02%, 1.10% | 1.02%, 1.10% | 14; 17 |
-| Power at TT (estimate) | 84.03 mW | 84.05 mW | 14; 17 |
+| Power at TT, whole workload run (estimate) | 84.03 mW | 84.05 mW | 14; 17 |
 | Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 14; 17 |
 | Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 14; 17 |
 | Cells added, removed, moved; nets rerouted | | 268, 0, 0; 626 (goals 536, 0, 0; 1,208) | 17 |
@@ -118,7 +118,8 @@ path class without an RTL change (run 20), and the whole sign-off passed
 | Clock insertion, SS and FF, both modes | 294.8, 174.0 ps | 277.1, 166.1 ps | 17; 21 |
 | SRAM lead at FF | 57.3 ps | 63.3 ps | 17; 21 |
 | Static IR drop, VDD and VSS (estimate) | 1.02%, 1.10% (4 mW an SRAM) | 1.15%, 1.23% (4.5 mW) | 17; 21 |
-| Power at TT, sustained workload (estimate) | 84.05 mW | 94.93 mW | 17; 21 |
+| Power at TT, whole workload run (estimate) | 84.05 mW | 94.93 mW | 17; 21 |
+| Power at TT, traffic window 1,000 to 23,000 ns (estimate) | | 99.23 mW | 23 |
 | Leakage at SS, flow's timer (estimate) | 1.84 mW | 1.85 mW | 21 |
 | SLVT share | 0% | 0% (116 cells during repair, all returned) | 20, 21 |
 | Synthesized cells, sign-off's placed cells | 35,454 (1.0), 40,723 | 35,644, 40,958 | 17; 21 |
