@@ -376,3 +376,83 @@ review.
      - minor
      - The SDC rounds each budget up to the picosecond (445 and 556 ps).
      - sign-off sdc
+
+Low-power 900 MHz grade (release 1.3)
+-------------------------------------
+
+The grade gates each SRAM port's clock with that port's enable in release
+1.2. Its plan was reviewed by one reader who had the requirements, the plan,
+the released design and the SRAM's Liberty and LEF. The reader traced reads
+with a stopped clock, a read and a write of one word at one edge on the two
+gated clocks, init writes to all eight context macros, the refit pass, reset
+entry and exit and the stall freeze, and found them as in 1.2, since each
+gate's enable is the signal on ``ren_in`` or ``wen_in``. L1 to L6 are the
+cases that the review raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - 1.2's SRAM lead at FF (63.3 ps) is mostly the register trunk
+       buffer's delay, and each branch buffer already hangs near the root.
+       An ICGx2 after the branch buffer, or even in its place on the root
+       net, leaves under 50 ps of lead.
+     - serious
+     - The gates take the branch buffers' place as strong cells
+       (ICGx8DC, one pin each), moved up the clock path until the later pin
+       leads by 60 ps at FF at the tree stage. ICGx5, with the buffer's
+       input capacitance, left one macro at 59.8 ps even on the root net;
+       a stronger root and trunk buffer (BUFx24) did not lower the
+       insertion and kept three SLVT cells (run 24).
+     - own clock check on the routed layout (lead 63.9 ps at FF, insertion
+       331.8 ps at SS); sign-off slack and clocks; runs 24, 25
+   * - L2
+     - The plan dropped 1.2's return of SLVT cells to LVT. One SLVT cell
+       puts SLVT implant obstructions into the LEF and breaks the drop-in.
+     - serious
+     - 1.2's flavour recovery and per-cell return to LVT stay. The grade
+       keeps no SLVT cell, and its LEF is byte for byte 1.1's.
+     - ``make check-lef``; check-vt; run 24
+   * - L3
+     - Sign-off averaged 1.2's power over the whole workload run, most of
+       which is the register readout of the sums, so a goal on that figure
+       would not measure the sustained workload.
+     - serious
+     - The locked limits take power from 1,000 to 23,000 ns of the
+       workload run, inside the traffic, with ``macro_power_mw`` at most
+       64.0 and ``power_mw`` at most 80.0. 1.2 was measured in the same
+       window first (99.2 mW, 85.3 mW in the SRAMs).
+     - sign-off power and goals; runs 23, 25
+   * - L4
+     - A gate's enable is checked at the gate's clock pin, about 150 to
+       185 ps ahead of the registers at SS, so an enable path has less time
+       than a path to ``ren_in``.
+     - minor
+     - Budget re-derived per gate (ICGx8DC asks 103 ps of setup at SS).
+       The 18 gate enables keep at least +290 ps at SS on the routed
+       layout, so no early enable register was needed. The layout flow,
+       which leaves ``scan_en`` free, also times ``scan_en`` to the gates'
+       test enables (up to -77 ps before the tree stage's repair); at
+       sign-off ``scan_en`` is held low in the functional mode.
+     - sign-off slack (gating checks) at SS; runs 24, 25
+   * - L5
+     - The testbench is locked, so an early enable could not be shown equal
+       to the old one by the bench. The clock tree script stops with "is
+       not on clk" once the macro clock pins sit on gate outputs.
+     - minor
+     - An RTL assertion would stand for an early enable; none was needed.
+       The clock tree script finds gated macro pins when the grade names a
+       gate (``sram_clock_gate``), and the 1.0 to 1.2 layouts rebuild with
+       their release digests.
+     - ``make check-digests``; equivalence of the 1.3 netlists
+   * - L6
+     - The groups per CU are about 4.3, not 4.4.
+     - minor
+     - Corrected in the plan.
+     - none needed

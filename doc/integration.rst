@@ -313,9 +313,12 @@ What moved:
    * - Clock insertion, SS and FF
      - 294.8, 174.0 ps
      - 277.1, 166.1 ps
-   * - Power at TT, sustained workload (estimate)
+   * - Power at TT, whole workload run (estimate)
      - 84.05 mW
      - 94.9 mW
+   * - Power at TT, traffic window (estimate)
+     -
+     - 99.2 mW
    * - Leakage at SS, flow's timer (estimate)
      - 1.84 mW
      - 1.85 mW
@@ -342,4 +345,89 @@ handoff-1.2`` compares them port by port):
   a least flat hold margin of 45.6 ps at an output.
 
 In a fresh timer session the 1.2 set reads +41.1 ps of setup at SS and
++7.5 ps of hold at FF in the functional mode, on the router's extraction.
+
+Release 1.3: the low-power 900 MHz grade
+----------------------------------------
+
+Release 1.3 is release 1.2 with the clock of each SRAM port gated by that
+port's enable (specification, section Low-power 900 MHz grade). ``make
+handoff-1.3`` builds its set in the same form into build/handoff-1.3, and
+``views/1.3`` holds its committed LEF and Liberty views.
+
+Nothing changes at the pins:
+
+- The die, the signal pins, their order and shapes, the M9 supply pins and
+  the obstructions. The 1.3 LEF is byte for byte the 1.1 and 1.2 LEF, and
+  the own LEF check compares size, pins, shapes, layers and obstructions
+  with 1.1's. No cell is SLVT.
+- The clock period, the port budgets, the registers, the function at the
+  ports, every latency in cycles and the reset lengths are 1.2's. Firmware
+  and testbenches of 1.2 serve unchanged.
+- Scan: 17 chains, 16 on ``clk`` and one on ``cfg_clk``, with the lengths of
+  1.2. The flop order is new, so the 1.3 ``moberly_rmc_scan_chains.txt``
+  must be used.
+
+The gates inside the SRAM clocking:
+
+- Each of the nine SRAMs has a clock gate on ``rclk``, enabled by the read
+  enable, and one on ``wclk``, enabled by the write enable: 18 ICGx8DC cells
+  beside the macros' clock pins, on the root or the register trunk net of
+  ``clk``. The macro pins still lead the flops that drive them by at least
+  50 ps at FF (63.9 ps, run 25), and the insertion delay stays under 350 ps
+  (331.8 ps at SS on registers, 188.5 ps on the SRAM pins).
+- The gates' test enable is ``scan_en``. In the shift mode the top holds
+  ``scan_en`` high, and both gates of every SRAM pass the clock. OpenSTA
+  passes no rising edge through a kit clock gate whose test enable is held
+  high, so a fresh timer session of the 1.3 set leaves the SRAM pins
+  untimed in the shift mode, as it already did for the register gates
+  (15,215 unconstrained endpoints against 14,927 in 1.2). Sign-off times
+  them.
+- The SRAM contents after a scan shift are undefined, as in 1.2: the chains
+  carry arbitrary values through the registers that drive the SRAM enables
+  and addresses while both SRAM clocks run. A picture after a test starts
+  with the init burst, as after reset.
+
+Power against 1.2, at TT with 4.5 mW added for each SRAM (estimates on the
+SRAM's typical-only model, whose saving rests on its clock pin energy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Runs
+   * - Block, traffic window 1,000 to 23,000 ns
+     - 99.2 mW
+     - 74.3 mW
+     - 23, 25
+   * - SRAMs, traffic window
+     - 85.3 mW
+     - 61.0 mW
+     - 23, 25
+   * - Static IR drop, VDD and VSS, traffic window
+     - 1.15%, 1.23%
+     - 0.87%, 0.87%
+     - 23, 25
+
+The whole workload run, most of which is the register readout of the sums,
+is given in runs/25_grade900lp_signoff.rst with each group.
+
+The Liberty views are written again from the grade's layout, in a session
+for each corner. Against flat timing of the routed netlist (``make
+handoff-1.3`` compares them port by port), no view hides more than its
+port's flat margin:
+
+- Input hold constraints are between 1.09 ps smaller (``scan_en``, which
+  has no flat hold check in the functional mode) and 3.21 ps larger in the
+  views at FF, against a least flat hold margin of 8.1 ps at an input
+  (``cfg_wdata[29]``).
+- Input setup constraints are up to 0.70 ps smaller, against a least flat
+  setup margin of 87.9 ps at SS (``scan_en``).
+- The earliest clock-to-output is up to 0.73 ps later in the views, against
+  a least flat hold margin of 42.0 ps at an output (``cfg_rdata[7]``).
+
+In a fresh timer session the 1.3 set reads +31.5 ps of setup at SS and
 +7.5 ps of hold at FF in the functional mode, on the router's extraction.

@@ -43,6 +43,28 @@ moberly_rmc_900,setup_slack_ns,0.052934
 moberly_rmc_900,synth_cells,35644
 moberly_rmc_900,timed_endpoints,49000
 moberly_rmc_900,wire_length_um,287026
+moberly_rmc_900lp,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_900lp,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_900lp,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_900lp,bench_cycles,68453
+moberly_rmc_900lp,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_900lp,bench_marker_to_last_scale_max,173
+moberly_rmc_900lp,bench_stall_egress_cycles,0
+moberly_rmc_900lp,bench_stall_queue_cycles,2
+moberly_rmc_900lp,bench_stall_refit_cycles,335
+moberly_rmc_900lp,cell_area_um2,7722.95
+moberly_rmc_900lp,core_area_um2,16191.5
+moberly_rmc_900lp,die_area_um2,17331.8
+moberly_rmc_900lp,excepted_endpoints,576
+moberly_rmc_900lp,exceptions,15
+moberly_rmc_900lp,hold_slack_ns,0.007104
+moberly_rmc_900lp,max_delays_ns,11.111
+moberly_rmc_900lp,period_ns,1.111
+moberly_rmc_900lp,power_mw,74.2622
+moberly_rmc_900lp,setup_slack_ns,0.041304
+moberly_rmc_900lp,synth_cells,35777
+moberly_rmc_900lp,timed_endpoints,49036
+moberly_rmc_900lp,wire_length_um,297781
 moberly_rmc_eco1,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_eco1,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_eco1,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534

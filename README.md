@@ -8,8 +8,9 @@ refit one cost scale for each of 128 buckets (16 syntax-element groups by 8
 block classes). It is a flat ASAP7 hard macro with nine 128 x 64 register-file
 macros, closed at 800 MHz at SS (0.63 V, 100 C). Release 1.1 adds a
 saturation status register to release 1.0 as an ECO on its routed layout,
-and release 1.2 is 1.1 closed again at 900 MHz as a drop-in on the same die
-and pins.
+release 1.2 is 1.1 closed again at 900 MHz as a drop-in on the same die
+and pins, and release 1.3 is 1.2 with each SRAM port's clock gated by its
+enable, a drop-in for 1.2 that draws a quarter less power in traffic.
 
 ![Routed layout of release 1.0, runs 09 to 15 (release 1.1 adds 268 cells in its fill): lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
@@ -138,6 +139,56 @@ set and its manifest are in runs/22_release_1_2.rst. doc/integration.rst
 says what moved for the chip team, and doc/design_review.rst holds the
 review of the grade's plan (G1 to G12).
 
+## Release 1.3: the low-power 900 MHz grade
+
+Release 1.2's power in traffic is 86% SRAM, and nearly all of the SRAMs'
+own power is clock pin energy that the macro draws on every edge of `rclk`
+and `wclk` whatever its enables. Each context macro is read and written in
+only about 43% of the traffic's cycles. Release 1.3 gates each SRAM port's
+clock with that port's enable; otherwise it is release 1.2:
+
+- eco/sram_clock_gating.patch, applied after eco/rtl.patch to a source copy
+  in build/grade900lp, puts two clock gates beside each macro in a wrapper
+  of their own (`rmc_ram_clock_gates`): `rclk` gated by the read enable and
+  `wclk` by the write enable, test enable `scan_en`. `ren_in` and `wen_in`
+  stay driven as before. rtl/ and the 1.0 to 1.2 sources do not change.
+- flow/grade900lp.tcl names the gate size (ICGx8DC). The clock tree stage
+  takes the gates off the clock net before the tree, puts them beside their
+  pins and moves them up the clock path as 1.2's branch buffers, until the
+  later pin leads its flops by 60 ps at FF. The 1.0, 1.1 and 1.2 layouts
+  rebuild with their release digests (`make check-digests`).
+- signoff/moberly_rmc_900lp.toml signs it off against the grade's locked
+  limits, which take power from 1,000 to 23,000 ns of the workload run,
+  inside its traffic, with two goals there. 1.2's ports, pins, pin order and
+  outline are frozen, and `make check-lef` holds its LEF to 1.1's.
+
+Run 23 measured 1.2 in the window first (99.23 mW, 85.31 mW of it in the
+SRAMs) and the enables' duty on the workload (0.43 a port for the context
+macros, 0.525 for the sums macro). Run 24 chose the gate size at the tree
+stage, and run 25 is the whole sign-off of the chosen layout.
+
+| Figure | 1.2 | 1.3 | Runs, commits |
+|---|---|---|---|
+| Power at TT, traffic window (goal at most 80.0 mW, estimate) | 99.23 mW | 74.26 mW | 23; 25, 8060817 |
+| SRAM power at TT, traffic window (goal at most 64.0 mW, estimate) | 85.31 mW | 61.02 mW | 23; 25 |
+| Power at TT, whole workload run (estimate) | 94.93 mW | 56.40 mW | 25 |
+| Static IR drop, VDD and VSS (estimate) | 1.15%, 1.23% | 0.87%, 0.87% | 23; 25 |
+| Setup at SS, worst mode | +52.9 ps | +41.3 ps | 21; 25 |
+| Hold at FF | +7.1 ps | +7.1 ps | 21; 25 |
+| Clock insertion, SS and FF, both modes | 277.1, 166.1 ps | 331.8, 206.4 ps | 21; 25 |
+| SRAM lead at FF | 63.3 ps | 63.9 ps | 21; 25 |
+| Least SRAM gate enable slack at SS, flow's extraction | | +290.2 ps | 24 |
+| SLVT share | 0% | 0% | 21; 25 |
+| Synthesized cells, sign-off's placed cells | 35,644, 40,958 | 35,777, 42,008 | 21; 25 |
+| Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 21; 25 |
+| Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 21; 25 |
+
+All power and IR figures are estimates on the SRAM's typical-only model, and
+the saving rests on that model's clock pin energy (1.345 pJ an edge).
+The insertion delay grew by 55 ps at SS, since each macro's two strong gates
+load the clock net more than 1.2's one branch buffer (run 24); it stays
+18.2 ps under the 350 ps bound.
+
 ## Release 1.0
 
 Release 1.0 is commit e905a7a. Run 15 built it with `make release` from a
@@ -149,21 +200,18 @@ runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 
 ## Status
 
-Signed off and released as 1.0, 1.1 and 1.2. Run 22 (the release of
-commit 313fbe2) gives SIGNOFF PASS on the three configurations, and the
-project's own checks pass on the three layouts. signoff/pending is empty.
-The commits after 313fbe2 add the record of run 22, the runs table, these
-notes, a paragraph of the integration notes, a make target that runs
-sign-off's timing checks on the grade between layouts, and one shared recipe
-for the 1.1 and 1.2 clear-against-set checks and the check groups' verdict
-lines. They change no result, and the own checks of 1.1 and 1.2 passed again
-after the last of them.
+Signed off and released as 1.0, 1.1 and 1.2 (run 22, commit 313fbe2).
+Release 1.3, the low-power grade, is signed off in run 25 (SIGNOFF PASS, 30
+passed, both power goals met) on the layout of commit 8060817, and its own
+checks pass; its release run with the four configurations is not yet run.
+signoff/pending is empty.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
 tree, routing, the ECO stage, GDS, LEF and Liberty views, the hand-off set
 with its own constraints, every sign-off check and the own checks, for 1.0,
-for the saturation ECO of 1.1 and for the 900 MHz grade of 1.2.
+for the saturation ECO of 1.1, for the 900 MHz grade of 1.2 and for the
+low-power grade of 1.3.
 
 Open: no check fails and signoff/pending is empty. The known limits of what
 was checked are:
@@ -226,11 +274,32 @@ was checked are:
   own aim, none of them failing, and the recovery returned all of them.
   The recovery saved 0.01 mW of leakage at SS and took the flow's setup
   slack from +78.7 to +37.0 ps (run 20).
-- The scan stitch script walks a list of cells while it deletes buffers
-  that it found dead. A placement that buffers a clock gate's test enable
-  (seen with the placement density at 0.66) stops it on a deleted cell.
-  The released settings do not meet the case, and the script is that of
-  1.0, so it is left as it is.
+- The scan stitch script walked a list of cells while it deleted buffers
+  that it found dead, and stopped on a deleted cell when placement had
+  buffered a clock gate's test enable. The low-power grade's placement did
+  so for the 18 SRAM gates, so the script now lists the gates first and
+  drops deleted cells from the scan enable loads; the 1.0 to 1.2 layouts
+  keep their digests (run 24).
+- In 1.3 a clock gate whose enable is stuck high changes only power, since
+  the macro still acts on its own enables. The bench sees ports only and
+  cannot catch it: with both gate enables of every SRAM tied high, the
+  workload, coder and refit runs pass on the RTL. Sign-off's mutant draw
+  of run 25 holds no such mutant; its three survivors are 1.0's survivors
+  5, 12 and 27 (numbered 5, 13 and 27 there). The power check is what
+  sees this fault (the SRAM power would return to about 85 mW).
+- The layout flow leaves `scan_en` free with the functional port budget,
+  so it times `scan_en` to the SRAM gates' test enables, whose clock pins
+  sit ahead of the registers, and repaired up to -77 ps there (run 24).
+  In the functional mode at sign-off `scan_en` is held low and these paths
+  are not timed; in the shift mode they have the 4 ns budget.
+- In 1.3 a fresh OpenSTA session of the hand-off set leaves the SRAM pins
+  untimed in the shift mode, as it leaves the register gates' sinks, since
+  a kit clock gate with its test enable held high passes no rising edge
+  there (15,215 unconstrained endpoints against 14,927 in 1.2). Sign-off
+  times them.
+- In 1.3 the insertion delay at SS is 331.8 ps, 18.2 ps under the bound,
+  and the tree-stage hold repair took 1,590 cells against 872 in 1.2
+  (run 24).
 
 RTL freeze: the RTL of commit a914e5b is frozen, and a later change needs a
 reason from a report, a review or a failing test. The core outline at freeze
@@ -245,29 +314,30 @@ the clock insertion and SRAM lead.
 
 ## Building and testing
 
-The test command is `bash scripts/ci.sh`. It runs four lanes side by
+The test command is `bash scripts/ci.sh`. It runs five lanes side by
 side: the sign-off command's lock, design, bench, coverage and mutant checks
 on 1.0; the same on the patched 1.1 design; 1.0's flow through detailed
 placement with equivalence of the placed netlist, the early sign-off on the
-placed DEF and the floorplan check; and the 900 MHz grade's lock, design
-and bench at 1.111 ns, its flow through detailed placement, equivalence,
-early sign-off and floorplan check. Coverage and mutants of the grade run
-in the 1.1 lane, since the grade's RTL is 1.1's. On a clean clone with an empty
-HOME, `.ci/run` passed its 11 steps in 6 minutes 20 seconds at commit
-5ac2f83 (15 cores).
+placed DEF and the floorplan check; the 900 MHz grade's lock, design and
+bench at 1.111 ns, its flow through detailed placement, equivalence, early
+sign-off and floorplan check; and the same for the low-power grade, with
+coverage and mutants of its own RTL. Coverage and mutants of the 900 MHz
+grade run in the 1.1 lane, since the grade's RTL is 1.1's. CI_TIMING
 
-- `make signoff`: rebuilds 1.0, the 1.1 ECO and the 900 MHz grade from the
-  checkout, then runs the whole sign-off of the three configurations, the
-  own checks on the three layouts, the digest check of 1.0 and 1.1 and the
-  LEF check of the grade (38, 33 and 29 minutes of sign-off in runs 14, 17
-  and 21). `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+- `make signoff`: rebuilds 1.0, the 1.1 ECO, the 900 MHz grade and its
+  low-power grade from the checkout, then runs the whole sign-off of the
+  four configurations, two at a time side by side (each run's output in
+  build/signoff/NAME.log), the own checks on the four layouts, the digest
+  check of 1.0, 1.1 and 1.2 and the LEF check of both grades.
+  `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 - `make release`: refuses a changed working tree, removes every result,
-  rebuilds the three layouts and hand-off sets, times the sets and the
-  views, and runs the whole sign-off of the three with `--release` and the
+  rebuilds the four layouts and hand-off sets, times the sets and the
+  views, and runs the whole sign-off of the four with `--release` and the
   own checks.
-- `make handoff-1.0`, `make handoff-1.1`, `make handoff-1.2`: the hand-off
-  set of each release (build/handoff, build/handoff-1.1, build/handoff-1.2),
-  timed in fresh sessions, with its views compared with flat timing.
+- `make handoff-1.0`, `make handoff-1.1`, `make handoff-1.2`, `make
+  handoff-1.3`: the hand-off set of each release (build/handoff,
+  build/handoff-1.1, build/handoff-1.2, build/handoff-1.3), timed in fresh
+  sessions, with its views compared with flat timing.
 - `make grade900-layout`: the grade's source copy, synthesis at 1.111 ns
   and layout in build/grade900. `make grade900-views`, `make
   grade900-checks` (floorplan, meeting monitor at 1.111 ns, scan shift,
@@ -275,6 +345,13 @@ HOME, `.ci/run` passed its 11 steps in 6 minutes 20 seconds at commit
   follow the 1.1 pattern. `make check-digests` and `make check-lef` are the
   digest and drop-in LEF checks, and `make grade900-layout-check` runs
   sign-off's slack, electrical and clock checks on the grade's layout.
+- `make grade900lp-layout`, `-views`, `-checks`, `-handoff`,
+  `-update-views` (into views/1.3), `-layout-check` and the rest: the same
+  for the low-power grade in build/grade900lp. `make
+  grade900lp-power-profile` and `make grade900lp-power-whole-run` run
+  sign-off's power and IR checks on 1.2 in the grade's window and on 1.2
+  and 1.3 over the whole workload run, and `make grade900-enable-duty`
+  measures the SRAM enables' duty on the workload (runs 23 and 25).
 - `make eco1-layout`: the patched copy, its reference synthesis and the ECO
   on the 1.0 layout, in build/eco1/layout (final.odb, final.def, final.v,
   final.gds, scan_chains.txt and reports/eco1_modes.rpt, both modes at SS
@@ -313,7 +390,10 @@ steps that each runs are listed in tools/README.rst.
 - doc/design_review.rst: the review findings and the tests that cover them.
 - runs/: the table of runs and a record of each run that decided something.
 - views/: the committed LEF and Liberty views of 1.0, of 1.1 in
-  views/1.1 and of 1.2 in views/1.2.
+  views/1.1, of 1.2 in views/1.2 and of 1.3 in views/1.3.
 - constraints/grade900, flow/grade900.tcl and grade900/: the grade's mode
-  files, layout settings and design description.
-- eco/: the patches of release 1.1 and its design description.
+  files, layout settings and design description; flow/grade900lp.tcl and
+  grade900lp/ those of the low-power grade, which uses the same mode
+  files.
+- eco/: the patches of release 1.1 and its design description, and the
+  SRAM clock gating patch of release 1.3.
