@@ -183,6 +183,10 @@ stage, and run 25 is the whole sign-off of the chosen layout.
 | Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 21; 25 |
 | Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 21; 25 |
 
+![Routed layout of release 1.3 (runs 24 and 25): the floorplan of 1.2, with the two clock gates of each SRAM beside its clock pins](doc/layout_1_3.png)
+
+The picture is made by `make grade900lp-picture`; doc/layout_1_2.png is 1.2's.
+
 All power and IR figures are estimates on the SRAM's typical-only model, and
 the saving rests on that model's clock pin energy (1.345 pJ an edge).
 The insertion delay grew by 55 ps at SS, since each macro's two strong gates
