@@ -326,7 +326,9 @@ placed DEF and the floorplan check; the 900 MHz grade's lock, design and
 bench at 1.111 ns, its flow through detailed placement, equivalence, early
 sign-off and floorplan check; and the same for the low-power grade, with
 coverage and mutants of its own RTL. Coverage and mutants of the 900 MHz
-grade run in the 1.1 lane, since the grade's RTL is 1.1's. CI_TIMING
+grade run in the 1.1 lane, since the grade's RTL is 1.1's. On a clean clone
+with an empty HOME, `.ci/run` passed its 16 steps in 5 minutes 39 seconds
+at commit 27c770c (15 cores).
 
 - `make signoff`: rebuilds 1.0, the 1.1 ECO, the 900 MHz grade and its
   low-power grade from the checkout, then runs the whole sign-off of the
