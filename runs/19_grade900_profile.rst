@@ -10,9 +10,13 @@ path into every endpoint within 200 ps, and ``scripts/profile_classes.py``
 grouped the failing ones by class::
 
     make grade900-sources
-    env RESULTS_DIR=build/eco1/layout PROFILE_DB=build/eco1/layout/final.odb \
-        PROFILE_FILE=build/grade900/profile/release_1_1.tsv laypnr -exit scripts/profile_paths.tcl
-    python3 scripts/profile_classes.py build/grade900/profile/release_1_1.tsv
+    make grade900-profile PROFILE_LAYOUT=build/eco1/layout
+
+(The rule in tools/grade900lp.mk runs the layout tool on
+scripts/profile_paths.tcl and then scripts/profile_classes.py; this run
+gave the same commands by hand before the rule existed. The rule, run on a
+rebuild of 1.1 with run 18's digests at commit a1c1947, gave the same
+classes and figures.)
 
 The worst slack was -90.5 ps, from ``u_accumulate.a3_from_a6`` to the sums
 write data, the same path that binds release 1.1 at 1.25 ns. The flow's
