@@ -856,6 +856,7 @@ The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both modes
 at SS and FF, port budgets, the layout, the power grid and IR drop. The
 project's own scripts cover the rest: a scan shift simulation through every
-chain, a short four-state simulation in which no control output is unknown
+chain, a short four-state simulation in which no control output, SRAM clock
+pin or SRAM enable, nor an enabled SRAM address or write data, is unknown
 after reset, the insertion delay and SRAM branch offset, the Vt mix, and a
 check in CI of the placed design against the floorplan and scan targets.

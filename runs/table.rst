@@ -11,7 +11,8 @@ netlist, synthesized from the RTL of a914e5b, and a core of 104.112 x
 layout of release 1.0, with the patched RTL's resynthesized netlist as the
 reference for equivalence. Runs 19 on are the 900 MHz grade: its layouts use
 the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
-that period. The overflow of the grade's runs is the global router's after
+that period. Runs 23 on are the low-power grade, the same with the SRAM
+clock gating patch; run 24's WNS is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after
 its incremental repair, which detailed routing cleared.
 
 .. list-table::
@@ -247,3 +248,33 @@ its incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 43,759
+   * - 23 profile of 1.2 in the low-power window
+     - cd9d408 (1.2 layout with run 22's digests)
+     - sign-off power and IR in the window, SRAM enable duty on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 43,759
+   * - 24 low-power layouts
+     - 5a3de5c and settings of 8060817
+     - ECO stage; layout 2 (ICGx5) stopped at the tree, layout 3 (BUFx24 trunks) kept 3 SLVT cells
+     - +25.1 (layout 1, flow)
+     - 0
+     - +7.5 (flow)
+     - 11
+     - 0
+     - 16,191.5
+     - 44,809 (layout 1)
+   * - 25 sign-off of the low-power grade
+     - 8060817 layout, 27c770c records
+     - whole sign-off with --record, SIGNOFF PASS, power goals met (74.26 and 61.02 mW)
+     - +41.3
+     - 0
+     - +7.1
+     - 11
+     - 0
+     - 16,191.5
+     - 44,809
