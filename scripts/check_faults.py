@@ -58,12 +58,16 @@ def raise_slvt(arguments):
     print(f"faults: {count // 3} of {count} logic cells made SLVT, written to {arguments.output}")
 
 
+def copy_rtl(rtl, output):
+    output.mkdir(parents=True, exist_ok=True)
+    for source in rtl.glob("*.sv"):
+        shutil.copy(source, output / source.name)
+
+
 def drop_reset(arguments):
     # The instance gets a constant in place of its core reset, so its
     # registers start unknown and stay so.
-    arguments.output.mkdir(parents=True, exist_ok=True)
-    for source in arguments.rtl.glob("*.sv"):
-        shutil.copy(source, arguments.output / source.name)
+    copy_rtl(arguments.rtl, arguments.output)
     top = arguments.output / "moberly_rmc.sv"
     text = top.read_text()
     match = re.search(rf"\b{re.escape(arguments.instance)}\s+\((.*?)\);", text, re.S)
@@ -77,9 +81,7 @@ def drop_reset(arguments):
 def unknown_read_enable(arguments):
     # The SRAM wrapper drives the macro's read enable with an unknown, so
     # every macro's ren_in is unknown after reset.
-    arguments.output.mkdir(parents=True, exist_ok=True)
-    for source in arguments.rtl.glob("*.sv"):
-        shutil.copy(source, arguments.output / source.name)
+    copy_rtl(arguments.rtl, arguments.output)
     wrapper = arguments.output / "rmc_ram_128x64.sv"
     text = wrapper.read_text()
     changed, count = re.subn(r"(\.ren_in\s+)\(read_enable\)", r"\1(1'bx)", text)

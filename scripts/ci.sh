@@ -57,34 +57,26 @@ lane_flow() {
     step floorplan make check-floorplan
 }
 
-# The 900 MHz grade: lock, design and bench at its period, then its flow to
-# global placement.
-lane_grade900() {
-    step grade900_function grade900_function
-    step grade900_flow make grade900-place || return
-    step grade900_equivalence make grade900-equivalence
-    step grade900_early signoff run signoff/moberly_rmc_900.toml --early build/grade900/layout/place.def \
-        --out build/signoff/ci_grade900_early
-    step grade900_floorplan make grade900-check-floorplan
-}
-
-# The low-power 900 MHz grade: lock, design, bench, coverage and mutants of
-# its own RTL, then its flow to detailed placement.
-lane_grade900lp() {
-    step grade900lp_function grade900lp_function
-    step grade900lp_flow make grade900lp-place || return
-    step grade900lp_equivalence make grade900lp-equivalence
-    step grade900lp_early signoff run signoff/moberly_rmc_900lp.toml --early build/grade900lp/layout/place.def \
-        --out build/signoff/ci_grade900lp_early
-    step grade900lp_floorplan make grade900lp-check-floorplan
+# A grade (the 900 MHz grade, grade900, or its low-power grade, grade900lp):
+# its function checks, then its flow to detailed placement with equivalence
+# of the placed netlist, the early sign-off and the floorplan check.
+# $1: the grade's name in make targets and build folders, $2: its configuration.
+lane_grade() {
+    local grade=$1 config=$2
+    step "${grade}_function" "${grade}_function"
+    step "${grade}_flow" make "$grade-place" || return
+    step "${grade}_equivalence" make "$grade-equivalence"
+    step "${grade}_early" signoff run "signoff/$config.toml" --early "build/$grade/layout/place.def" \
+        --out "build/signoff/ci_${grade}_early"
+    step "${grade}_floorplan" make "$grade-check-floorplan"
 }
 
 started=$SECONDS
 lane_function &
 lane_eco1 &
 lane_flow &
-lane_grade900 &
-lane_grade900lp &
+lane_grade grade900 moberly_rmc_900 &
+lane_grade grade900lp moberly_rmc_900lp &
 wait
 
 # RESULTS
