@@ -88,11 +88,8 @@ diff -ruN a/rtl/rmc_ram_128x64.sv b/rtl/rmc_ram_128x64.sv
 diff -ruN a/rtl/rmc_ram_clock_gates.sv b/rtl/rmc_ram_clock_gates.sv
 --- /dev/null
 +++ b/rtl/rmc_ram_clock_gates.sv
-@@ -0,0 +1,28 @@
-+// The clock gates of one register-file macro: the read port's clock is
-+// gated by the read enable and the write port's by the write enable. The
-+// enables also stay on the macro's own enable pins. The test enable opens
-+// both gates during scan shift, like the register clock gates.
+@@ -0,0 +1,25 @@
++// Read and write clock gates of one register-file macro.
 +module rmc_ram_clock_gates (
 +    input  logic clk,
 +    input  logic read_enable,
