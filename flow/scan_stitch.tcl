@@ -270,6 +270,8 @@ foreach inst $gate_insts {
     lappend loads [concat [list $test_enable] [center_of $inst]]
     incr clock_gates
 }
+# Pins are compared by handle, which holds as no cell is created between the
+# deletions and this filter.
 set loads [lmap load $loads {
     if {[lindex $load 0] in $removed_pins} {
         continue

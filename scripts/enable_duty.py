@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Summarizes the DUTY lines of the SRAM enable monitor: each macro's share
-of window cycles with its read enable, its write enable and either high.
-Fails if the log has no DUTY line or a line that it cannot read."""
 import re
 import sys
 

@@ -1,7 +1,4 @@
 `timescale 1ns/1ps
-// Counts, inside the power window of the workload run, the clock cycles in
-// which each SRAM port's enable is high, and those in which either is. Bound
-// into every SRAM wrapper; each instance prints one DUTY line at the end.
 module sram_enable_duty #(
     parameter real FROM_NS = 1000.0,
     parameter real TO_NS = 23000.0
@@ -16,6 +13,7 @@ module sram_enable_duty #(
     int unsigned writes = 0;
     int unsigned either = 0;
 
+    // CYCLES IN THE POWER WINDOW
     always @(posedge clk) begin
         if ($realtime >= FROM_NS && $realtime < TO_NS) begin
             cycles++;

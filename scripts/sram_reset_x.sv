@@ -1,8 +1,4 @@
 `timescale 1ns/1ps
-// Bound into every SRAM macro model in the four-state reset run: from the
-// release of the core reset on, the macro's clock pins and enables must
-// never be unknown, and an address or the write data never while its port is
-// enabled. Fails the run with $error on an unknown, or if it checked nothing.
 module sram_reset_x (
     input logic        rclk,
     input logic        wclk,
@@ -25,8 +21,9 @@ module sram_reset_x (
         end
     endtask
 
-    // Both edges of the core clock, so that a gated clock that is unknown
-    // only while clk is high is seen too.
+    // CHECKS AFTER RESET
+    // Both edges of clk are sampled, since a gated clock can be unknown only
+    // while clk is high. Addresses and write data count only while enabled.
     always @(reset_x_tb.clk) begin
         #0.1;
         if (reset_x_tb.core_released) begin
