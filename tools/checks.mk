@@ -10,6 +10,7 @@ SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 RESET_RTL_DIR ?= rtl
 RESET_NETLIST ?= $(SCAN_NETLIST)
 RESET_MONITOR := scripts/sram_reset_x.sv
+SRAM_COUNT := 9
 VT_DEF ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/place.def)
 CLOCK_DBS ?= $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/final.odb
 CLOCK_MODES := func shift
@@ -65,6 +66,11 @@ check-reset-x: $(CELL_MODELS)
 	@echo "check-reset-x: $(RESET_NETLIST)"
 	$(call simulate,$(CHECKS_DIR)/reset_x/netlist.log,RESET X PASS,\
 		--top reset_x_tb -nospecify $(CELL_MODELS) $(SRAM_MODEL) $(RESET_NETLIST) tb/reset_x_tb.sv $(RESET_MONITOR))
+	@for log in $(CHECKS_DIR)/reset_x/rtl.log $(CHECKS_DIR)/reset_x/netlist.log; do \
+		count=$$(grep -c '^SRAM X PASS ' $$log); \
+		if [ "$$count" -ne $(SRAM_COUNT) ]; then \
+			echo "check-reset-x: $$count of $(SRAM_COUNT) SRAMs passed the monitor in $$log" >&2; exit 1; fi; \
+	done
 
 # THRESHOLD FLAVORS
 check-vt:
@@ -106,29 +112,33 @@ checks:
 	exit $$failed
 
 # BROKEN INPUTS
-# Every check is run once on an input with a known fault and must fail on it:
-# a scan chain that skips one flop, the egress without its core reset, an
-# unknown SRAM read enable, a third of the cells made SLVT, and the placed
-# database before its tree.
+# Every check is run once on an input with a known fault, in a checks folder
+# of its own, and must fail on it with its own failure line: a scan chain
+# that skips one flop, the egress without its core reset, an unknown SRAM
+# read enable, a third of the cells made SLVT, and the placed database before
+# its tree.
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
 checks-broken:
 	@mkdir -p $(BROKEN_DIR)
 	python3 scripts/check_faults.py chain $(SCAN_NETLIST) $(SCAN_CHAINS) $(BROKEN_DIR)/netlist.v
-	python3 scripts/check_faults.py reset rtl $(BROKEN_DIR)/rtl
+	python3 scripts/check_faults.py reset $(RESET_RTL_DIR) $(BROKEN_DIR)/rtl
 	python3 scripts/check_faults.py sram-enable $(RESET_RTL_DIR) $(BROKEN_DIR)/sram_rtl
 	python3 scripts/check_faults.py slvt $(VT_DEF) $(BROKEN_DIR)/cells.def
 	@failed=0; index=0; \
-	for run in "check-scan SCAN_NETLIST=$(BROKEN_DIR)/netlist.v" \
-	           "check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/rtl" \
-	           "check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/sram_rtl" \
-	           "check-vt VT_DEF=$(BROKEN_DIR)/cells.def" \
-	           "check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb"; do \
-		name=$${run%% *}; index=$$((index + 1)); log=$(BROKEN_DIR)/$$index-$$name.log; \
-		if $(MAKE) --no-print-directory $$run > $$log 2>&1; then \
+	for run in "SCAN FAIL|check-scan SCAN_NETLIST=$(BROKEN_DIR)/netlist.v" \
+	           "RESET X FAIL|check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/rtl" \
+	           "SRAM X FAIL|check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/sram_rtl" \
+	           "vt: FAIL|check-vt VT_DEF=$(BROKEN_DIR)/cells.def" \
+	           "FAIL|check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb"; do \
+		expected=$${run%%|*}; run=$${run#*|}; name=$${run%% *}; index=$$((index + 1)); \
+		log=$(BROKEN_DIR)/$$index-$$name.log; \
+		if $(MAKE) --no-print-directory $$run CHECKS_DIR=$(BROKEN_DIR)/checks-$$index > $$log 2>&1; then \
 			echo "$$name PASSED a broken input (see $$log)"; failed=1; \
+		elif ! grep -q "$$expected" $$log $(BROKEN_DIR)/checks-$$index/*/*.log 2>/dev/null; then \
+			echo "$$name failed without '$$expected' (see $$log)"; failed=1; \
 		else \
-			echo "$$name fails on its broken input"; \
+			echo "$$name fails on its broken input with '$$expected'"; \
 		fi; \
 	done; \
 	exit $$failed

@@ -8,12 +8,13 @@ GRADE900LP_CONFIG := signoff/moberly_rmc_900lp.toml
 grade900lp_make = $(MAKE) --no-print-directory GRADE900_DIR=$(GRADE900LP_DIR) \
 	GRADE900_PATCHES="eco/rtl.patch eco/sram_clock_gating.patch eco/bench.patch" \
 	GRADE900_NEW_RTL=rtl/rmc_ram_clock_gates.sv GRADE900_SETTINGS=flow/grade900lp.tcl \
+	FLOW_GRADE_INPUTS=flow/grade900.tcl \
 	GRADE900_HANDOFF=$(GRADE900LP_HANDOFF) GRADE900_CONFIG=$(GRADE900LP_CONFIG) \
 	GRADE900_LAYOUT_CHECK=$(BUILD_DIR)/signoff/layout_check_900lp GRADE900_COMMITTED_VIEWS=views/1.3 \
 	GRADE900_PICTURE=doc/layout_1_3.png
 
 GRADE900LP_TARGETS := sources synth place layout views checks check-floorplan check-meeting equivalence \
-	handoff layout-check update-views picture
+	handoff layout-check update-views picture enable-duty
 .PHONY: $(addprefix grade900lp-,$(GRADE900LP_TARGETS))
 $(addprefix grade900lp-,$(GRADE900LP_TARGETS)): grade900lp-%:
 	$(grade900lp_make) grade900-$*

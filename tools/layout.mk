@@ -8,15 +8,17 @@ KLAYOUT ?= klayout
 VIEWS_DIR ?= build/views
 CONSTRAINTS_DIR ?= constraints
 FLOW_GRADE ?=
+FLOW_GRADE_INPUTS ?=
 LAYOUT_CHECK_DIR ?= build/signoff/layout_check
 SIGNOFF_CONFIG ?= signoff/moberly_rmc.toml
 
 # A grade's settings file and constraints folder join the environment only
-# when it names them, so the stages of release 1.0 keep their settings.
+# when it names them, so the stages of release 1.0 keep their settings. The
+# settings files that a grade's file sources are inputs of every stage too.
 layout_env = RESULTS_DIR=$(LAYOUT_DIR) SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) \
 	SDC_FILE=$(LAYOUT_SDC) NUM_CORES=$(LAYOUT_THREADS) \
 	$(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR))
-layout_common = flow/settings.tcl flow/read_design.tcl flow/checks.tcl $(FLOW_GRADE)
+layout_common = flow/settings.tcl flow/read_design.tcl flow/checks.tcl $(FLOW_GRADE) $(FLOW_GRADE_INPUTS)
 layout_timing = flow/timing_setup.tcl $(LAYOUT_SDC) constraints/functional.sdc constraints/boundary.sdc $(SDC_HELPER)
 layout_report = flow/report_stage.tcl flow/clock_network.tcl
 
