@@ -353,7 +353,9 @@ Release 1.3: the low-power 900 MHz grade
 Release 1.3 is release 1.2 with the clock of each SRAM port gated by that
 port's enable (specification, section Low-power 900 MHz grade). ``make
 handoff-1.3`` builds its set in the same form into build/handoff-1.3, and
-``views/1.3`` holds its committed LEF and Liberty views.
+``views/1.3`` holds its committed LEF and Liberty views. doc/layout_1_3.png
+shows the routed layout (``make grade900lp-picture``). The figures below are
+those of run 25 and its hand-off set.
 
 Nothing changes at the pins:
 

@@ -25,7 +25,9 @@ shift through all 17 chains of the routed netlist, the four-state reset run
 on the grade's RTL and routed netlist with the SRAM monitor (no SRAM clock
 pin, enable, enabled address or write data unknown after reset in any of
 the nine macros), the SLVT share, and the clock insertion and SRAM lead
-behind the gates. ``make check-lef`` found the LEF equal to 1.1's (it is byte
+behind the gates. A probe that drove one gate enable of each macro with an
+unknown failed the reset run on the SRAM monitor alone, with the testbench's
+own check passing. ``make check-lef`` found the LEF equal to 1.1's (it is byte
 for byte the 1.1 and 1.2 LEF).
 
 Figures against the targets
@@ -52,9 +54,39 @@ Synthesized cells, placed cells             <= 100,000       35,777, 42,008
 The three surviving mutants are release 1.0's survivors 5, 12 and 27, in
 the same lines of the grade's copy (numbered 5, 13 and 27 in this draw).
 Mutant 11 tied the sums macro's write gate enable low and was caught. No
-mutant of this draw held a gate enable high; a probe with both gate enables
+mutant of this draw held a gate enable high. A probe with both gate enables
 of every SRAM tied high passed the workload, coder and refit runs on the
-RTL, since such a fault changes only power.
+RTL, since such a fault changes only power, so the bench cannot catch it
+and only the power check would. ``make grade900lp-enable-duty`` gives the
+1.3 RTL the enable duty of run 23, to the last cycle.
+
+Hand-off set
+------------
+
+``make handoff-1.3`` on the same layout gathered build/handoff-1.3, wrote
+each mode's SDC from the routed session and timed the set in fresh OpenSTA
+sessions (ps; the functional mode leaves the three reset synchronizer first
+stages unconstrained)::
+
+    mode   corner   setup ps    hold ps unconstrained
+    func   ss         31.477     23.445             3
+    func   ff        298.514      7.457             3
+    shift  ss       9101.871     27.252         15215
+    shift  ff       9500.178      9.307         15215
+
+The shift mode leaves 15,215 endpoints untimed against 14,927 in 1.2,
+since OpenSTA passes no rising edge through a kit clock gate whose test
+enable is held high, and the SRAM pins now sit behind such gates. The
+Liberty views against flat timing of the routed netlist (``make
+view-timing`` inside the target) found no view optimistic beyond its
+port's flat margin. At FF, input hold constraints in the views lie between
+1.09 ps smaller (``scan_en``, with no flat hold check) and 3.21 ps larger,
+against a least flat input hold margin of 8.1 ps (``cfg_wdata[29]``). Input
+setup constraints are at most 0.70 ps smaller, against a least flat input
+setup margin of 87.9 ps at SS. The earliest clock-to-output is at most
+0.73 ps later, against a least flat output hold margin of 42.0 ps
+(``cfg_rdata[7]``). The own clock check on the routed layout put the
+latest SRAM clock pin at 188.5 ps at SS and 121.7 ps at FF.
 
 1.2 and 1.3 side by side
 ------------------------

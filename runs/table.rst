@@ -260,7 +260,8 @@ its incremental repair, which detailed routing cleared.
      - 43,759
    * - 24 low-power layouts
      - 5a3de5c and settings of 8060817
-     - ECO stage; layout 2 (ICGx5) stopped at the tree, layout 3 (BUFx24 trunks) kept 3 SLVT cells
+     - ECO stage; layout 2 (ICGx5) stopped at the tree, layout 3 (BUFx24
+       trunks) kept 3 SLVT cells
      - +25.1 (layout 1, flow)
      - 0
      - +7.5 (flow)
@@ -270,7 +271,8 @@ its incremental repair, which detailed routing cleared.
      - 44,809 (layout 1)
    * - 25 sign-off of the low-power grade
      - 8060817 layout, 27c770c records
-     - whole sign-off with --record, SIGNOFF PASS, power goals met (74.26 and 61.02 mW)
+     - whole sign-off with --record, SIGNOFF PASS, power goals met (74.26
+       and 61.02 mW)
      - +41.3
      - 0
      - +7.1

@@ -10,7 +10,8 @@ macros, closed at 800 MHz at SS (0.63 V, 100 C). Release 1.1 adds a
 saturation status register to release 1.0 as an ECO on its routed layout,
 release 1.2 is 1.1 closed again at 900 MHz as a drop-in on the same die
 and pins, and release 1.3 is 1.2 with each SRAM port's clock gated by its
-enable, a drop-in for 1.2 that draws a quarter less power in traffic.
+enable, a drop-in for 1.2 that draws a quarter less power in traffic
+(runs 23 and 25).
 
 ![Routed layout of release 1.0, runs 09 to 15 (release 1.1 adds 268 cells in its fill): lane bands north to south, the context SRAM spine at a third of the width, the sums SRAM on the east edge](doc/layout.png)
 
@@ -144,7 +145,7 @@ review of the grade's plan (G1 to G12).
 Release 1.2's power in traffic is 86% SRAM, and nearly all of the SRAMs'
 own power is clock pin energy that the macro draws on every edge of `rclk`
 and `wclk` whatever its enables. Each context macro is read and written in
-only about 43% of the traffic's cycles. Release 1.3 gates each SRAM port's
+only about 43% of the traffic's cycles (run 23). Release 1.3 gates each SRAM port's
 clock with that port's enable; otherwise it is release 1.2:
 
 - eco/sram_clock_gating.patch, applied after eco/rtl.patch to a source copy
@@ -156,7 +157,9 @@ clock with that port's enable; otherwise it is release 1.2:
   takes the gates off the clock net before the tree, puts them beside their
   pins and moves them up the clock path as 1.2's branch buffers, until the
   later pin leads its flops by 60 ps at FF. The 1.0, 1.1 and 1.2 layouts
-  rebuild with their release digests (`make check-digests`).
+  rebuild with the digests of runs 15, 18 and 22 (`make check-digests`;
+  1.2's DEF digest is that of a rebuild whose netlist and SPEFs match run
+  22).
 - signoff/moberly_rmc_900lp.toml signs it off against the grade's locked
   limits, which take power from 1,000 to 23,000 ns of the workload run,
   inside its traffic, with two goals there. 1.2's ports, pins, pin order and
@@ -182,10 +185,6 @@ stage, and run 25 is the whole sign-off of the chosen layout.
 | Synthesized cells, sign-off's placed cells | 35,644, 40,958 | 35,777, 42,008 | 21; 25 |
 | Throughput, marker to last scale | 0.9706, 173 | 0.9706, 173 | 21; 25 |
 | Coverage, mutants | 99.7% / 99.7%, 90% | 99.7% / 99.7%, 90% | 21; 25 |
-
-![Routed layout of release 1.3 (runs 24 and 25): the floorplan of 1.2, with the two clock gates of each SRAM beside its clock pins](doc/layout_1_3.png)
-
-The picture is made by `make grade900lp-picture`; doc/layout_1_2.png is 1.2's.
 
 All power and IR figures are estimates on the SRAM's typical-only model, and
 the saving rests on that model's clock pin energy (1.345 pJ an edge).
@@ -294,8 +293,9 @@ was checked are:
 - The layout flow leaves `scan_en` free with the functional port budget,
   so it times `scan_en` to the SRAM gates' test enables, whose clock pins
   sit ahead of the registers, and repaired up to -77 ps there (run 24).
-  In the functional mode at sign-off `scan_en` is held low and these paths
-  are not timed; in the shift mode they have the 4 ns budget.
+  Sign-off times these paths in neither mode, since `scan_en` is held low
+  in the functional mode and high in the shift mode. Only the layout flow
+  checks them.
 - In 1.3 a fresh OpenSTA session of the hand-off set leaves the SRAM pins
   untimed in the shift mode, as it leaves the register gates' sinks, since
   a kit clock gate with its test enable held high passes no rising edge
@@ -357,7 +357,8 @@ at commit 27c770c (15 cores).
   grade900lp-power-profile` and `make grade900lp-power-whole-run` run
   sign-off's power and IR checks on 1.2 in the grade's window and on 1.2
   and 1.3 over the whole workload run, and `make grade900-enable-duty`
-  measures the SRAM enables' duty on the workload (runs 23 and 25).
+  (or `grade900lp-enable-duty`) measures the SRAM enables' duty on the
+  workload (run 23).
 - `make eco1-layout`: the patched copy, its reference synthesis and the ECO
   on the 1.0 layout, in build/eco1/layout (final.odb, final.def, final.v,
   final.gds, scan_chains.txt and reports/eco1_modes.rpt, both modes at SS
