@@ -58,8 +58,8 @@ signoff: layout eco1-views grade900-views grade900lp-views
 	exit $$status
 
 # RELEASED LAYOUTS
-# The rebuilt netlists, DEFs and SPEFs of releases 1.0, 1.1 and 1.2 must have
-# the digests of their release runs, so that a setting added for a later grade
+# The rebuilt netlists, DEFs and SPEFs of releases 1.0 to 1.3 must have the
+# digests of their release runs, so that a setting added for a later grade
 # cannot move them unnoticed.
 .PHONY: check-digests
 check-digests:

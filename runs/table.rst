@@ -280,3 +280,14 @@ its incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 44,809
+   * - 26 release 1.3
+     - e5d1302
+     - make release: four layouts rebuilt, whole sign-off of 1.0, 1.1, 1.2
+       and 1.3 with --release, SIGNOFF PASS for all four
+     - +41.3
+     - 0
+     - +7.1
+     - 11
+     - 0
+     - 16,191.5
+     - 44,809

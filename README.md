@@ -170,6 +170,16 @@ SRAMs) and the enables' duty on the workload (0.43 a port for the context
 macros, 0.525 for the sums macro). Run 24 chose the gate size at the tree
 stage, and run 25 is the whole sign-off of the chosen layout.
 
+Release 1.3 is commit e5d1302. Run 26 built it with `make release` from a
+fresh clone: the four layouts rebuilt (1.3's netlist, DEF, SPEFs and views
+byte for byte those of run 25), the four hand-off sets gathered and timed,
+and the whole sign-off with `--release` gave SIGNOFF PASS for 1.0 (30
+passed), 1.1, 1.2 and 1.3 (31 each, frozen, goals and record included),
+with the own checks of the four layouts, the digest check and the LEF
+check. The 1.3 hand-off set and its manifest are in runs/26_release_1_3.rst,
+doc/integration.rst says what changes for the chip team, and
+doc/design_review.rst holds the review of the grade's plan (L1 to L6).
+
 | Figure | 1.2 | 1.3 | Runs, commits |
 |---|---|---|---|
 | Power at TT, traffic window (goal at most 80.0 mW, estimate) | 99.23 mW | 74.26 mW | 23; 25, 8060817 |
@@ -203,11 +213,12 @@ runs/15_release_1_0.rst, and doc/integration.rst describes each file.
 
 ## Status
 
-Signed off and released as 1.0, 1.1 and 1.2 (run 22, commit 313fbe2).
-Release 1.3, the low-power grade, is signed off in run 25 (SIGNOFF PASS, 30
-passed, both power goals met) on the layout of commit 8060817, and its own
-checks pass; its release run with the four configurations is not yet run.
-signoff/pending is empty.
+Signed off and released as 1.0, 1.1, 1.2 and 1.3. Run 26 (the release of
+commit e5d1302) gives SIGNOFF PASS on the four configurations with
+`--release`, and the project's own checks pass on the four layouts, with the
+digest and LEF checks. signoff/pending is empty. The commits after e5d1302
+add the record of run 26, the runs table, 1.3's digests in
+runs/release_digests.txt and these notes; they change no result.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
@@ -334,7 +345,8 @@ at commit 27c770c (15 cores).
   low-power grade from the checkout, then runs the whole sign-off of the
   four configurations, two at a time side by side (each run's output in
   build/signoff/NAME.log), the own checks on the four layouts, the digest
-  check of 1.0, 1.1 and 1.2 and the LEF check of both grades.
+  check of the released layouts (1.0 to 1.3) and the LEF check of both
+  grades.
   `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 - `make release`: refuses a changed working tree, removes every result,
   rebuilds the four layouts and hand-off sets, times the sets and the
