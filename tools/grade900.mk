@@ -126,3 +126,30 @@ grade900-update-views: grade900-views
 .PHONY: grade900-picture
 grade900-picture: $(GRADE900_LAYOUT)/final.def flow/picture.tcl flow/settings.tcl
 	$(call draw_picture,$<,$(GRADE900_PICTURE),360,$(GRADE900_LAYOUT)/logs/doc_picture.log)
+
+# PROFILES
+# Setup paths of a routed layout timed with the 900 MHz constraints at SS,
+# by class (run 19: PROFILE_LAYOUT=build/eco1/layout, release 1.1).
+PROFILE_LAYOUT ?= build/eco1/layout
+PROFILE_DIR ?= $(GRADE900_DIR)/profile
+PROFILE_NAME ?= release_1_1
+.PHONY: grade900-profile
+grade900-profile:
+	@mkdir -p $(PROFILE_DIR)
+	env RESULTS_DIR=$(PROFILE_LAYOUT) PROFILE_DB=$(PROFILE_LAYOUT)/final.odb \
+		PROFILE_FILE=$(PROFILE_DIR)/$(PROFILE_NAME).tsv \
+		$(LAYPNR) -exit scripts/profile_paths.tcl > $(PROFILE_DIR)/paths.log 2>&1 \
+		|| { tail -n 20 $(PROFILE_DIR)/paths.log; exit 1; }
+	python3 scripts/profile_classes.py $(PROFILE_DIR)/$(PROFILE_NAME).tsv
+
+# SRAM ENABLE DUTY
+# The workload run on the RTL of a grade's source copy (GRADE900_DIR) with a
+# monitor bound into each SRAM wrapper: the share of the power window's
+# cycles in which each port's enable is high. The summary reads the log.
+DUTY_DIR ?= $(GRADE900_DIR)/enable_duty
+.PHONY: grade900-enable-duty
+grade900-enable-duty: $(GRADE900_SOURCES)
+	$(call simulate,$(DUTY_DIR)/simulation.log,BENCH PASS,--top moberly_rmc_tb $(GRADE900_RTL) tb/models/*.sv \
+		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv) \
+		scripts/sram_enable_duty.sv +test=workload +period_ns=1.111)
+	python3 scripts/enable_duty.py $(DUTY_DIR)/simulation.log
