@@ -12,7 +12,7 @@ grouped the failing ones by class::
     make grade900-sources
     make grade900-profile PROFILE_LAYOUT=build/eco1/layout
 
-(The rule in tools/grade900lp.mk runs the layout tool on
+(The rule in tools/grade900.mk runs the layout tool on
 scripts/profile_paths.tcl and then scripts/profile_classes.py; this run
 gave the same commands by hand before the rule existed. The rule, run on a
 rebuild of 1.1 with run 18's digests at commit a1c1947, gave the same
