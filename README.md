@@ -218,8 +218,10 @@ commit e5d1302) gives SIGNOFF PASS on the four configurations with
 `--release`, and the project's own checks pass on the four layouts, with the
 digest and LEF checks. signoff/pending is empty. The commits after e5d1302
 add the record of run 26, the runs table, 1.3's digests in
-runs/release_digests.txt and these notes; they change no result, and CI
-passed on a clean clone of 6663496.
+runs/release_digests.txt, these notes, and a move of the 900 MHz grade's
+profile and enable duty rules into its own make include; they change no
+result. CI passed on a clean clone of e9389af, and the 1.3 own checks
+passed again after the move.
 
 Closed: specification, reference model, RTL with four lanes, testbench,
 constraints for both modes, synthesis, floorplan, power grid, scan, clock
@@ -339,8 +341,8 @@ bench at 1.111 ns, its flow through detailed placement, equivalence, early
 sign-off and floorplan check; and the same for the low-power grade, with
 coverage and mutants of its own RTL. Coverage and mutants of the 900 MHz
 grade run in the 1.1 lane, since the grade's RTL is 1.1's. On a clean clone
-with an empty HOME, `.ci/run` passed its 16 steps in 5 minutes 45 seconds
-at commit 6663496 (15 cores).
+with an empty HOME, `.ci/run` passed its 16 steps in 6 minutes 17 seconds
+at commit e9389af (15 cores).
 
 - `make signoff`: rebuilds 1.0, the 1.1 ECO, the 900 MHz grade and its
   low-power grade from the checkout, then runs the whole sign-off of the
