@@ -16,6 +16,7 @@ include tools/handoff.mk
 include tools/eco1.mk
 include tools/grade900.mk
 include tools/grade900lp.mk
+include tools/grade900lp_spares.mk
 
 # SIGN-OFF
 # Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade

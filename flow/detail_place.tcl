@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set input_db $results_dir/5_scan_stitch.odb
+set input_db $detail_place_input
 source flow/read_design.tcl
 source flow/timing_setup.tcl
 

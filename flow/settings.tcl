@@ -124,6 +124,7 @@ set scan_chain_file $results_dir/scan_chains.txt
 
 # PLACEMENT
 set place_density 0.65
+set detail_place_input $results_dir/5_scan_stitch.odb
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 # CLOCK TREE
