@@ -8,7 +8,7 @@ handoff_name = $(HANDOFF_DIR)/moberly_rmc
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(handoff_name)_$(mode).sdc)
 handoff_files = $(handoff_name).gds $(handoff_name).lef $(handoff_name).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).spef $(handoff_name)_$(corner).lib) \
-	$(handoff_sdc) $(handoff_name)_scan_chains.txt
+	$(handoff_sdc) $(handoff_name)_scan_chains.txt $(if $(HANDOFF_SPARES),$(handoff_name)_spare_cells.txt)
 handoff_manifest = $(HANDOFF_DIR)/manifest.txt
 
 # LAYOUT AND VIEWS
@@ -26,6 +26,11 @@ $(handoff_name).v: $(LAYOUT_DIR)/final.v
 	$(handoff_copy)
 
 $(handoff_name)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt
+	$(handoff_copy)
+
+# A layout with spare cells adds their list: instance, cell, island,
+# location, orientation and clock.
+$(handoff_name)_spare_cells.txt: $(LAYOUT_DIR)/spare_cells.txt
 	$(handoff_copy)
 
 $(handoff_name).lef: $(VIEWS_DIR)/moberly_rmc.lef

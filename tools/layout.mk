@@ -60,7 +60,17 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_DIR)/4_global_place.odb flow/scan_stit
 	$(call layout_stage,$@,flow/scan_stitch.tcl,$< $(layout_timing))
 	$(call layout_sdc_check,$@)
 
-$(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/5_scan_stitch.odb flow/detail_place.tcl \
+# Spare cells join only a grade whose settings place them. Its detailed
+# placement then reads the spare stage's database (DETAIL_PLACE_INPUT, and
+# detail_place_input in its settings).
+DETAIL_PLACE_INPUT ?= $(LAYOUT_DIR)/5_scan_stitch.odb
+
+$(LAYOUT_DIR)/5_spares.odb: $(LAYOUT_DIR)/5_scan_stitch.odb flow/spare_cells.tcl $(layout_common)
+	$(call layout_stage,$@,flow/spare_cells.tcl,$<)
+
+$(LAYOUT_DIR)/spare_cells.txt: $(LAYOUT_DIR)/5_spares.odb ;
+
+$(LAYOUT_DIR)/6_detail_place.odb: $(DETAIL_PLACE_INPUT) flow/detail_place.tcl \
 		$(layout_report) $(layout_timing) $(layout_common)
 	$(call layout_stage,$@,flow/detail_place.tcl,$< $(layout_report) $(layout_timing))
 	$(call layout_sdc_check,$@)
