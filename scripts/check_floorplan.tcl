@@ -366,9 +366,17 @@ proc clock_root {iterm} {
     return ""
 }
 
+# Spare flops stay off the chains with SI and SE tied low, so they are
+# counted apart from the scan flops.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } else {
         incr scan_flops
     }
 }
@@ -419,7 +427,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set core_lengths [lsort -integer [lrange $lengths 0 end-1]]
 check {[llength $chain_faults] == 0} "$chain_count chains from scan_in to scan_out [lrange $chain_faults 0 4]"
-check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on a chain"
+set chained_spares {}
+foreach name $spare_flops {
+    if {[dict exists $on_chain $name]} {
+        lappend chained_spares $name
+    }
+}
+set chained_flops [expr {[dict size $on_chain] - [llength $chained_spares]}]
+check {$chained_flops == $scan_flops} "$chained_flops of $scan_flops scan flops on a chain"
+check {[llength $chained_spares] == 0} \
+    "[llength $spare_flops] spare flops counted apart, [llength $chained_spares] on a chain [lrange $chained_spares 0 4]"
 check {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1} "core chains balanced, lengths $lengths"
 
 set enable_faults 0
@@ -431,7 +448,8 @@ foreach pin $enable_pins {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $enabled [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+            && ![dict exists $enabled [$inst getName]]} {
         incr enable_faults
     }
 }
