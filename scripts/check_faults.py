@@ -91,6 +91,33 @@ def unknown_read_enable(arguments):
     print(f"faults: the SRAM read enable is unknown in {arguments.output}")
 
 
+def open_sram_gates(arguments):
+    # The wrapper gets a parameter that ties both clock gate enables high,
+    # set on the sums macro alone. The macro still acts on its own enables,
+    # so only a check of the gated edges sees the fault.
+    copy_rtl(arguments.rtl, arguments.output)
+    wrapper = arguments.output / "rmc_ram_128x64.sv"
+    text = wrapper.read_text()
+    text, headers = re.subn(r"^module rmc_ram_128x64 \(", "module rmc_ram_128x64 #(parameter bit GATES_OPEN = 1'b0) (",
+                            text, flags=re.M)
+    gates = re.search(r"\brmc_ram_clock_gates\s+\w+\s+\((.*?)\);", text, re.S)
+    if headers != 1 or gates is None:
+        sys.exit(f"faults: no clock gates wrapper in {wrapper}")
+    body, enables = re.subn(r"(\.(read|write)_enable\s+)\(((read|write)_enable)\)", r"\1(\3 | GATES_OPEN)",
+                            gates.group(1))
+    if enables != 2:
+        sys.exit(f"faults: the clock gates in {wrapper} do not take the read and write enables")
+    wrapper.write_text(text[:gates.start(1)] + body + text[gates.end(1):])
+
+    accumulate = arguments.output / "rmc_accumulate.sv"
+    text = accumulate.read_text()
+    text, count = re.subn(r"\brmc_ram_128x64(\s+u_sums\s+\()", r"rmc_ram_128x64 #(.GATES_OPEN(1'b1))\1", text)
+    if count != 1:
+        sys.exit(f"faults: no single u_sums macro in {accumulate}")
+    accumulate.write_text(text)
+    print(f"faults: both clock gates of the sums macro are always enabled in {arguments.output}")
+
+
 parser = argparse.ArgumentParser(description="Write broken copies of design files, to see the checks fail.")
 commands = parser.add_subparsers(required=True)
 
@@ -117,6 +144,11 @@ sram_parser = commands.add_parser("sram-enable", help="drive the SRAM read enabl
 sram_parser.add_argument("rtl", type=Path)
 sram_parser.add_argument("output", type=Path)
 sram_parser.set_defaults(run=unknown_read_enable)
+
+gates_parser = commands.add_parser("sram-gates", help="tie both clock gate enables of the sums SRAM high")
+gates_parser.add_argument("rtl", type=Path)
+gates_parser.add_argument("output", type=Path)
+gates_parser.set_defaults(run=open_sram_gates)
 
 arguments = parser.parse_args()
 arguments.run(arguments)
