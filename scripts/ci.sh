@@ -36,6 +36,12 @@ grade900lp_function() {
         && signoff_only moberly_rmc_900lp lock,design,bench,coverage,mutants build/signoff/ci_grade900lp_function
 }
 
+# The spare-cell base has release 1.3's RTL, so its coverage and mutants are
+# those of the low-power grade's lane.
+spares_function() {
+    make spares-sources && signoff_only moberly_rmc_900lp_spares lock,design,bench build/signoff/ci_spares_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -57,32 +63,41 @@ lane_flow() {
     step floorplan make check-floorplan
 }
 
-# A grade (the 900 MHz grade, grade900, or its low-power grade, grade900lp):
-# its function checks, then its flow to detailed placement with equivalence
-# of the placed netlist, the early sign-off and the floorplan check.
-# $1: the grade's name in make targets and build folders, $2: its configuration.
+# A grade (the 900 MHz grade, grade900, its low-power grade, grade900lp, or
+# the spare-cell base, spares): its function checks, then its flow to
+# detailed placement with equivalence of the placed netlist, the early
+# sign-off and the floorplan check.
+# $1: the grade's name in make targets, $2: its configuration, $3: its build folder.
 lane_grade() {
-    local grade=$1 config=$2
+    local grade=$1 config=$2 folder=$3
     step "${grade}_function" "${grade}_function"
     step "${grade}_flow" make "$grade-place" || return
     step "${grade}_equivalence" make "$grade-equivalence"
-    step "${grade}_early" signoff run "signoff/$config.toml" --early "build/$grade/layout/place.def" \
+    step "${grade}_early" signoff run "signoff/$config.toml" --early "build/$folder/layout/place.def" \
         --out "build/signoff/ci_${grade}_early"
     step "${grade}_floorplan" make "$grade-check-floorplan"
+}
+
+# The spare-cell base adds the census of its spares on the placed layout.
+lane_spares() {
+    lane_grade spares moberly_rmc_900lp_spares grade900lp_spares
+    step spares_census make spares-census-placed
 }
 
 started=$SECONDS
 lane_function &
 lane_eco1 &
 lane_flow &
-lane_grade grade900 moberly_rmc_900 &
-lane_grade grade900lp moberly_rmc_900lp &
+lane_grade grade900 moberly_rmc_900 grade900 &
+lane_grade grade900lp moberly_rmc_900lp grade900lp &
+lane_spares &
 wait
 
 # RESULTS
 steps="function eco1_function flow equivalence early floorplan
        grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan
-       grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan"
+       grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan
+       spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census"
 passed=0
 failed=0
 failures=()
