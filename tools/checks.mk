@@ -116,8 +116,12 @@ checks:
 # of its own, and must fail on it with its own failure line: a scan chain
 # that skips one flop, the egress without its core reset, an unknown SRAM
 # read enable, a third of the cells made SLVT, and the placed database before
-# its tree.
+# its tree. A grade with gated SRAM clocks adds its edge check on an RTL copy
+# whose sums macro has both gate enables tied high.
 BROKEN_DIR := $(CHECKS_DIR)/broken
+broken_gates = $(filter check-sram-clocks,$(GRADE900_GATED_CHECKS))
+broken_gates_run = "SRAM CLOCK FAIL|grade900-check-sram-clocks SRAM_CLOCKS_RTL_DIR=$(BROKEN_DIR)/gates_rtl \
+	SRAM_CLOCKS_DIR=$(BROKEN_DIR)/sram_clocks"
 
 checks-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -125,12 +129,14 @@ checks-broken:
 	python3 scripts/check_faults.py reset $(RESET_RTL_DIR) $(BROKEN_DIR)/rtl
 	python3 scripts/check_faults.py sram-enable $(RESET_RTL_DIR) $(BROKEN_DIR)/sram_rtl
 	python3 scripts/check_faults.py slvt $(VT_DEF) $(BROKEN_DIR)/cells.def
+	$(if $(broken_gates),python3 scripts/check_faults.py sram-gates $(RESET_RTL_DIR) $(BROKEN_DIR)/gates_rtl)
 	@failed=0; index=0; \
 	for run in "SCAN FAIL|check-scan SCAN_NETLIST=$(BROKEN_DIR)/netlist.v" \
 	           "RESET X FAIL|check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/rtl" \
 	           "SRAM X FAIL|check-reset-x RESET_RTL_DIR=$(BROKEN_DIR)/sram_rtl" \
 	           "vt: FAIL|check-vt VT_DEF=$(BROKEN_DIR)/cells.def" \
-	           "FAIL|check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb"; do \
+	           "FAIL|check-clocks CLOCK_DBS=$(LAYOUT_DIR)/6_detail_place.odb" \
+	           $(if $(broken_gates),$(broken_gates_run)); do \
 		expected=$${run%%|*}; run=$${run#*|}; name=$${run%% *}; index=$$((index + 1)); \
 		log=$(BROKEN_DIR)/$$index-$$name.log; \
 		if $(MAKE) --no-print-directory $$run CHECKS_DIR=$(BROKEN_DIR)/checks-$$index > $$log 2>&1; then \

@@ -105,16 +105,26 @@ GRADE900_MEETING_LOG := $(GRADE900_DIR)/checks/meeting/simulation.log
 grade900-check-meeting: $(GRADE900_SOURCES)
 	$(call meeting_check,$@,$(GRADE900_MEETING_LOG),$(GRADE900_DIR),$(GRADE900_RTL),1.111)
 
-# The floorplan and scan check on the routed DEF and the meeting check, then
-# the own checks of release 1.0 on the grade's layout.
+# The floorplan and scan check on the routed DEF, the meeting check and the
+# checks that only a grade with gated SRAM clocks names, then the own checks
+# of release 1.0 on the grade's layout.
+GRADE900_GATED_CHECKS :=
 grade900-checks:
 	@status=0; \
 	$(call check_step,grade900-check-floorplan,$(GRADE900_DIR)/check-floorplan.log,\
 		$(grade900_make) check-floorplan PLACED_DEF=$(GRADE900_LAYOUT)/final.def) \
 	$(call check_step,grade900-check-meeting,$(GRADE900_DIR)/check-meeting.log,\
 		$(MAKE) --no-print-directory grade900-check-meeting) \
+	$(foreach check,$(GRADE900_GATED_CHECKS),mkdir -p $(GRADE900_DIR)/checks; \
+		$(call check_step,grade900-$(check),$(GRADE900_DIR)/checks/$(check).log,\
+		$(MAKE) --no-print-directory grade900-$(check))) \
 	$(grade900_make) checks || status=1; \
 	exit $$status
+
+# Every check on an input with a known fault, in the grade's checks folder.
+.PHONY: grade900-checks-broken
+grade900-checks-broken:
+	$(grade900_make) checks-broken
 
 # The committed views (1.2), held to the grade's layout by sign-off.
 grade900-update-views: grade900-views
@@ -153,3 +163,35 @@ grade900-enable-duty: $(GRADE900_SOURCES)
 		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv) \
 		scripts/sram_enable_duty.sv +test=workload +period_ns=1.111)
 	python3 scripts/enable_duty.py $(DUTY_DIR)/simulation.log
+
+# SRAM CLOCK EDGES
+# The workload run on the RTL and on the routed netlist of a grade whose SRAM
+# clocks are gated, with a monitor bound into each macro. It counts each
+# port's gated rising edges and fails on an edge in a cycle whose port enable
+# and scan_en are both low. The rule needs the PASS line of every macro in
+# both runs.
+SRAM_CLOCKS_DIR ?= $(GRADE900_DIR)/sram_clocks
+SRAM_CLOCKS_RTL_DIR ?= $(GRADE900_DIR)/rtl
+SRAM_CLOCKS_NETLIST ?= $(GRADE900_LAYOUT)/final.v
+SRAM_CLOCKS_MONITOR := scripts/sram_clock_edges.sv
+sram_clocks_rtl = $(addprefix $(SRAM_CLOCKS_RTL_DIR)/,$(notdir $(GRADE900_RTL)))
+sram_clocks_bench = $(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv)
+
+$(SRAM_CLOCKS_DIR)/cells.v: scripts/check_cell_models.py
+	python3 scripts/check_cell_models.py $@
+
+.PHONY: grade900-check-sram-clocks
+grade900-check-sram-clocks: $(SRAM_CLOCKS_DIR)/cells.v
+	$(call require_files,$@,$(sram_clocks_rtl) $(sram_clocks_bench) $(SRAM_CLOCKS_NETLIST))
+	@echo "$@: RTL in $(SRAM_CLOCKS_RTL_DIR)"
+	$(call simulate,$(SRAM_CLOCKS_DIR)/rtl.log,BENCH PASS,--top moberly_rmc_tb $(sram_clocks_rtl) tb/models/*.sv \
+		$(sram_clocks_bench) $(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=1.111)
+	@echo "$@: $(SRAM_CLOCKS_NETLIST)"
+	$(call simulate,$(SRAM_CLOCKS_DIR)/netlist.log,BENCH PASS,--top moberly_rmc_tb -nospecify \
+		$(SRAM_CLOCKS_DIR)/cells.v $(SRAM_MODEL) $(SRAM_CLOCKS_NETLIST) $(sram_clocks_bench) \
+		$(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=1.111)
+	@for log in $(SRAM_CLOCKS_DIR)/rtl.log $(SRAM_CLOCKS_DIR)/netlist.log; do \
+		count=$$(grep -c '^SRAM CLOCK PASS ' $$log); \
+		if [ "$$count" -ne $(SRAM_COUNT) ]; then \
+			echo "$@: $$count of $(SRAM_COUNT) SRAMs passed the edge monitor in $$log" >&2; exit 1; fi; \
+	done

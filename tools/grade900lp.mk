@@ -11,10 +11,10 @@ grade900lp_make = $(MAKE) --no-print-directory GRADE900_DIR=$(GRADE900LP_DIR) \
 	FLOW_GRADE_INPUTS=flow/grade900.tcl \
 	GRADE900_HANDOFF=$(GRADE900LP_HANDOFF) GRADE900_CONFIG=$(GRADE900LP_CONFIG) \
 	GRADE900_LAYOUT_CHECK=$(BUILD_DIR)/signoff/layout_check_900lp GRADE900_COMMITTED_VIEWS=views/1.3 \
-	GRADE900_PICTURE=doc/layout_1_3.png
+	GRADE900_PICTURE=doc/layout_1_3.png GRADE900_GATED_CHECKS=check-sram-clocks
 
 GRADE900LP_TARGETS := sources synth place layout views checks check-floorplan check-meeting equivalence \
-	handoff layout-check update-views picture enable-duty
+	handoff layout-check update-views picture enable-duty check-sram-clocks checks-broken
 .PHONY: $(addprefix grade900lp-,$(GRADE900LP_TARGETS))
 $(addprefix grade900lp-,$(GRADE900LP_TARGETS)): grade900lp-%:
 	$(grade900lp_make) grade900-$*

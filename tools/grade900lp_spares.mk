@@ -14,10 +14,58 @@ spares_make = $(MAKE) --no-print-directory GRADE900_DIR=$(SPARES_DIR) \
 	DETAIL_PLACE_INPUT=$(SPARES_LAYOUT)/5_spares.odb HANDOFF_SPARES=1 \
 	GRADE900_HANDOFF=$(SPARES_HANDOFF) GRADE900_CONFIG=$(SPARES_CONFIG) \
 	GRADE900_LAYOUT_CHECK=$(BUILD_DIR)/signoff/layout_check_900lp_spares GRADE900_COMMITTED_VIEWS=views/1.4 \
-	GRADE900_PICTURE=doc/layout_1_4.png
+	GRADE900_PICTURE=doc/layout_1_4.png GRADE900_GATED_CHECKS=check-sram-clocks
 
 SPARES_TARGETS := sources synth place layout views checks check-floorplan check-meeting equivalence \
-	handoff layout-check update-views picture
+	handoff layout-check update-views picture check-sram-clocks checks-broken
 .PHONY: $(addprefix spares-,$(SPARES_TARGETS))
 $(addprefix spares-,$(SPARES_TARGETS)): spares-%:
 	$(spares_make) grade900-$*
+
+# CENSUS
+# The spares by island and cell, each in its place from the spare stage on,
+# tied, unloaded, on its clock and off the chains, and every logic cell
+# within the island radius. spares-census reads the placed, tree and final
+# databases, spares-census-placed the placed DEF alone.
+SPARES_CENSUS_DIR := $(SPARES_DIR)/census
+spares_census_env = RESULTS_DIR=$(SPARES_LAYOUT) FLOW_GRADE=flow/grade900lp_spares.tcl NUM_CORES=4
+
+# $(call spares_census,LAYOUT FILE,LOG)
+define spares_census
+	@mkdir -p $(SPARES_CENSUS_DIR)
+	@echo "census: $(1)"
+	@env $(spares_census_env) SPARE_LAYOUT=$(1) $(LAYPNR) -exit scripts/check_spares.tcl > $(2) 2>&1; \
+	grep -E '^(ok|FAIL|info)  ' $(2); \
+	grep -q '^census: PASS$$' $(2) || { tail -n 5 $(2); echo "census failed on $(1), see $(2)" >&2; exit 1; }
+endef
+
+.PHONY: spares-census spares-census-placed spares-census-broken
+spares-census:
+	$(call spares_census,$(SPARES_LAYOUT)/6_detail_place.odb,$(SPARES_CENSUS_DIR)/detail_place.log)
+	$(call spares_census,$(SPARES_LAYOUT)/7_cts.odb,$(SPARES_CENSUS_DIR)/cts.log)
+	$(call spares_census,$(SPARES_LAYOUT)/final.odb,$(SPARES_CENSUS_DIR)/final.log)
+
+spares-census-placed:
+	$(call spares_census,$(SPARES_LAYOUT)/place.def,$(SPARES_CENSUS_DIR)/place.log)
+
+# The census on the placed database with one island removed and with one
+# spare input left open must fail with the line that names the fault.
+spares-census-broken:
+	@mkdir -p $(SPARES_CENSUS_DIR)/broken
+	@failed=0; \
+	for run in "missing_island|FAIL  45 islands .*: 1 differ 3_2$$" \
+	           "open_input|FAIL  spare inputs driven only by .* spare_3_2_nand0/A open$$"; do \
+		fault=$${run%%|*}; expected=$${run#*|}; broken=$(SPARES_CENSUS_DIR)/broken/$$fault.def; \
+		log=$(SPARES_CENSUS_DIR)/broken/$$fault.log; \
+		env $(spares_census_env) SPARE_LAYOUT=$(SPARES_LAYOUT)/6_detail_place.odb SPARE_FAULT=$$fault \
+			SPARE_FAULT_OUTPUT=$$broken $(LAYPNR) -exit scripts/spare_faults.tcl > $$log.fault 2>&1 \
+			|| { echo "census: no broken layout for $$fault, see $$log.fault"; failed=1; continue; }; \
+		if env $(spares_census_env) SPARE_LAYOUT=$$broken $(LAYPNR) -exit scripts/check_spares.tcl > $$log 2>&1; then \
+			echo "census PASSED the layout with $$fault (see $$log)"; failed=1; \
+		elif ! grep -qE "$$expected" $$log; then \
+			echo "census failed on $$fault without '$$expected' (see $$log)"; failed=1; \
+		else \
+			echo "census fails on $$fault: $$(grep -E "$$expected" $$log)"; \
+		fi; \
+	done; \
+	exit $$failed
