@@ -19,17 +19,19 @@ include tools/grade900lp.mk
 include tools/grade900lp_spares.mk
 
 # SIGN-OFF
-# Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade
-# and its low-power grade from the committed files, then runs the sign-off
-# command on the four configurations, two at a time side by side, the
-# project's own checks on the four layouts, the digest check of the released
-# layouts and the drop-in check of the two grades' LEFs. Every part always
-# runs, and the target fails if any does. Each sign-off run's output is kept
-# in build/signoff/NAME.log.
+# Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade,
+# its low-power grade and the spare-cell base from the committed files, then
+# runs the sign-off command on the five configurations, at most three side
+# by side, the project's own checks on the five layouts with the census of
+# the spares, the digest check of the released layouts and the drop-in
+# check of the three grades' LEFs. Every part always runs, and the target
+# fails if any does. Each sign-off run's output is kept in
+# build/signoff/NAME.log.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
 SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
 SIGNOFF_900_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900
 SIGNOFF_900LP_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp
+SIGNOFF_SPARES_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_spares
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -39,14 +41,15 @@ signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS
 	tail -n 1 $(BUILD_DIR)/signoff/$(1).log; }
 
 .PHONY: signoff
-signoff: layout eco1-views grade900-views grade900lp-views
+signoff: layout eco1-views grade900-views grade900lp-views spares-views
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(BUILD_DIR)/signoff/*.failed
 	{ $(call signoff_run,moberly_rmc,$(SIGNOFF_DIR)); $(call signoff_run,moberly_rmc_eco1,$(SIGNOFF_ECO1_DIR)); } & \
 	{ $(call signoff_run,moberly_rmc_900,$(SIGNOFF_900_DIR)); $(call signoff_run,moberly_rmc_900lp,$(SIGNOFF_900LP_DIR)); } & \
+	{ $(call signoff_run,moberly_rmc_900lp_spares,$(SIGNOFF_SPARES_DIR)); } & \
 	wait
 	status=0; \
-	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp; do \
+	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares; do \
 		grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff/$$name.log || status=1; \
 		if [ -e $(BUILD_DIR)/signoff/$$name.failed ]; then status=1; fi; \
 	done; \
@@ -54,12 +57,14 @@ signoff: layout eco1-views grade900-views grade900lp-views
 	$(MAKE) eco1-checks || status=1; \
 	$(MAKE) grade900-checks || status=1; \
 	$(MAKE) grade900lp-checks || status=1; \
+	$(MAKE) spares-checks || status=1; \
+	$(MAKE) spares-census || status=1; \
 	$(MAKE) --no-print-directory check-digests || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	exit $$status
 
 # RELEASED LAYOUTS
-# The rebuilt netlists, DEFs and SPEFs of releases 1.0 to 1.3 must have the
+# The rebuilt netlists, DEFs and SPEFs of the released layouts must have the
 # digests of their release runs, so that a setting added for a later grade
 # cannot move them unnoticed.
 .PHONY: check-digests
@@ -67,12 +72,12 @@ check-digests:
 	python3 scripts/check_digests.py runs/release_digests.txt
 
 # DROP-IN LEF
-# The two grades' abstracts against the committed 1.1 one: size, signal and
+# The three grades' abstracts against the committed 1.1 one: size, signal and
 # supply pins, pin shapes, layers and obstructions.
 .PHONY: check-lef
 check-lef:
 	status=0; \
-	for grade in grade900 grade900lp; do \
+	for grade in grade900 grade900lp grade900lp_spares; do \
 		python3 scripts/compare_lef.py views/1.1/moberly_rmc.lef $(BUILD_DIR)/$$grade/views/moberly_rmc.lef || status=1; \
 	done; \
 	exit $$status
@@ -80,8 +85,8 @@ check-lef:
 # RELEASE
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
-# 1.0, 1.1, 1.2 and 1.3 are gathered and timed, and the whole sign-off runs
-# with its release bars beside the own checks.
+# 1.0 to 1.4 are gathered and timed, and the whole sign-off runs with its
+# release bars beside the own checks.
 .PHONY: release
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
@@ -92,18 +97,21 @@ release:
 	$(MAKE) eco1-handoff
 	$(MAKE) grade900-handoff
 	$(MAKE) grade900lp-handoff
+	$(MAKE) spares-handoff
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # HAND-OFF SETS
 # One target for each release: 1.0 in build/handoff, 1.1 in
 # build/handoff-1.1, 1.2, the 900 MHz grade, in build/handoff-1.2 and 1.3,
-# its low-power grade, in build/handoff-1.3. Each is gathered, timed in fresh
-# sessions and its views compared with flat timing.
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
+# its low-power grade, in build/handoff-1.3, and 1.4, the spare-cell base,
+# in build/handoff-1.4. Each is gathered, timed in fresh sessions and its
+# views compared with flat timing.
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
 handoff-1.0: handoff-timing view-timing
 handoff-1.1: eco1-handoff
 handoff-1.2: grade900-handoff
 handoff-1.3: grade900lp-handoff
+handoff-1.4: spares-handoff
 
 # HAND-OFF TIMING
 # A fresh timer session for each mode and corner reads the hand-off set and
@@ -173,4 +181,4 @@ clock-insertion:
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) \
 		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR) $(ECO1_DIR) $(ECO1_HANDOFF) $(GRADE900_DIR) $(GRADE900_HANDOFF) \
-		$(GRADE900LP_DIR) $(GRADE900LP_HANDOFF)
+		$(GRADE900LP_DIR) $(GRADE900LP_HANDOFF) $(SPARES_DIR) $(SPARES_HANDOFF)
