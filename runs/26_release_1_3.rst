@@ -80,6 +80,83 @@ with its test enable held high; in 1.3 the SRAM pins sit behind such gates.
 The view comparison found no Liberty view optimistic beyond a port's flat
 margin in any of the four sets.
 
+Timing paths
+------------
+
+The worst paths of the 1.3 configuration come from sign-off's timing
+reports of this run, in the grade's output folder
+(build/signoff/moberly_rmc_900lp of the release clone). We read
+``timing/func/SS/setup.rpt``, ``timing/shift/SS/setup.rpt``,
+``timing/func/FF/hold.rpt`` and ``timing/shift/FF/hold.rpt``. The excerpts
+below keep the delay, time and description columns (ns) of the lines that
+matter.
+
+Functional setup at SS, +41.3 ps, from ``g_lane[3].u_lane.l6_group[0]`` to
+``g_lane[3].u_lane.u_staging.entry_estimate[2][144]``::
+
+    0.0547    0.0977 ^ clock_register_trunk/Y (BUFx16f_ASAP7_75t_L)
+    0.0877    0.1854 ^ clkbuf_leaf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+    0.0007    0.3302 ^ g_lane[3].u_lane.l6_group[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0932    0.4234 v g_lane[3].u_lane.l6_group[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    0.0727    1.1943 ^ _55293_/Y (OR2x4_ASAP7_75t_L)
+    0.0694    1.2636 ^ rebuffer1071/Y (BUFx3_ASAP7_75t_L)
+              1.2665   data arrival time
+    0.0609    1.2507 ^ clkbuf_1_1__f_clk/Y (BUFx16f_ASAP7_75t_L)
+    0.0005    1.3666 ^ g_lane[3].u_lane.u_staging.entry_estimate[2][144]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+   -0.0400    1.3266   clock uncertainty
+    0.0189    1.3455   clock reconvergence pessimism
+   -0.0378    1.3078   library setup time
+              0.0413   slack (MET)
+
+The data path takes 936 ps through the flop and 21 cells, four of them full
+adders, and ends on a fanout of 25 and 24 loads. The capture clock arrives
+74.6 ps before the launch clock, of which 18.9 ps comes back as common path
+credit. Logic depth limits the path, and so does the skew between the
+branches below ``clkbuf_leaf_0_clk`` (87.7 ps after the trunk output, late)
+and ``clkbuf_1_1__f_clk`` (60.9 ps, early).
+
+Shift setup at SS, +5,442.4 ps, from ``init_valid`` to
+``u_ingress.init_held_word[49]``::
+
+    0.0011    0.3181 ^ g_lane[0].u_lane.u_staging.entry_estimate[2][51]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    4.0000    4.3181 v input external delay
+    0.0304    4.3499 v hold4564/Y (BUFx4_ASAP7_75t_L)
+    0.0724    4.5694 v rebuffer411/Y (BUFx3_ASAP7_75t_L)
+    0.0221    4.7545 v hold6269/Y (BUFx2_ASAP7_75t_L)
+              4.7546   data arrival time
+    0.0014   10.2533 ^ u_ingress.init_held_word[49]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+              5.4424   slack (MET)
+
+The 4 ns input budget of the shift mode sets this path. Its own delay is
+436.5 ps, of which 244.3 ps is in the ten hold buffers that the layout put
+on this input, and it leaves 5.44 ns of the 10 ns shift period unused.
+
+Functional hold at FF, +7.1 ps, from ``g_lane[0].u_lane.init_copy_word[13]``
+to the scan input of ``g_lane[1].u_lane.init_copy_word[59]``::
+
+    0.0238    0.0652 ^ clkbuf_1_0__f_clk/Y (BUFx12f_ASAP7_75t_L)
+    0.0202    0.0991 ^ g_lane[0].u_lane.u_gate.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+    0.0017    0.1405 ^ g_lane[0].u_lane.init_copy_word[13]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0303    0.1708 v g_lane[0].u_lane.init_copy_word[13]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    0.0001    0.1709 v g_lane[1].u_lane.init_copy_word[59]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+              0.1709   data arrival time
+    0.0216    0.1188 ^ g_lane[1].u_lane.u_gate.u_cell/GCLK (ICGx2_ASAP7_75t_L)
+    0.0014    0.1677 ^ g_lane[1].u_lane.init_copy_word[59]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0080    0.1757   clock uncertainty
+   -0.0183    0.1574   clock reconvergence pessimism
+    0.0063    0.1638   library hold time
+              0.0071   slack (MET)
+
+This is a scan link with no logic between the two lanes' clock gates, both
+below ``clkbuf_1_0__f_clk``. The early launch clock and the late capture
+clock are 27.2 ps apart, of which 18.3 ps comes back as common path credit,
+against 30.4 ps of clock to output and wire. The skew between the two gated
+branches limits it. Sign-off times the scan input in the functional mode as
+well.
+
+Shift hold at FF, +7.1 ps. It is the same path with the same figures, line
+for line, since both modes share the core clock tree and the scan links.
+
 Not checked
 -----------
 
