@@ -1,0 +1,604 @@
+Moberly-RMC releases
+====================
+
+Moberly-RMC is one flat hard macro on ASAP7, and every release keeps the
+die, signal pins, pin order and power grid of release 1.0. A chip built
+around one release therefore takes any later one as a drop-in. Each release
+is built by ``make release`` from a fresh clone. The target refuses a
+changed working tree, removes every result, rebuilds every layout and
+hand-off set, times the sets and compares their views with flat timing, and
+runs the whole sign-off of every configuration with ``--release`` beside
+the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - Change
+   * - 1.4
+     - open
+     - none yet
+     - 1.3 laid out again with islands of spare cells
+   * - 1.3
+     - e5d1302
+     - 26
+     - a clock gate on each SRAM port
+   * - 1.2
+     - 313fbe2
+     - 22
+     - 1.1 closed again at 900 MHz
+   * - 1.1
+     - ccf2997
+     - 18
+     - the saturation register, as an ECO on 1.0
+   * - 1.0
+     - e905a7a
+     - 15
+     - first release, 800 MHz
+
+Release 1.4: the spare-cell base
+--------------------------------
+
+Release 1.4 is the base of the low-power grade for later metal-only fixes.
+It is a layout of release 1.3 again, with 45 islands of 13 spare cells and
+2 ties each. Its RTL and its limits are those of 1.3.
+
+Release 1.4 is open. No run of it is recorded yet, so it is not signed off,
+and its figures are pending.
+
+Release 1.3: the low-power 900 MHz grade
+----------------------------------------
+
+Release 1.2's power in traffic is 86% SRAM. Nearly all of the SRAMs' own
+power is clock pin energy, which the macro draws on every edge of ``rclk``
+and ``wclk`` whatever its enables. Each context macro is read and written
+in only about 43% of the traffic's cycles (run 23). Release 1.3 gates the
+clock of each SRAM port with that port's enable and is otherwise release
+1.2:
+
+- eco/sram_clock_gating.patch is applied after eco/rtl.patch to a source
+  copy in build/grade900lp. It puts two clock gates beside each macro in a
+  wrapper of their own (``rmc_ram_clock_gates``), with ``rclk`` gated by the
+  read enable, ``wclk`` by the write enable and ``scan_en`` as the test
+  enable. ``ren_in`` and ``wen_in`` stay driven as before. rtl/ and the 1.0
+  to 1.2 sources do not change.
+- flow/grade900lp.tcl names the gate size (ICGx8DC). The clock tree stage
+  takes the gates off the clock net before the tree is built, places them
+  beside their pins and moves them up the clock path, as 1.2 does with its
+  branch buffers, until the later pin leads its flops by 60 ps at FF.
+- The 1.0, 1.1 and 1.2 layouts rebuild with the digests of runs 15, 18 and
+  22 (``make check-digests``). The 1.2 DEF digest is that of a rebuild whose
+  netlist and SPEFs match run 22.
+- signoff/moberly_rmc_900lp.toml signs it off against the grade's locked
+  limits. These take power from 1,000 to 23,000 ns of the workload run,
+  inside its traffic, with two power goals there. 1.2's ports, pins, pin
+  order and outline are frozen, and ``make check-lef`` holds the LEF to
+  1.1's.
+
+Run 23 first measured 1.2 in the window (99.23 mW, 85.31 mW of it in the
+SRAMs) and the duty of the enables on the workload (0.43 a port for the
+context macros, 0.525 for the sums macro). Run 24 chose the gate size at
+the tree stage, and run 25 is the whole sign-off of the chosen layout, on
+the layout of commit 8060817 with the records of 27c770c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+     - Runs, commits
+   * - Power at TT, traffic window (goal at most 80.0 mW, estimate)
+     - 99.23 mW
+     - 74.26 mW
+     - 23, cd9d408; 25, 8060817
+   * - SRAM power at TT, traffic window (goal at most 64.0 mW, estimate)
+     - 85.31 mW
+     - 61.02 mW
+     - 23; 25
+   * - Power at TT, whole workload run (estimate)
+     - 94.93 mW
+     - 56.40 mW
+     - 25
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.15%, 1.23%
+     - 0.87%, 0.87%
+     - 23; 25
+   * - Setup at SS, worst mode
+     - +52.9 ps
+     - +41.3 ps
+     - 21; 25
+   * - Hold at FF
+     - +7.1 ps
+     - +7.1 ps
+     - 21; 25
+   * - Clock insertion, SS and FF, both modes
+     - 277.1, 166.1 ps
+     - 331.8, 206.4 ps
+     - 21; 25
+   * - SRAM lead at FF
+     - 63.3 ps
+     - 63.9 ps
+     - 21; 25
+   * - Least SRAM gate enable slack at SS, flow's extraction
+     - n/a
+     - +290.2 ps
+     - 24
+   * - SLVT share
+     - 0%
+     - 0%
+     - 21; 25
+   * - Synthesized cells, sign-off's placed cells
+     - 35,644, 40,958
+     - 35,777, 42,008
+     - 21; 25
+   * - Placed instances with taps (runs table)
+     - 43,759
+     - 44,809
+     - 21; 25
+   * - Throughput, marker to last scale
+     - 0.9706, 173
+     - 0.9706, 173
+     - 21; 25
+   * - Coverage, mutants
+     - 99.7% / 99.7%, 90%
+     - 99.7% / 99.7%, 90%
+     - 21; 25
+
+All power and IR figures are estimates on the SRAM's typical-only model, and
+the saving rests on that model's clock pin energy (1.345 pJ an edge). The
+insertion delay grew by 55 ps at SS, because the two strong gates of each
+macro load the clock net more than the one branch buffer of 1.2 (run 24).
+It stays 18.2 ps under the 350 ps bound.
+
+Run 26 built the release from a fresh clone of e5d1302. The four layouts
+were rebuilt, and 1.3's netlist, DEF, SPEFs and views came out byte for byte
+those of run 25. The four hand-off sets were gathered and timed, and the
+whole sign-off with ``--release`` gave SIGNOFF PASS for 1.0 (30 passed) and
+for 1.1, 1.2 and 1.3 (31 each, with the frozen, goals and record checks).
+The project's checks of the four layouts, the digest check and the LEF check
+passed beside it. The record of run 26 holds the 1.3 hand-off set and its
+manifest, and the integration notes say what changes for the chip team. The
+design review holds the review of the grade's plan (L1 to L6).
+doc/layout_1_3.png shows the routed layout (``make grade900lp-picture``).
+
+The commits after e5d1302 add the record of run 26, the runs table, 1.3's
+digests in runs/release_digests.txt and these notes, and move the 900 MHz
+grade's profile and enable duty rules into a make include of its own. They
+change no result. CI passed on a clean clone of e9389af, and the 1.3 checks
+of the project passed again after the move.
+
+The low-power grade has its own targets in build/grade900lp (``make
+grade900lp-layout``, ``-views``, ``-checks``, ``-handoff``,
+``-update-views`` into views/1.3, ``-layout-check`` and the rest). ``make
+grade900lp-power-profile`` and ``make grade900lp-power-whole-run`` run
+sign-off's power and IR checks on 1.2 in the grade's window and on 1.2 and
+1.3 over the whole workload run. ``make grade900-enable-duty`` (or
+``grade900lp-enable-duty``) measures the duty of the SRAM enables on the
+workload (run 23).
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Encoder cores of the faster product run at 900 MHz and take the calibrator
+as the same hard macro. Release 1.2 is 1.1's RTL and testbench, synthesized
+and laid out again at 1.111 ns on 1.1's die, pins and power grid:
+
+- constraints/functional.sdc holds the functional constraints of every
+  release. A mode file sets the core period (1,250 ps in
+  constraints/func.sdc, 1,111 ps in constraints/grade900/func.sdc), and the
+  port budgets (40% and 50%, rounded up) and crossing bounds follow from it.
+- flow/grade900.tcl fixes the core at 1.1's 104.112 x 155.52 um, lets setup
+  repair alone use SLVT data cells, and returns cells to LVT after the
+  routed repair where slack allows. The 1.0 scripts read it only when the
+  grade's rules name it, and the 1.0 and 1.1 layouts rebuild bit for bit
+  (``make check-digests``).
+- signoff/moberly_rmc_900.toml signs it off against the grade's limits,
+  with 1.1's ports, pins, pin order and outline frozen. ``make check-lef``
+  holds its LEF to 1.1's, supply pins included.
+
+Run 19 first timed 1.1's layout at 1.111 ns and found -90.5 ps in the flow's
+timing, with 1,917 cells on failing paths. Synthesis at the new period
+closed every path class without an RTL change (run 20), and the whole
+sign-off passed (run 21). Run 21 ran on the layout of commit 1286464 with
+the records of 5ac2f83.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Runs, commits
+   * - Core clock
+     - 1.25 ns
+     - 1.111 ns
+     -
+   * - Setup at SS, worst mode
+     - +56.1 ps
+     - +52.9 ps
+     - 17, 6c190de; 21, 5ac2f83
+   * - Hold at FF
+     - +7.1 ps
+     - +7.1 ps
+     - 17; 21
+   * - Clock insertion, SS and FF, both modes
+     - 294.8, 174.0 ps
+     - 277.1, 166.1 ps
+     - 17; 21
+   * - SRAM lead at FF
+     - 57.3 ps
+     - 63.3 ps
+     - 17; 21
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.02%, 1.10% (4 mW an SRAM)
+     - 1.15%, 1.23% (4.5 mW)
+     - 17; 21
+   * - Power at TT, whole workload run (estimate)
+     - 84.05 mW
+     - 94.93 mW
+     - 17; 21
+   * - Power at TT, traffic window 1,000 to 23,000 ns (estimate)
+     - n/a
+     - 99.23 mW
+     - 23
+   * - Leakage at SS, flow's timer (estimate)
+     - 1.84 mW
+     - 1.85 mW
+     - 21
+   * - SLVT share
+     - 0%
+     - 0% (116 cells during repair, all returned)
+     - 20, 21
+   * - Synthesized cells, sign-off's placed cells
+     - 35,454 (1.0), 40,723
+     - 35,644, 40,958
+     - 17; 21
+   * - Utilization of the synthesized netlist
+     - 53.3%
+     - 53.4%
+     - 14; 21
+   * - Throughput, marker to last scale
+     - 0.9706, 173
+     - 0.9706, 173
+     - 17; 21
+   * - Coverage, mutants
+     - 99.7% / 99.7%, 90%
+     - 99.7% / 99.7%, 90%
+     - 17; 21
+
+Run 22 built release 1.2 from a fresh clone of 313fbe2. The three layouts
+were rebuilt, and the grade's DEF and views came out byte for byte those of
+run 21. The three hand-off sets were gathered and timed, and the whole
+sign-off with ``--release`` gave SIGNOFF PASS for 1.0 (30 passed), 1.1 (31)
+and 1.2 (31, with the frozen, goals and record checks). The project's checks
+of the three layouts, the digest check and the LEF check passed beside it.
+The record of run 22 holds the 1.2 hand-off set and its manifest. The
+integration notes say what moved for the chip team, and the design review
+holds the review of the grade's plan (G1 to G12). doc/layout_1_2.png shows
+the routed layout (``make grade900-picture``).
+
+The grade is built in build/grade900. ``make grade900-layout`` makes the
+source copy, synthesis at 1.111 ns and the layout. ``make grade900-views``,
+``make grade900-checks`` (floorplan, meeting monitor at 1.111 ns, scan
+shift, reset, Vt, clocks) and ``make grade900-update-views`` (into
+views/1.2) follow the 1.1 pattern. ``make check-digests`` and ``make
+check-lef`` are the digest and drop-in LEF checks, and ``make
+grade900-layout-check`` runs sign-off's slack, electrical and clock checks
+on the grade's layout. The grade's mode files are in constraints/grade900,
+its design description in grade900/, and the low-power grade's in
+grade900lp/, which uses the same mode files.
+
+Release 1.1: the saturation register
+------------------------------------
+
+The 32-bit sums saturate without a sign, and a scale refitted from a
+saturated bucket is biased. Release 1.1 adds SATURATION at address 10
+(W1C), with bit 0 set by a square-sum add that saturated and bit 1 by a
+cross-sum add, as the interface specification describes. No port, pin,
+clock, outline or crossing changes. It is built as an ECO on the routed and
+filled 1.0 database:
+
+- eco/ holds the RTL, model and testbench changes as patches, which ``make
+  eco1-sources`` applies to a copy in build/eco1. rtl/ and tb/ stay those
+  of 1.0, and ``make`` still rebuilds and signs off 1.0.
+- flow/eco1_saturation.tcl adds 268 cells (4 of them scan flops) and
+  rewires 336 nets of 1.0. It takes out fill only under the new cells, and
+  no 1.0 cell moves. flow/eco1_repair.tcl then runs the timing repair with
+  every 1.0 cell untouchable, and found nothing to repair.
+- signoff/moberly_rmc_eco1.toml signs it off with the same limits, a frozen
+  table against the 1.0 layout and its own goals, which run 16 derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Runs, commits
+   * - Setup at SS, worst mode
+     - +74.7 ps
+     - +56.1 ps
+     - 14, 548a5c4; 17, 6c190de
+   * - Hold at FF (SS)
+     - +7.1 ps (+25.2 ps)
+     - +7.1 ps (+25.5 ps)
+     - 14; 17
+   * - Clock insertion, SS and FF, both modes
+     - 294.7, 173.9 ps
+     - 294.8, 174.0 ps
+     - 14; 17
+   * - SRAM lead at FF
+     - 57.3 ps
+     - 57.3 ps
+     - 14; 17
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.02%, 1.10%
+     - 1.02%, 1.10%
+     - 14; 17
+   * - Power at TT, whole workload run (estimate)
+     - 84.03 mW
+     - 84.05 mW
+     - 14; 17
+   * - Throughput, marker to last scale
+     - 0.9706, 173
+     - 0.9706, 173
+     - 14; 17
+   * - Coverage, mutants
+     - 99.7% / 99.7%, 90%
+     - 99.7% / 99.7%, 90%
+     - 14; 17
+   * - Cells added, removed, moved, and nets rerouted
+     - n/a
+     - 268, 0, 0 and 626 (goals 536, 0, 0 and 1,208)
+     - 17
+   * - Placed cells, sign-off's count
+     - 40,455
+     - 40,723
+     - 14; 17
+   * - Placed instances with taps (runs table)
+     - 43,256
+     - 43,524
+     - 14; 17
+   * - Scan chains, clk
+     - 10 of 714, 6 of 713
+     - 14 of 714, 2 of 713
+     - 16
+
+Run 18 built release 1.1 from a fresh clone of ccf2997. Both layouts were
+rebuilt, both hand-off sets gathered and timed, and the whole sign-off with
+``--release`` gave SIGNOFF PASS for 1.0 (30 passed) and for 1.1 (31 passed,
+frozen and goals included), with the project's checks of both layouts. The
+record of run 18 holds the 1.1 hand-off set and its manifest, and the
+integration notes say what changed for the chip team.
+
+``make eco1-layout`` builds the patched copy, its reference synthesis and
+the ECO on the 1.0 layout in build/eco1/layout (final.odb, final.def,
+final.v, final.gds, scan_chains.txt and reports/eco1_modes.rpt with both
+modes at SS and FF before and after). ``make eco1-views``, ``make
+eco1-handoff`` and ``make eco1-checks`` give its views, the 1.1 hand-off
+set in build/handoff-1.1 and its checks (floorplan and scan, the meeting
+monitor, scan shift, reset, Vt and clocks). ``make eco1-update-views``
+copies its LEF and Liberty views into views/1.1.
+
+Release 1.0
+-----------
+
+Release 1.0 closes the block at 800 MHz at SS (0.63 V, 100 C). The figures
+come from the whole sign-off run 14 of commit 548a5c4, which rebuilt every
+result from a clean clone and gave SIGNOFF PASS. Its layout is that of run
+09 (commit 7fc351c), rebuilt unchanged, because the ECO stage found nothing
+to repair. The release has the same layout, so these figures are the
+release's too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in run 14, 548a5c4
+   * - Core clock at SS, 5% OCV, 40 ps uncertainty
+     - 1.25 ns, setup slack >= 0
+     - +74.7 ps, worst of both modes
+   * - Hold at SS and FF, 8 ps uncertainty
+     - slack >= 0
+     - +7.1 ps at FF, +25.2 ps at SS
+   * - Core clock insertion delay, SS and FF, both modes
+     - <= 350 ps
+     - 294.7 ps at SS, 173.9 ps at FF
+   * - SRAM clock lead over their registers at FF
+     - >= 50 ps
+     - 57.3 ps
+   * - Port budgets, drivers and loads, port register skew
+     - as specified
+     - sign-off sdc, constrained and clocks pass, port skew 11.1 ps
+   * - Throughput, sustained workload
+     - >= 0.9 bins per lane-cycle
+     - 0.9706
+   * - Marker to last scale
+     - <= 1,200 cycles
+     - 173
+   * - Bit-exact scales and sums
+     - RTL and every netlist
+     - sign-off bench 15 of 15 items on RTL, gatesim 22 of 22 on the
+       synthesized and routed netlists
+   * - Static IR drop, 4 mW per SRAM
+     - <= 2% per rail
+     - 1.02% VDD, 1.10% VSS (estimate)
+   * - SLVT share
+     - <= 28% of cells
+     - 0% (LVT only)
+   * - Outline
+     - 3:2, long west and east edges, 53%, die at most 17,332 um2
+     - die 108.432 x 159.84 um (17,331.8 um2), core 104.1 x 155.5 um,
+       53.3% at floorplan
+   * - Routing layers
+     - signal M1 to M7, M8 and M9 power
+     - held by the floorplan check and sign-off routing
+   * - DRC, LVS
+     - no marker beyond a stock block's
+     - pass (DRC on 36 of 176 windows)
+   * - Coverage, lines and branches
+     - >= 90%
+     - 99.7%, 99.7%
+   * - Mutants caught
+     - >= 85%
+     - 27 of 30 (90%), control 20 of 20
+   * - Power at TT, workload run
+     - none
+     - 84.0 mW (estimate, 75.9 mW in the SRAMs)
+   * - Cells
+     - at most 100,000 synthesized, a ceiling (the plan is the measured
+       size)
+     - 35,454 synthesized, 43,256 placed instances counting taps, 40,455 in
+       sign-off's placed_cells
+   * - Liberty views against flat timing (run 13, 70fff5f)
+     - no view optimistic for hold at an input beyond its flat margin
+     - inputs 0.4 to 13.4 ps pessimistic for hold, outputs at most 2.2 ps
+       optimistic
+   * - Hand-off SDC in a fresh timer (run 12, 70fff5f)
+     - same slack as sign-off
+     - func within 6.9 ps setup and 1.3 ps hold, from the parasitics
+
+The power is averaged over the whole workload run, most of which is the
+register readout of the sums. The runs table counts placed instances with
+taps, while sign-off's placed_cells leaves the taps out.
+
+Run 15 built the release from a fresh clone of e905a7a. Every result was
+rebuilt, the hand-off set gathered and timed, and the whole sign-off with
+``--release`` gave SIGNOFF PASS (30 passed, nothing open) beside the
+project's checks. The record of run 15 holds the hand-off set and its
+manifest, and the integration notes describe each file.
+
+doc/layout.png shows the routed 1.0 layout of runs 09 to 15, drawn by
+``make readme-picture``. Release 1.1 adds 268 cells in its fill.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of commit a914e5b is frozen, and a later change needs a reason from
+a report, a review or a failing test. The core outline at freeze is 104.112
+x 155.52 um in a die of 108.432 x 159.84 um, and the sign-off limits hold
+the die to that area. CI measures coverage from the freeze on.
+
+The block is flat, with one level, so the levels check of the sign-off
+command and flat timing across a hierarchy do not apply. The project's
+checks beside the sign-off command (``make checks``) are the scan shift
+simulation through all 17 chains, the four-state reset simulation, the SLVT
+share, and the clock insertion and SRAM lead.
+
+Building 1.0
+~~~~~~~~~~~~
+
+- ``make layout`` writes the routed layout in build/layout (final.gds,
+  final.def, final.v, final.spef), with the ECO stage (``make eco``) ahead
+  of finish, and the views in build/views (LEF, Liberty at SS and FF,
+  SPEF).
+- ``make handoff`` gathers the hand-off set in build/handoff with its
+  manifest. ``make handoff-timing`` times it in OpenSTA, ``make
+  view-timing`` compares the Liberty views with flat timing, and ``make
+  clock-insertion`` gives the insertion delay of each clock.
+- ``make signoff`` signs off the four configurations two at a time side by
+  side, each run's output in build/signoff/NAME.log, and then runs the
+  digest check of the released layouts (1.0 to 1.3) and the LEF check of
+  both grades.
+- views/ holds the committed LEF and Liberty views of 1.0, and views/1.1,
+  views/1.2 and views/1.3 those of the later releases. Sign-off holds them
+  equal to the layout that it signs off.
+
+Known limits
+------------
+
+No check fails and signoff/pending is empty. These are the limits of what
+was checked:
+
+- The SRAM model is typical only, so every SRAM timing figure, the power and
+  the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW,
+  its Liberty power from the workload plus the specification's 4 mW.
+- DRC ran on the command's sample of 36 of 176 windows, and on two more
+  samples of 36 in run 08. The other windows were not checked.
+- Hold at FF has 7.1 ps of margin. Run 13 shows that the Liberty views never
+  hide hold at an input, and hide at most 2.2 ps at an output, where the
+  least flat margin is 41.3 ps.
+- The hand-off SPEF is the router's extraction, with 11% more wire
+  capacitance than sign-off's. A chip-level run on it reads setup at SS
+  6.9 ps worse than sign-off (run 12).
+- Shift mode cannot be timed in OpenSTA with the kit's clock gate model as
+  it stands, because a gate with its test enable held high passes no rising
+  edge there. Sign-off times it with the condition removed (run 12).
+- Three mutants survive. None of them changes what the ports see, for the
+  reasons below (run 09), so no test can catch them. A later change that
+  lets one reach a port will need a new bench case.
+
+  - Survivor 5 inverts bit 0 of ``claimed_before_l4`` in
+    ``claimed_before_l4 >= 3'd2`` (lane 3). For a 3-bit value that
+    comparison depends on bits 2 and 1 only.
+  - Survivor 12 ties ``!refit_active`` to 1 in the issue enable of the
+    merge queue. A pass starts only with the queue and the accumulate unit
+    empty and every lane drained, and the refit stall freezes the lanes
+    until a cycle after ``refit_active`` falls. No observation enters the
+    queue during a pass.
+  - Survivor 27 removes the reset of ``closed_count`` in the staging of
+    lane 3. A core reset clears every entry at its first edge, so the count
+    drains to 0 within four edges, and the shortest specified ``rst_n``
+    pulse keeps the core in reset for at least 15.
+
+- The placed design has 43,256 cells, under the starting estimate of
+  50,000. Four lanes is the most that the specification allows, and no
+  logic is added for size.
+- Current density is not checked, because the kit gives no limit.
+- The ECO costs 18.6 ps of setup at SS on the 1.0 critical path (A3
+  forwarding select to the sums write data). The cause is the load of the
+  new carry logic on the A3 registers and the rerouted nets around the
+  adder. The margin left is +56.1 ps (run 16).
+- The two status flops sit by the register port at the south edge but join
+  chains 12 and 13, the nearest of the shortest chains, so their scan links
+  are long wires. Shift mode has over 5 ns of setup margin (run 16).
+- The clear that meets a set is asserted on the internal events by ``make
+  eco1-check-meeting``, a simulation of its own, because the bench check of
+  sign-off rejects internal names. The sign-off bench checks the same
+  meeting from the ports only.
+- The frozen check counts no fill, and an except entry that matches no
+  change fails. The fill that the ECO takes out and adds therefore stands
+  under no except, and the configuration says so.
+- The testbench steps time in picoseconds, so at ``+period_ns=1.111`` its
+  clk runs at 1.112 ns. Its cfg_clk phase then moves 8 ps a cfg_clk cycle
+  and meets a clk edge every 139 cycles. The saturation run's placement of
+  a clear against a set then counts one clk edge too few on about 4% of
+  reference edges. The testbench is locked. The sign-off bench, its
+  gate-level runs and ``make grade900-check-meeting`` pass at the grade's
+  period (run 21), but another seed or stimulus could land a placement on
+  such an edge (design review G8).
+- In the 900 MHz grade, setup repair swapped 116 cells to SLVT on paths
+  inside its own aim, none of them failing, and the recovery returned all
+  of them. The recovery saved 0.01 mW of leakage at SS and took the flow's
+  setup slack from +78.7 to +37.0 ps (run 20).
+- The scan stitch script walked a list of cells while it deleted buffers
+  that it found dead, and stopped on a deleted cell when placement had
+  buffered the test enable of a clock gate. The low-power grade's placement
+  did so for the 18 SRAM gates. The script now lists the gates first and
+  drops deleted cells from the scan enable loads, and the 1.0 to 1.2
+  layouts keep their digests (run 24).
+- In 1.3 a clock gate whose enable is stuck high changes only power, because
+  the macro still acts on its own enables. The bench sees ports only and
+  cannot catch it. With both gate enables of every SRAM tied high, the
+  workload, coder and refit runs pass on the RTL. The mutant draw of run 25
+  holds no such mutant, and its three survivors are 1.0's survivors 5, 12
+  and 27 (numbered 5, 13 and 27 there). The power check is what sees this
+  fault, since the SRAM power would return to about 85 mW.
+- The layout flow leaves ``scan_en`` free with the functional port budget.
+  It therefore times ``scan_en`` to the test enables of the SRAM gates,
+  whose clock pins sit ahead of the registers, and repaired up to -77 ps
+  there (run 24). Sign-off times these paths in neither mode, because
+  ``scan_en`` is held low in the functional mode and high in the shift
+  mode. Only the layout flow checks them.
+- In 1.3 a fresh OpenSTA session of the hand-off set leaves the SRAM pins
+  untimed in the shift mode, as it leaves the sinks of the register gates,
+  because a kit clock gate with its test enable held high passes no rising
+  edge there (15,215 unconstrained endpoints against 14,927 in 1.2).
+  Sign-off times them.
+- In 1.3 the insertion delay at SS is 331.8 ps, 18.2 ps under the bound,
+  and the tree-stage hold repair took 1,590 cells against 872 in 1.2
+  (run 24).
