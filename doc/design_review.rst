@@ -456,3 +456,67 @@ cases that the review raised.
      - minor
      - Corrected in the plan.
      - none needed
+
+Spare-cell base (release 1.4)
+-----------------------------
+
+Release 1.4 lays release 1.3 out again with 45 islands of spare cells. Its
+plan was reviewed by one reader who had the requirements, the plan, the
+released design with its flow scripts, and the notes of the sign-off tool.
+The reader traced the layout flow with the new stage, the checks that read
+the spares and the island grid on 1.3's core. The power cost, the effect of
+the new sinks on insertion and hold, and the equivalence of unread spare
+flops were left to the runs (runs 27 and 28). S1 to S4 are the cases that
+the review raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The configuration included 1.3's limits file, but sign-off's lock
+       check wants the locked limits file of the configuration's own name,
+       so every early run and whole sign-off of 1.4 would fail it. Reusing
+       1.3's configuration name would share its output folder, recorded
+       rows and pending keys.
+     - serious
+     - signoff/moberly_rmc_900lp_spares.limits.toml holds 1.3's limits,
+       window and goals unchanged under the new name, and the
+       configuration is ``moberly_rmc_900lp_spares``.
+     - sign-off lock in CI (the spares lane) and in runs 28 and 29
+   * - S2
+     - The 5 by 8 grid covers the coder and east regions, but rows also run
+       across the spine: above the lane 0 SRAMs, below lane 3 and in the
+       three channels between stacked SRAMs, which hold taps, buffers and
+       logic of the nets that cross the spine. Cells there lie up to about
+       28 um from the nearest grid island, so a 25 um rule fails on an
+       ordinary layout.
+     - serious
+     - Five more islands at the spine's joint, one in each end strip and
+       one in each channel (45 islands). The radius rule counts logic
+       cells, with taps, end caps and fill aside.
+     - census after detailed placement, after the tree and on the final
+       database (worst 15.63 um); run 27
+   * - S3
+     - The island table holds 13 spares and 2 ties, 15 cells, not 14 and 2.
+       A census written to the text would fail every island.
+     - minor
+     - 13 spares and 15 cells an island, 675 cells and 72.8 um2 in 45
+       islands. The census takes its counts from the settings' table.
+     - census (45 islands of 15 cells); run 27
+   * - S4
+     - Detailed placement read the scan stitch's database by name, and its
+       make rule depended on it, so a spare stage between them would never
+       be read. A dont_touch instance cannot be connected, so supplies must
+       be joined before dont_touch is set.
+     - minor
+     - Detailed placement's input is a setting whose default is the scan
+       stitch's database, with a stage rule that only the spare-cell base
+       reaches. The spare stage joins the supplies, then sets dont_touch.
+     - ``make check-digests`` of 1.0 to 1.3; census after detailed
+       placement; runs 27 and 29

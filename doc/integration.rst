@@ -433,3 +433,85 @@ port's flat margin:
 
 In a fresh timer session the 1.3 set reads +31.5 ps of setup at SS and
 +7.5 ps of hold at FF in the functional mode, on the router's extraction.
+
+Release 1.4: the spare-cell base
+--------------------------------
+
+Release 1.4 is release 1.3 laid out again with 45 islands of spare cells
+(specification, section Spare-cell base), so that a fault found after
+tape-out can be fixed by changing metal and vias only. ``make handoff-1.4``
+builds its set in the same form into build/handoff-1.4, with one more file,
+and ``views/1.4`` holds its committed LEF and Liberty views.
+doc/layout_1_4.png shows the routed layout (``make spares-picture``). The
+figures below are those of runs 27 and 28 and of the set.
+
+Nothing changes at the pins or in the abstract:
+
+- The die, the signal pins, their order and shapes, the M9 supply pins and
+  the obstructions are 1.3's. The 1.4 LEF is byte for byte the 1.1, 1.2 and
+  1.3 LEF. No cell is SLVT.
+- The clock period, the port budgets, the registers, the function, every
+  latency and the reset lengths are 1.3's. The 17 scan chains hold the same
+  flops in the same order as in 1.3; the 1.4 ``moberly_rmc_scan_chains.txt``
+  is byte for byte 1.3's.
+- In a fresh timer session the set reads +46.9 ps of setup at SS and
+  +7.4 ps of hold at FF in the functional mode. No Liberty view is
+  optimistic beyond its port's flat margin.
+
+The spare cells:
+
+- Each island holds two NAND2xp5, two NOR2xp33, two INVx1, one each of
+  AOI21xp5, OAI21xp5, AO22x1, XOR2xp5 and BUFx2, two SDFHx1 scan flops, and
+  a TIELOx1 and a TIEHIx1, all LVT, in one row of 5.994 um. 40 islands lie
+  on a 5 by 8 grid over the standard-cell area, and five at the spine, in
+  each end strip and in each channel between stacked SRAMs. Every logic
+  cell is within 15.6 um (Manhattan) of an island.
+- ``moberly_rmc_spare_cells.txt`` lists each spare and tie: instance, cell,
+  island, origin in um from the die's lower left corner, orientation and
+  clock. Instances are named ``spare_<row>_<column>_<cell><n>``; grid rows
+  count from the south and columns from the west, and the five spine islands
+  have the column ``spine``.
+- Every spare input is tied low to its island's TIELO, TIEHI is free for a
+  fix that needs a constant one, and outputs are open. The spare flops'
+  D, SI and SE are tied low, and their clock pins are on the ``clk`` tree
+  (86) or, in the four islands nearest the register port, on ``cfg_clk``
+  (4). No spare flop is on a scan chain.
+- A metal-only fix removes the fixed placement and dont_touch of the spares
+  it uses (the combinational spares, the ties and the tie nets carry
+  dont_touch), disconnects their inputs from the tie net, connects them to
+  the nets of the fix, and reroutes only the changed nets. A fix that needs
+  a register takes a spare flop already on its clock, so the clock tree is
+  not edited. Every spare keeps its place from the spare stage to the final
+  database, which the project's census checks.
+
+Power against 1.3, at TT in the traffic window, with 4.5 mW added for each
+SRAM (estimates on the SRAM's typical-only model):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - Runs
+   * - Block, traffic window
+     - 74.26 mW
+     - 74.59 mW
+     - 26, 28
+   * - SRAMs, traffic window
+     - 61.02 mW
+     - 61.03 mW
+     - 26, 28
+   * - Clock tree
+     - 3.83 mW
+     - 3.98 mW
+     - 26, 28
+   * - Static IR drop, VDD and VSS
+     - 0.87%, 0.87%
+     - 1.60%, 1.53%
+     - 26, 28
+
+The spare flops' clock pins and the tree buffers that drive them cost most
+of the 0.33 mW. The IR drop's worst point moved to the register trunk
+buffer, which the tree placed beside the east SRAM column in this layout.

@@ -586,8 +586,13 @@ was checked:
   cannot catch it. With both gate enables of every SRAM tied high, the
   workload, coder and refit runs pass on the RTL. The mutant draw of run 25
   holds no such mutant, and its three survivors are 1.0's survivors 5, 12
-  and 27 (numbered 5, 13 and 27 there). The power check is what sees this
-  fault, since the SRAM power would return to about 85 mW.
+  and 27 (numbered 5, 13 and 27 there). Until run 27 only the power check
+  saw this fault, since the SRAM power would return to about 85 mW. Since
+  run 27 the SRAM clock edge check of the own checks of 1.3 and 1.4 fails
+  on it (``make grade900lp-check-sram-clocks``): with both gate enables of
+  the sums macro tied high the testbench passes and the check fails. It
+  runs on the RTL and the routed netlist without cell delays, and samples
+  the enables at the bench clock's falling edge.
 - The layout flow leaves ``scan_en`` free with the functional port budget.
   It therefore times ``scan_en`` to the test enables of the SRAM gates,
   whose clock pins sit ahead of the registers, and repaired up to -77 ps
@@ -601,4 +606,22 @@ was checked:
   Sign-off times them.
 - In 1.3 the insertion delay at SS is 331.8 ps, 18.2 ps under the bound,
   and the tree-stage hold repair took 1,590 cells against 872 in 1.2
-  (run 24).
+  (run 24). Run 27 traced the added repair to the SRAM gates' clock pins on
+  the register trunk net, which make the three subtrees below it start up
+  to 15 ps apart, mostly at the input ports and scan links. A buffer of the
+  gates' own beside the trunk took the load off but made the registers'
+  clock so early that a macro led by only 51.5 ps at FF from the root, so
+  the tree stays 1.3's. In 1.4 the insertion is 334.8 ps at SS and the
+  repair took 1,748 cells.
+- In 1.4 the static IR drop is 1.60% on VDD and 1.53% on VSS (run 28), against
+  0.87% in 1.3, with its worst point at the register trunk buffer. The tree
+  builder placed the root and trunk buffers at (53.3, 100.2) beside the
+  east SRAM column, where 1.3 has them at (29.4, 79.1). The drop was not
+  traced further.
+- In 1.4 hold at FF is +6.8 ps (run 28), on a scan link from an ungated
+  register to one behind a register clock gate; 1.3 has +7.1 ps.
+- The census of 1.4 does not check that the island named in the spare list
+  matches the instance name, or that a tie net drives no cell outside its
+  island; the names and tie nets come from one stage. The equivalence proof
+  pairs no register one to one, so the spare flops, which have no fanout,
+  need no entry and are not compared.

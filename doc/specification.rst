@@ -767,6 +767,37 @@ Power is taken over the traffic of the sustained workload, from 1,000 to
 80.0 mW. In that window each context macro's read and write enables are
 high in about 43% of cycles and the sums macro's in about 52%.
 
+Spare-cell base
+---------------
+
+Release 1.4 is release 1.3 laid out again with islands of spare cells, so
+that a fault found after tape-out can be fixed by changing metal and vias
+only. Function, ports, pins, die, power grid and every target are those of
+1.3, so it is a drop-in for 1.3, 1.2 and 1.1.
+
+- An island holds 13 spares and 2 ties, all LVT, 5.994 um of one row: two
+  NAND2xp5, two NOR2xp33, two INVx1, one each of AOI21xp5, OAI21xp5, AO22x1,
+  XOR2xp5 and BUFx2, two SDFHx1, a TIELOx1 and a TIEHIx1. The mix covers
+  the fixes this design can need: register-port decode and status bits,
+  stall and enable terms, and a compare or clamp term in the refit.
+- 40 islands lie on a grid of 5 columns by 8 rows: two columns split the
+  standard-cell area west of the spine's pin channel, three the area east
+  of it, and the rows split the core into eight (two a lane band). Five more
+  lie at the spine, one in each end strip and one in each channel between
+  stacked SRAMs. Each island takes the free sites nearest its point after
+  the scan stitch, outside the macro halos, which hold the pin escape
+  channels. Every logic cell must lie within 25 um (Manhattan) of an island.
+- Every spare input is tied low to the island's TIELO, TIEHI is free and
+  outputs are open. The spare flops' clock pins are on ``clk`` through the
+  tree, except one flop in each of the four islands nearest the register
+  port, which is on ``cfg_clk``. No spare flop joins a scan chain.
+- The spares are placed fixed when they are created and keep their places
+  to the final layout. The combinational spares, the ties and the tie nets
+  are dont_touch; the flops are not, since the tree builder must reach them.
+- Instances are named ``spare_<row>_<column>_<cell><n>``, with grid rows from
+  the south, columns from the west, ``spine`` as the column of the five
+  spine islands, and a short cell name (``nand``, ``flop``, ``tielo``).
+
 Verification
 ------------
 
@@ -860,3 +891,10 @@ chain, a short four-state simulation in which no control output, SRAM clock
 pin or SRAM enable, nor an enabled SRAM address or write data, is unknown
 after reset, the insertion delay and SRAM branch offset, the Vt mix, and a
 check in CI of the placed design against the floorplan and scan targets.
+Where the SRAM clocks are gated (1.3, 1.4), a monitor in each macro counts
+the gated ``rclk`` and ``wclk`` rising edges of the workload run on the RTL
+and the routed netlist, and fails on an edge in a cycle whose port enable
+and ``scan_en`` were both low. In 1.4 a census of the spares checks the
+islands by cell, their places, ties, open outputs, clocks and chains, and
+the 25 um radius, after detailed placement, after the tree and on the final
+layout.

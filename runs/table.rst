@@ -12,8 +12,10 @@ layout of release 1.0, with the patched RTL's resynthesized netlist as the
 reference for equivalence. Runs 19 on are the 900 MHz grade: its layouts use
 the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
 that period. Runs 23 on are the low-power grade, the same with the SRAM
-clock gating patch; run 24's WNS is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after
-its incremental repair, which detailed routing cleared.
+clock gating patch, and runs 27 on its spare-cell base, which adds 675
+spare cells. The WNS of runs 24 and 27 is the flow's, after the ECO stage.
+The overflow of the grade's runs is the global router's after its
+incremental repair, which detailed routing cleared.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,26 @@ its incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 44,809
+   * - 27 layout of the spare-cell base
+     - f2671a1, views at 25ac64f
+     - final layout and views; census, own checks and sign-off's slack and
+       electrical checks passed; a separate gate buffer off the trunk stopped
+       at the tree (lead 51.5 ps)
+     - +45.1 (flow)
+     - 0
+     - +7.4 (flow)
+     - 23
+     - 0
+     - 16,191.5
+     - 45,691
+   * - 28 sign-off of the spare-cell base
+     - 25ac64f layout, 73d8b65 records
+     - whole sign-off with --record, SIGNOFF PASS, power goals met (74.59
+       and 61.03 mW)
+     - +54.3
+     - 0
+     - +6.8
+     - 23
+     - 0
+     - 16,191.5
+     - 45,691
