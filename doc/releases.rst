@@ -18,8 +18,8 @@ the project's checks.
      - Release run
      - Change
    * - 1.4
-     - open
-     - none yet
+     - 6c87f55
+     - 29
      - 1.3 laid out again with islands of spare cells
    * - 1.3
      - e5d1302
@@ -41,12 +41,121 @@ the project's checks.
 Release 1.4: the spare-cell base
 --------------------------------
 
-Release 1.4 is the base of the low-power grade for later metal-only fixes.
-It is a layout of release 1.3 again, with 45 islands of 13 spare cells and
-2 ties each. Its RTL and its limits are those of 1.3.
+Release 1.3 has no spare cells, so a fault found after tape-out could only
+be fixed with a new base. Release 1.4 is release 1.3 laid out again with 45
+islands of 13 spare cells and 2 ties, so that a later fix can change metal
+and vias only. Its RTL, limits, window and goals are 1.3's:
 
-Release 1.4 is open. No run of it is recorded yet, so it is not signed off,
-and its figures are pending.
+- flow/spare_cells.tcl is a stage between the scan stitch and detailed
+  placement. It finds the core, the macros and their halos by query, puts
+  40 islands on a 5 by 8 grid over the standard-cell area and 5 at the
+  spine, each in the free row span nearest its point, placed fixed, ties
+  every spare input to the island's TIELO, puts the spare flops on ``clk``
+  (one on ``cfg_clk`` in the four islands nearest the register port), joins
+  the supplies and then sets dont_touch on all but the flops. It writes the
+  spare list that the census and the hand-off set use.
+- Detailed placement's input is a setting (``detail_place_input``) whose
+  default is the scan stitch's database, and only the spare-cell base's
+  settings (flow/grade900lp_spares.tcl) name the spare stage's. Synthesis
+  and the stages up to the scan stitch give 1.3's files byte for byte, and
+  everything after detailed placement is 1.3's flow. The 1.0 to 1.3 layouts
+  rebuild with their release digests.
+- signoff/moberly_rmc_900lp_spares.toml signs it off against the locked
+  limits of its own name, with 1.3's ports, pins, pin order and outline
+  frozen. ``make check-lef`` holds its LEF to 1.1's; it is byte for byte
+  1.3's.
+- The census (``make spares-census``) checks the spares by island and cell,
+  their places, ties, open outputs, clocks and chains, and that every logic
+  cell lies within 25 um of an island. It fails on a layout with one island
+  removed and on one with a spare input left open (``make
+  spares-census-broken``).
+
+Run 27 is the layout, run 28 its whole sign-off with ``--record``, on the
+layout of commit 25ac64f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - Runs
+   * - Power at TT, traffic window (goal at most 80.0 mW, estimate)
+     - 74.26 mW
+     - 74.59 mW
+     - 26; 28
+   * - SRAM power at TT, traffic window (goal at most 64.0 mW, estimate)
+     - 61.02 mW
+     - 61.03 mW
+     - 26; 28
+   * - Clock tree power, traffic window (estimate)
+     - 3.83 mW
+     - 3.98 mW
+     - 26; 28
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.87%, 0.87%
+     - 1.60%, 1.53%
+     - 26; 28
+   * - Setup at SS, worst mode
+     - +41.3 ps
+     - +54.3 ps
+     - 26; 28
+   * - Hold at FF and SS
+     - +7.1, +22.6 ps
+     - +6.8, +24.3 ps
+     - 26; 28
+   * - Clock insertion at SS and FF, both modes
+     - 331.8, 206.4 ps
+     - 334.8, 204.9 ps
+     - 25; 27
+   * - SRAM lead at FF
+     - 63.9 ps
+     - 62.3 ps
+     - 25; 27
+   * - Hold repair at the tree stage
+     - 1,590 cells
+     - 1,748 cells
+     - 24; 27
+   * - SLVT share
+     - 0%
+     - 0%
+     - 26; 28
+   * - Synthesized cells, sign-off's placed cells
+     - 35,777, 42,008
+     - 35,777, 42,890
+     - 26; 28
+   * - Placed instances with taps (runs table)
+     - 44,809
+     - 45,691
+     - 26; 27
+   * - Spare islands, worst distance of a logic cell
+     - n/a
+     - 45, 15.63 um
+     - 27
+   * - Hand-off set in a fresh timer, setup at SS and hold at FF
+     - +31.5, +7.5 ps
+     - +46.9, +7.4 ps
+     - 26; 29
+
+The spares cost 0.33 mW in the window, most of it in the spare flops' clock
+pins, and 0.45 point of utilization. The tree's insertion rose by 3.0 ps
+at SS. The better setup is chance: the tree differs and the worst path
+moved.
+
+Run 29 built the release from a fresh clone of 6c87f55. The five layouts
+were rebuilt, and 1.4's netlist, DEF and SPEFs came out byte for byte those
+of runs 27 and 28. The five hand-off sets were gathered and timed, and the
+whole sign-off with ``--release`` gave SIGNOFF PASS for 1.0 (30 passed) and
+for 1.1, 1.2, 1.3 and 1.4 (31 each). The project's checks of the five
+layouts with the census, the digest check and the LEF check passed beside
+it. The record of run 29 holds the 1.4 hand-off set and its manifest, with
+the spare list, and the integration notes say how a metal-only fix uses
+the spares. The design review holds the review of the plan (S1 to S4).
+doc/layout_1_4.png shows the routed layout (``make spares-picture``).
+
+The spare-cell base has its own targets in build/grade900lp_spares (``make
+spares-layout``, ``-views``, ``-checks``, ``-handoff``, ``-update-views``
+into views/1.4, ``-census`` and the rest).
 
 Release 1.3: the low-power 900 MHz grade
 ----------------------------------------

@@ -49,22 +49,22 @@ Everything after detailed placement is 1.3's flow. The spare flops joined
 the tree as 86 ``clk`` and 4 ``cfg_clk`` sinks (11,508 and 82 register sinks
 against 1.3's 11,422 and 78).
 
-===========================================  ==================  ==================
-Flow figure (flow's extraction unless noted)  1.3 (run 24)        1.4
-===========================================  ==================  ==================
-Placed cells after detailed placement        41,475              42,150
-Utilization of the core, placed              60.65%              61.10%
-Hold repair at the tree stage                1,590 cells         1,748 cells
-Tree builder's skew (before the SRAM gates)  20.1 ps             22.9 ps
-SRAM gates on the root / trunk net           3 / 6 macros        3 / 6 macros
-Setup at SS after the ECO stage              +24.7 ps            +45.1 ps
-Hold at SS and FF after the ECO stage        +23.4, +7.5 ps      +23.7, +7.4 ps
-SLVT cells after the return to LVT           0                   0
-Global route overflow after its repair       11                  23
-Insertion, SS and FF (own check, final)      331.8, 206.4 ps     334.8, 204.9 ps
-SRAM lead at FF (own check, final)           63.9 ps             62.3 ps
-Placed cells without fill (final DEF)        44,809              45,691
-===========================================  ==================  ==================
+=============================================  ==================  ==================
+Flow figure (flow's extraction unless noted)   1.3 rebuilt         1.4
+=============================================  ==================  ==================
+Placed cells after detailed placement          41,475              42,150
+Utilization of the core, placed                60.65%              61.10%
+Hold repair at the tree stage                  1,590 cells         1,748 cells
+Tree builder's skew (before the SRAM gates)    20.1 ps             22.9 ps
+SRAM gates on the root / trunk net             3 / 6 macros        3 / 6 macros
+Setup at SS after the ECO stage                +24.7 ps            +45.1 ps
+Hold at SS and FF after the ECO stage          +23.4, +7.5 ps      +23.7, +7.4 ps
+SLVT cells after the return to LVT             0                   0
+Global route overflow after its repair         11                  23
+Insertion, SS and FF (own check, final)        331.8, 206.4 ps     334.8, 204.9 ps
+SRAM lead at FF (own check, final)             63.9 ps             62.3 ps
+Placed cells without fill (final DEF)          44,809              45,691
+=============================================  ==================  ==================
 
 The 1.3 column is this session's rebuild of 1.3, whose netlist, DEF and
 SPEFs have run 26's digests. The islands took 0.45 point of utilization, as

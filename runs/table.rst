@@ -316,3 +316,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 45,691
+   * - 29 release 1.4
+     - 6c87f55
+     - make release: five layouts rebuilt, whole sign-off of 1.0 to 1.4 with
+       --release, SIGNOFF PASS for all five
+     - +54.3
+     - 0
+     - +6.8
+     - 23
+     - 0
+     - 16,191.5
+     - 45,691

@@ -16,13 +16,13 @@ is a drop-in for the one before:
 - 1.2 is 1.1 closed again at 900 MHz.
 - 1.3 is 1.2 with each SRAM port's clock gated by its enable, and draws a
   quarter less power in traffic (runs 23 and 25).
-- 1.4 is 1.3 laid out again with islands of spare cells for metal-only
-  fixes, as the base of the low-power grade. It is being built.
+- 1.4 is 1.3 laid out again with 45 islands of spare cells, so that a later
+  fix can change metal and vias only.
 
 The release notes in [doc/releases.rst](doc/releases.rst) tell how each
 release was built and list the known limits.
 
-![Routed layout of the newest release, with the lane bands north to south, the context SRAM spine at a third of the width and the sums SRAM on the east edge](doc/layout_1_3.png)
+![Routed layout of the newest release, with the lane bands north to south, the context SRAM spine at a third of the width and the sums SRAM on the east edge](doc/layout_1_4.png)
 
 ## Targets and results
 
@@ -31,29 +31,29 @@ commit of that run.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
 |---|---|---|---|---|---|---|
-| Core clock period at SS, 5% OCV | 1.25 ns, 1.111 ns from 1.2 | 1.25 ns (run 14, 548a5c4) | 1.25 ns (run 17, 6c190de) | 1.111 ns (run 21, 5ac2f83) | 1.111 ns (run 25, 8060817) | pending |
-| Setup slack at SS, worst mode, 40 ps uncertainty | >= 0 | +74.7 ps (run 14, 548a5c4) | +56.1 ps (run 17, 6c190de) | +52.9 ps (run 21, 5ac2f83) | +41.3 ps (run 25, 8060817) | pending |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +7.1 ps, +25.2 ps at SS (run 14, 548a5c4) | +7.1 ps, +25.5 ps at SS (run 17, 6c190de) | +7.1 ps (run 21, 5ac2f83) | +7.1 ps, +22.6 ps at SS (run 25, 8060817) | pending |
-| Clock insertion at SS, FF, both modes | <= 350 ps | 294.7, 173.9 ps (run 14, 548a5c4) | 294.8, 174.0 ps (run 17, 6c190de) | 277.1, 166.1 ps (run 21, 5ac2f83) | 331.8, 206.4 ps (run 25, 8060817) | pending |
-| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps (run 14, 548a5c4) | 57.3 ps (run 17, 6c190de) | 63.3 ps (run 21, 5ac2f83) | 63.9 ps (run 25, 8060817) | pending |
-| Port budgets, drivers, loads, port register skew | as specified | pass, skew 11.1 ps (run 14, 548a5c4) | pass (run 17, 6c190de) | pass, skew 6.5 ps (run 21, 5ac2f83) | pass (run 25, 8060817) | pending |
-| Static IR drop, VDD, VSS | <= 2% per rail | 1.02%, 1.10% (run 14, 548a5c4) | 1.02%, 1.10% (run 17, 6c190de) | 1.15%, 1.23% (run 21, 5ac2f83) | 0.87%, 0.87% (run 25, 8060817) | pending |
-| SLVT share | <= 28% of cells | 0% (run 14, 548a5c4) | 0% (run 17, 6c190de) | 0% (run 21, 5ac2f83) | 0% (run 25, 8060817) | pending |
-| Power at TT, traffic window | <= 80.0 mW from 1.3 | n/a | n/a | 99.23 mW (run 23, cd9d408) | 74.26 mW (run 25, 8060817) | pending |
-| SRAM power at TT, traffic window | <= 64.0 mW from 1.3 | n/a | n/a | 85.31 mW (run 23, cd9d408) | 61.02 mW (run 25, 8060817) | pending |
-| Power at TT, whole workload run | none | 84.03 mW (run 14, 548a5c4) | 84.05 mW (run 17, 6c190de) | 94.93 mW (run 21, 5ac2f83) | 56.40 mW (run 25, 8060817) | pending |
-| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 (run 14, 548a5c4) | 0.9706 (run 17, 6c190de) | 0.9706 (run 21, 5ac2f83) | 0.9706 (run 25, 8060817) | pending |
-| Marker to last scale | <= 1,200 cycles | 173 (run 14, 548a5c4) | 173 (run 17, 6c190de) | 173 (run 21, 5ac2f83) | 173 (run 25, 8060817) | pending |
-| Bit-exact scales and sums, RTL and every netlist | all agree | pass, gatesim 22 of 22 (run 14, 548a5c4) | pass, gatesim 24 of 24 (run 17, 6c190de) | pass, gatesim 24 of 24 (run 21, 5ac2f83) | pass, gatesim 24 of 24 (run 25, 8060817) | pending |
-| Die, 3:2 with long west and east edges | <= 17,332 um2 | 17,331.8 um2 (run 14, 548a5c4) | 17,331.8 um2 (run 17, 6c190de) | 17,331.8 um2 (run 21, 5ac2f83) | 17,331.8 um2 (run 25, 8060817) | pending |
-| Routing layers | signal M1 to M7, M8 and M9 power | held (run 14, 548a5c4) | held (run 17, 6c190de) | held (run 21, 5ac2f83) | held (run 25, 8060817) | pending |
-| DRC, LVS | nothing beyond a stock block's | pass (run 14, 548a5c4) | pass (run 17, 6c190de) | pass (run 21, 5ac2f83) | pass (run 25, 8060817) | pending |
-| Synthesized cells | <= 100,000 | 35,454 (run 14, 548a5c4) | 35,432 (run 17, 6c190de) | 35,644 (run 21, 5ac2f83) | 35,777 (run 25, 8060817) | pending |
-| Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | pending |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | pending |
-| Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | pending |
-| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pending |
-| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | pending |
+| Core clock period at SS, 5% OCV | 1.25 ns, 1.111 ns from 1.2 | 1.25 ns (run 14, 548a5c4) | 1.25 ns (run 17, 6c190de) | 1.111 ns (run 21, 5ac2f83) | 1.111 ns (run 25, 8060817) | 1.111 ns (run 28, 25ac64f) |
+| Setup slack at SS, worst mode, 40 ps uncertainty | >= 0 | +74.7 ps (run 14, 548a5c4) | +56.1 ps (run 17, 6c190de) | +52.9 ps (run 21, 5ac2f83) | +41.3 ps (run 25, 8060817) | +54.3 ps (run 28, 25ac64f) |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +7.1 ps, +25.2 ps at SS (run 14, 548a5c4) | +7.1 ps, +25.5 ps at SS (run 17, 6c190de) | +7.1 ps (run 21, 5ac2f83) | +7.1 ps, +22.6 ps at SS (run 25, 8060817) | +6.8 ps, +24.3 ps at SS (run 28, 25ac64f) |
+| Clock insertion at SS, FF, both modes | <= 350 ps | 294.7, 173.9 ps (run 14, 548a5c4) | 294.8, 174.0 ps (run 17, 6c190de) | 277.1, 166.1 ps (run 21, 5ac2f83) | 331.8, 206.4 ps (run 25, 8060817) | 334.8, 204.9 ps (run 27, f2671a1) |
+| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps (run 14, 548a5c4) | 57.3 ps (run 17, 6c190de) | 63.3 ps (run 21, 5ac2f83) | 63.9 ps (run 25, 8060817) | 62.3 ps (run 27, f2671a1) |
+| Port budgets, drivers, loads, port register skew | as specified | pass, skew 11.1 ps (run 14, 548a5c4) | pass (run 17, 6c190de) | pass, skew 6.5 ps (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) |
+| Static IR drop, VDD, VSS | <= 2% per rail | 1.02%, 1.10% (run 14, 548a5c4) | 1.02%, 1.10% (run 17, 6c190de) | 1.15%, 1.23% (run 21, 5ac2f83) | 0.87%, 0.87% (run 25, 8060817) | 1.60%, 1.53% (run 28, 25ac64f) |
+| SLVT share | <= 28% of cells | 0% (run 14, 548a5c4) | 0% (run 17, 6c190de) | 0% (run 21, 5ac2f83) | 0% (run 25, 8060817) | 0% (run 28, 25ac64f) |
+| Power at TT, traffic window | <= 80.0 mW from 1.3 | n/a | n/a | 99.23 mW (run 23, cd9d408) | 74.26 mW (run 25, 8060817) | 74.59 mW (run 28, 25ac64f) |
+| SRAM power at TT, traffic window | <= 64.0 mW from 1.3 | n/a | n/a | 85.31 mW (run 23, cd9d408) | 61.02 mW (run 25, 8060817) | 61.03 mW (run 28, 25ac64f) |
+| Power at TT, whole workload run | none | 84.03 mW (run 14, 548a5c4) | 84.05 mW (run 17, 6c190de) | 94.93 mW (run 21, 5ac2f83) | 56.40 mW (run 25, 8060817) | not measured |
+| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 (run 14, 548a5c4) | 0.9706 (run 17, 6c190de) | 0.9706 (run 21, 5ac2f83) | 0.9706 (run 25, 8060817) | 0.9706 (run 28, 25ac64f) |
+| Marker to last scale | <= 1,200 cycles | 173 (run 14, 548a5c4) | 173 (run 17, 6c190de) | 173 (run 21, 5ac2f83) | 173 (run 25, 8060817) | 173 (run 28, 25ac64f) |
+| Bit-exact scales and sums, RTL and every netlist | all agree | pass, gatesim 22 of 22 (run 14, 548a5c4) | pass, gatesim 24 of 24 (run 17, 6c190de) | pass, gatesim 24 of 24 (run 21, 5ac2f83) | pass, gatesim 24 of 24 (run 25, 8060817) | pass, gatesim 24 of 24 (run 28, 25ac64f) |
+| Die, 3:2 with long west and east edges | <= 17,332 um2 | 17,331.8 um2 (run 14, 548a5c4) | 17,331.8 um2 (run 17, 6c190de) | 17,331.8 um2 (run 21, 5ac2f83) | 17,331.8 um2 (run 25, 8060817) | 17,331.8 um2 (run 28, 25ac64f) |
+| Routing layers | signal M1 to M7, M8 and M9 power | held (run 14, 548a5c4) | held (run 17, 6c190de) | held (run 21, 5ac2f83) | held (run 25, 8060817) | held (run 28, 25ac64f) |
+| DRC, LVS | nothing beyond a stock block's | pass (run 14, 548a5c4) | pass (run 17, 6c190de) | pass (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) |
+| Synthesized cells | <= 100,000 | 35,454 (run 14, 548a5c4) | 35,432 (run 17, 6c190de) | 35,644 (run 21, 5ac2f83) | 35,777 (run 25, 8060817) | 35,777 (run 28, 25ac64f) |
+| Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | 42,890 (run 28, 25ac64f) |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | 99.7%, 99.7% (run 28, 25ac64f) |
+| Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | 90%, 100% (run 28, 25ac64f) |
+| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) |
+| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) |
 
 The traffic window runs from 1,000 to 23,000 ns of the workload run, and
 the IR analysis adds 4 mW for each SRAM up to 1.1 and 4.5 mW from 1.2.
@@ -64,12 +64,12 @@ rebuilt these layouts and held every recorded figure to within 2%.
 
 ## Status
 
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off and released. Run 26, the
-release of commit e5d1302, gave SIGNOFF PASS on the four configurations with
-`--release`, and the project's checks passed on the four layouts, with the
-digest and LEF checks. signoff/pending is empty, and no check fails. The
-commits after e5d1302 change no result, and CI passed on a clean clone of
-e9389af.
+Releases 1.0 to 1.4 are signed off and released. Run 29, the release of
+commit 6c87f55, gave SIGNOFF PASS on the five configurations with
+`--release`, and the project's checks passed on the five layouts, with the
+census of the 1.4 spares and the digest and LEF checks. signoff/pending is
+empty, and no check fails. The commits after 6c87f55 add the record of run
+29, 1.4's digests and these notes and change no result.
 
 | Release | Commit | Release run | Figures from |
 |---|---|---|---|
@@ -77,22 +77,22 @@ e9389af.
 | 1.1 | ccf2997 | 18 | run 17, 6c190de |
 | 1.2 | 313fbe2 | 22 | run 21, 5ac2f83 |
 | 1.3 | e5d1302 | 26 | run 25, 8060817 |
-| 1.4 | open | none | pending |
+| 1.4 | 6c87f55 | 29 | runs 27 and 28, f2671a1 and 25ac64f |
 
-Closed for each of the four releases: specification, reference model, RTL
+Closed for each of the five releases: specification, reference model, RTL
 with four lanes, testbench, constraints for both modes, synthesis,
 floorplan, power grid, scan, clock tree, routing, the ECO stage, GDS, LEF
 and Liberty views, the hand-off set with its own constraints, every sign-off
-check and the project's checks.
+check and the project's checks. Closed for 1.4 in addition: the 45 spare
+islands and their census, and the check of the gated SRAM clock edges,
+which also runs on 1.3.
 
-Open: release 1.4, the spare-cell base of the low-power grade, is release
-1.3 laid out again with 45 islands of 13 spare cells and 2 ties. It has no
-recorded run yet and is not signed off. The known limits of what was checked
-are listed in the release notes.
+Nothing is open. The known limits of what was checked are listed in the
+release notes.
 
 ## Building and testing
 
-The test command is `bash scripts/ci.sh`, which the CI calls. It runs five
+The test command is `bash scripts/ci.sh`, which the CI calls. It runs six
 lanes side by side:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks on
@@ -102,9 +102,12 @@ lanes side by side:
 - the 900 MHz grade's lock, design and bench checks at 1.111 ns and its flow
   through detailed placement with the same checks
 - the same for the low-power grade, with coverage and mutants of its own RTL
+- the same for the spare-cell base, whose coverage and mutants are those of
+  the low-power grade's lane since it has the same RTL, with the census of
+  the spares on the placed DEF
 
-On a clean clone with an empty HOME, `.ci/run` passed its 16 steps in
-6 minutes 17 seconds at commit e9389af (15 cores).
+On a clean clone with an empty HOME, `.ci/run` passed its 22 steps in
+5 minutes 47 seconds at commit 73d8b65 (15 cores).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
 OpenSTA, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
@@ -116,12 +119,13 @@ steps that each runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make signoff` | rebuilds every release from the checkout and runs the whole sign-off, the project's checks, the digest check and the LEF check (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make release` | from a clean tree, rebuilds every layout and hand-off set and signs them off with `--release` |
-| `make handoff-1.0` to `make handoff-1.3` | the hand-off set of a release, timed in fresh sessions |
+| `make handoff-1.0` to `make handoff-1.4` | the hand-off set of a release, timed in fresh sessions |
 | `make synth`, `make place`, `make layout` | synthesis, placement and the routed 1.0 layout in build/, which can be a link to a scratch folder |
 | `make checks` | the project's checks on the routed layout |
 | `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
 | `make update-views` | copies fresh LEF and Liberty views into views/ |
-| `eco1-*`, `grade900-*`, `grade900lp-*` | the same steps for 1.1, 1.2 and 1.3 |
+| `eco1-*`, `grade900-*`, `grade900lp-*`, `spares-*` | the same steps for 1.1, 1.2, 1.3 and 1.4 |
+| `make spares-census` | the census of the 1.4 spares after detailed placement, after the tree and on the final layout |
 | `bash scripts/run_bench.sh` | every testbench run on RTL in Verilator |
 
 ## Documents
