@@ -152,7 +152,8 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl flow/settings.
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
 	$(call draw_picture,$<,$@,800,$(LAYOUT_DIR)/logs/final_picture.log)
 
-# The README's picture is committed, so it is made only on request.
+# The picture of the 1.0 layout in the release notes is committed, so it is
+# made only on request. The README shows the newest release's picture.
 .PHONY: readme-picture
 readme-picture: $(LAYOUT_DIR)/final.def flow/picture.tcl flow/settings.tcl
 	$(call draw_picture,$<,doc/layout.png,360,$(LAYOUT_DIR)/logs/readme_picture.log)
