@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/read_layout.tcl
 set def_file [env_or_default PLACED_DEF $results_dir/place.def]
 
 # TARGETS
@@ -22,11 +23,7 @@ set pin_sides {
     scan_ south
 }
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $def_file
+read_layout $def_file
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [$db getTech]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/read_layout.tcl
 if {![info exists spare_cells]} {
     error "no spare cells in the settings of grade '$grade_settings'"
 }
@@ -6,15 +7,7 @@ set layout_file [env_or_default SPARE_LAYOUT $results_dir/final.odb]
 set list_path [env_or_default SPARE_LIST $spare_list_file]
 set chain_path [env_or_default SCAN_CHAINS $scan_chain_file]
 
-if {[file extension $layout_file] eq ".odb"} {
-    read_db $layout_file
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    read_def $layout_file
-}
+read_layout $layout_file
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

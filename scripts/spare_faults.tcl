@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/read_layout.tcl
 set layout_file [env_or_default SPARE_LAYOUT $results_dir/final.odb]
 set fault [env_or_default SPARE_FAULT missing_island]
 set island [env_or_default SPARE_FAULT_ISLAND 3_2]
@@ -7,15 +8,7 @@ if {$output_file eq ""} {
     error "SPARE_FAULT_OUTPUT names no file to write"
 }
 
-if {[file extension $layout_file] eq ".odb"} {
-    read_db $layout_file
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    read_def $layout_file
-}
+read_layout $layout_file
 set block [ord::get_db_block]
 
 set island_insts {}
