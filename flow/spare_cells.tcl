@@ -134,8 +134,8 @@ proc free_spans {row} {
     return $spans
 }
 
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set first_row [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
 set row_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
 set blocked [dict create]
 foreach box $halo_boxes {
@@ -224,6 +224,7 @@ set config_islands [lmap entry [lrange $by_port 0 [expr {$spare_config_islands -
 # ISLANDS
 set spares {}
 set ties {}
+set tie_nets {}
 set list_lines [list [join {instance cell island x_um y_um orient clock} " "]]
 foreach point $points {
     lassign $point island x y
@@ -232,6 +233,7 @@ foreach point $points {
     set row_y [[$row getBBox] yMin]
     set left_dbu [expr {round($left * $dbu)}]
     set tie_net [odb::dbNet_create $block spare_${island}_tie_low]
+    lappend tie_nets $tie_net
     set position $left_dbu
     foreach {name master_name} $island_cells {
         set master [$db findMaster $master_name]
@@ -283,10 +285,8 @@ foreach inst [concat $spares $ties] {
         $inst setDoNotTouch 1
     }
 }
-foreach net [$block getNets] {
-    if {[string match spare_*_tie_low [$net getName]]} {
-        $net setDoNotTouch 1
-    }
+foreach net $tie_nets {
+    $net setDoNotTouch 1
 }
 
 set list_file [open $spare_list_file w]
