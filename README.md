@@ -69,8 +69,11 @@ commit 6c87f55, gave SIGNOFF PASS on the five configurations with
 `--release`, and the project's checks passed on the five layouts, with the
 census of the 1.4 spares and the digest and LEF checks. signoff/pending is
 empty, and no check fails. The commits after 6c87f55 add the record of run
-29, 1.4's digests, these notes and a comment in the layout rules, and
-change no result. CI passed on a clean clone of 67af4a1.
+29, 1.4's digests, these notes, a comment in the layout rules, one
+procedure that the own checks share to read a layout, and a tidier spare
+stage that writes the same database. They change no result: the 1.4 layout
+keeps run 29's digests and the floorplan check its output. CI passed on a
+clean clone of 9be3942.
 
 | Release | Commit | Release run | Figures from |
 |---|---|---|---|
@@ -108,7 +111,7 @@ lanes side by side:
   the spares on the placed DEF
 
 On a clean clone with an empty HOME, `.ci/run` passed its 22 steps in
-6 minutes 56 seconds at commit 67af4a1 (15 cores).
+7 minutes 4 seconds at commit 9be3942 (15 cores).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
 OpenSTA, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
