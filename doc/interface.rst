@@ -363,19 +363,19 @@ every address is acknowledged. SATURATION is new in release 1.1. In release
      - STALL_QUEUE
      - 0
      - 32
-     - RC
+     - edge table
      - cycles with the queue stall cause set
    * - 5
      - STALL_REFIT
      - 0
      - 32
-     - RC
+     - edge table
      - cycles with the refit stall cause set
    * - 6
      - STALL_EGRESS
      - 0
      - 32
-     - RC
+     - edge table
      - cycles with the egress stall cause set
    * - 7
      - SUM_INDEX
@@ -402,9 +402,10 @@ every address is acknowledged. SATURATION is new in release 1.1. In release
      - W1C
      - bit 0: a square-sum add saturated; bit 1: a cross-sum add saturated
 
-The stall counters count ``clk`` cycles and saturate at 0xFFFFFFFF. A write
-of any data to one of them (RC) clears it. Writes to SUM_SQUARE and
-SUM_CROSS are ignored.
+The stall counters count ``clk`` cycles with their cause set and saturate at
+0xFFFFFFFF. What a read or a write does to a counter is given by the edge
+table below, for releases 1.0 to 1.4 and for release 1.5; no access-type
+label stands for it. Writes to SUM_SQUARE and SUM_CROSS are ignored.
 
 The snapshot of a SUM_INDEX write is taken when the accumulate pipeline is
 empty, no refit pass runs and the clear pass after a core reset has ended.
@@ -435,6 +436,59 @@ its register at that edge. For SATURATION the edges are:
    * - saturating add in the accumulate's add stage (A3 in the
        specification, section Accumulate) in the cycle that ends with edge F
      - the bit is set at edge F + 1
+
+For STALL_QUEUE, STALL_REFIT and STALL_EGRESS the edges are below. The cause
+of a counter is the stall cause of its name (specification, section Stall);
+"the cause at edge E" is its value in the cycle that ends with edge E, and
+"a transfer taken at edge T" is a read or write of that counter taken by the
+core at edge T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Event
+     - Releases 1.0 to 1.4
+     - Release 1.5
+   * - cause set at edge E, no transfer of the counter at E (and, up to
+       1.4, no clear at E)
+     - the counter adds 1 at edge E, unless it holds 0xFFFFFFFF
+     - the same
+   * - read taken at edge T
+     - returns the count held before edge T; the counter goes on counting
+       (it adds the cause at T)
+     - returns the count held before edge T; after edge T the counter holds
+       1 if the cause at T is set, else 0
+   * - write of any data taken at edge T
+     - the counter adds the cause at T, and is cleared at edge T + 1: it
+       holds 0 after T + 1, and the causes at T and T + 1 are lost
+     - the counter restarts at edge T as after a read: it holds 1 if the
+       cause at T is set, else 0; the write's data is ignored
+   * - read or write of a saturated counter (0xFFFFFFFF) taken at edge T
+     - a read returns 0xFFFFFFFF and the counter stays there; a write
+       clears it at T + 1
+     - a read returns 0xFFFFFFFF; after edge T the counter holds 1 if the
+       cause at T is set, else 0
+   * - core reset (``rst_n``)
+     - every counter is 0 at the first edge in reset and while it lasts; no
+       transfer is taken in reset
+     - the same; a transfer waiting at the end of the reset is taken at an
+       edge after it, and restarts the counter then
+   * - register port reset (``cfg_rst_n``) after a counter read is taken at
+       edge T and before the master sees ``cfg_ack``
+     - the read's data is lost, and the count is still in the counter for
+       the next read
+     - the read's data is lost, and so is its count: the counter restarted
+       at edge T, and a new read returns only what was counted after T
+
+In release 1.5 the counts returned by successive reads of a counter
+therefore add up to the number of cycles with its cause set, up to the edge
+of the last read: none is lost and none is counted twice, as long as no
+register port reset falls inside a read and no counter saturates. A sample
+is one read; firmware does not write the counter to clear it. Up to 1.4 a
+sample was a read followed by a clearing write, and every cycle with the
+cause set from the read's edge to the edge after the write's was lost, about
+49 to 59 ``clk`` cycles at 1.111 ns per sample and more with a slow master.
 
 
 Resets

@@ -798,6 +798,44 @@ only. Function, ports, pins, die, power grid and every target are those of
   the south, columns from the west, ``spine`` as the column of the five
   spine islands, and a short cell name (``nand``, ``flop``, ``tielo``).
 
+Stall counters restart on a read (release 1.5)
+----------------------------------------------
+
+Release 1.5 is release 1.4 with one function change, made on 1.4's routed
+layout by changing metal and vias only: a transfer to STALL_QUEUE,
+STALL_REFIT or STALL_EGRESS restarts that counter at the edge that takes it
+(interface specification, section Registers, edge table). Every other
+register, every port, the pins, the abstract and every target are those of
+1.4.
+
+- The restart of counter n is decoded in the core domain in the cycle that
+  ends at the edge that takes the transfer::
+
+      take       = request_core & ~ack_core & ~snapshot_request & ~core_reset
+      restart[n] = take & (held_address == 4 + n)     n = 0 queue, 1 refit, 2 egress
+
+  It has no write term: a read and a write restart alike. ``take`` already
+  excludes a core reset and a waiting snapshot, and the held address is a
+  qualified crossing, stable for the whole handshake (section Crossings).
+  The restart reaches the counters in the same cycle and replaces the
+  registered clear of 1.0 to 1.4, which acted one edge after the write.
+- Counter n, at each edge::
+
+      core_reset                   : count = 0
+      restart[n]                   : count = {31'b0, cause[n]}
+      cause[n] & count != 2^32 - 1 : count = count + 1
+      otherwise                    : count holds
+
+  Bit 0 loads the cause on a restart and bits 31 to 1 clear, so the cycle
+  that ends at the restart edge is counted in the new interval, and the read
+  returns the count held before that edge.
+- In the layout, the three clear registers of 1.4 stay in place and on their
+  scan chains, since each output also feeds the next flop's scan input; only
+  the counters' loads move to the restart gates, built from spare cells, and
+  the decode that fed the clear registers stays as unread logic. The ECO
+  stage, its masks and its checks are described in the physical design notes
+  of the release (integration notes, section Release 1.5).
+
 Verification
 ------------
 
