@@ -8,7 +8,8 @@ handoff_name = $(HANDOFF_DIR)/moberly_rmc
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(handoff_name)_$(mode).sdc)
 handoff_files = $(handoff_name).gds $(handoff_name).lef $(handoff_name).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_name)_$(corner).spef $(handoff_name)_$(corner).lib) \
-	$(handoff_sdc) $(handoff_name)_scan_chains.txt $(if $(HANDOFF_SPARES),$(handoff_name)_spare_cells.txt)
+	$(handoff_sdc) $(handoff_name)_scan_chains.txt $(if $(HANDOFF_SPARES),$(handoff_name)_spare_cells.txt) \
+	$(if $(HANDOFF_ECO),$(addprefix $(handoff_name)_,spares_used.txt spares_left.txt masks.txt))
 handoff_manifest = $(HANDOFF_DIR)/manifest.txt
 
 # LAYOUT AND VIEWS
@@ -31,6 +32,17 @@ $(handoff_name)_scan_chains.txt: $(LAYOUT_DIR)/scan_chains.txt
 # A layout with spare cells adds their list: instance, cell, island,
 # location, orientation and clock.
 $(handoff_name)_spare_cells.txt: $(LAYOUT_DIR)/spare_cells.txt
+	$(handoff_copy)
+
+# A metal-only ECO adds the spares it used and those it left, and the masks
+# that differ from its base.
+$(handoff_name)_spares_used.txt: $(LAYOUT_DIR)/eco_spares.txt
+	$(handoff_copy)
+
+$(handoff_name)_spares_left.txt: $(LAYOUT_DIR)/spares_left.txt
+	$(handoff_copy)
+
+$(handoff_name)_masks.txt: $(LAYOUT_DIR)/masks.txt
 	$(handoff_copy)
 
 $(handoff_name).lef: $(VIEWS_DIR)/moberly_rmc.lef

@@ -1,0 +1,154 @@
+# THE STALL COUNTER RESTART ECO (RELEASE 1.5)
+# Release 1.4's RTL with the restart patch, and its bench with the counters'
+# tests. The layout is a metal-only ECO on 1.4's final database, so only the
+# source copy, synthesis and the meeting and SRAM clock checks use the
+# grade's rules.
+ECO2_DIR := $(BUILD_DIR)/grade900lp_eco2
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_BASE := $(SPARES_LAYOUT)
+ECO2_HANDOFF := $(BUILD_DIR)/handoff-1.5
+ECO2_CONFIG := signoff/moberly_rmc_900lp_eco2.toml
+ECO2_PATCHES := eco/rtl.patch eco/sram_clock_gating.patch eco/bench.patch eco/stall_restart.patch \
+	eco/stall_restart_bench.patch
+eco2_make = $(MAKE) --no-print-directory GRADE900_DIR=$(ECO2_DIR) GRADE900_PATCHES="$(ECO2_PATCHES)" \
+	GRADE900_NEW_RTL=rtl/rmc_ram_clock_gates.sv GRADE900_SETTINGS=flow/grade900lp_eco2.tcl \
+	FLOW_GRADE_INPUTS="flow/grade900.tcl flow/grade900lp.tcl flow/grade900lp_spares.tcl" \
+	GRADE900_CONFIG=$(ECO2_CONFIG)
+
+ECO2_TARGETS := sources synth check-meeting check-sram-clocks
+.PHONY: $(addprefix eco2-,$(ECO2_TARGETS))
+$(addprefix eco2-,$(ECO2_TARGETS)): eco2-%:
+	$(eco2_make) grade900-$*
+
+# ECO STAGES
+# The edit on the base's final database, the new wiring routed with every
+# other net held, spliced into the edited DEF and read back. Each stage
+# reruns only when the content of its inputs changes. A make of the layout
+# rules for the ECO's folder (below) leaves these files as they stand.
+ifneq ($(LAYOUT_DIR),$(ECO2_LAYOUT))
+ECO2_SETTINGS := flow/settings.tcl flow/grade900.tcl flow/grade900lp.tcl flow/grade900lp_spares.tcl \
+	flow/grade900lp_eco2.tcl
+eco2_env = RESULTS_DIR=$(ECO2_LAYOUT) FLOW_GRADE=flow/grade900lp_eco2.tcl CONSTRAINTS_DIR=$(GRADE900_CONSTRAINTS) \
+	SDC_FILE=$(GRADE900_CONSTRAINTS)/func.sdc NUM_CORES=$(LAYOUT_THREADS) ECO_BASE_DIR=$(ECO2_BASE)
+
+# $(call eco2_stage,OUTPUT,SCRIPT,OTHER INPUTS)
+define eco2_stage
+	scripts/stage.sh -o $(1) $(foreach file,$(2) $(3) $(ECO2_SETTINGS),-i $(file)) -s "$(eco2_env)" \
+		-l $(ECO2_LAYOUT)/logs/$(notdir $(basename $(1))).log -- env $(eco2_env) $(LAYPNR) -exit $(2)
+endef
+
+eco2_edit_inputs = $(ECO2_BASE)/final.odb $(ECO2_BASE)/spare_cells.txt flow/read_design.tcl flow/checks.tcl
+$(ECO2_LAYOUT)/1_edit.def: flow/eco2_restart.tcl $(eco2_edit_inputs) $(ECO2_SETTINGS)
+	$(call eco2_stage,$@,flow/eco2_restart.tcl,$(eco2_edit_inputs))
+	@cat $(ECO2_LAYOUT)/reports/eco_taps.rpt
+	@tail -n 1 $(ECO2_LAYOUT)/logs/1_edit.log
+
+eco2_edit_outputs = $(addprefix $(ECO2_LAYOUT)/,eco_nets.txt eco_spares.txt eco_dont_touch.txt 1_edit.v 1_edit.odb)
+$(eco2_edit_outputs): $(ECO2_LAYOUT)/1_edit.def ;
+
+$(ECO2_LAYOUT)/2_route.def: flow/eco_route.tcl $(ECO2_LAYOUT)/1_edit.def $(ECO2_LAYOUT)/eco_nets.txt $(ECO2_SETTINGS)
+	$(call eco2_stage,$@,flow/eco_route.tcl,$(ECO2_LAYOUT)/1_edit.def $(ECO2_LAYOUT)/eco_nets.txt)
+	@grep -E 'eco route|Number of violations|Total wire length =' $(ECO2_LAYOUT)/logs/2_route.log | tail -n 3
+
+eco2_splice_inputs = $(ECO2_BASE)/final.def $(ECO2_LAYOUT)/1_edit.def $(ECO2_LAYOUT)/2_route.def \
+	$(ECO2_LAYOUT)/eco_nets.txt
+$(ECO2_LAYOUT)/3_spliced.def: scripts/splice_def.py $(eco2_splice_inputs)
+	scripts/stage.sh -o $@ $(addprefix -i ,$^) -l $(ECO2_LAYOUT)/logs/3_spliced.log \
+		-- python3 scripts/splice_def.py $(eco2_splice_inputs) $@
+	@cat $(ECO2_LAYOUT)/logs/3_spliced.log
+
+$(ECO2_LAYOUT)/10_eco.odb: flow/eco2_import.tcl $(ECO2_LAYOUT)/3_spliced.def $(ECO2_LAYOUT)/eco_dont_touch.txt \
+		$(ECO2_SETTINGS)
+	$(call eco2_stage,$@,flow/eco2_import.tcl,$(ECO2_LAYOUT)/3_spliced.def $(ECO2_LAYOUT)/eco_dont_touch.txt)
+
+eco2_finish_inputs = $(ECO2_LAYOUT)/10_eco.odb flow/read_design.tcl flow/checks.tcl $(layout_report) \
+	flow/timing_setup.tcl $(GRADE900_CONSTRAINTS)/func.sdc constraints/functional.sdc constraints/boundary.sdc \
+	$(SDC_HELPER)
+$(ECO2_LAYOUT)/final.odb: flow/eco2_finish.tcl $(eco2_finish_inputs) $(ECO2_SETTINGS)
+	$(call eco2_stage,$@,flow/eco2_finish.tcl,$(eco2_finish_inputs))
+	@if grep -E '$(layout_unmatched)' $(ECO2_LAYOUT)/logs/final.log; then \
+		echo "eco2: a constraint matches nothing" >&2; exit 1; fi
+	@sed -n '/worst setup slack/p; /worst hold slack/p' $(ECO2_LAYOUT)/reports/final_summary.rpt
+
+$(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/final.v $(ECO2_LAYOUT)/final.spef: $(ECO2_LAYOUT)/final.odb ;
+
+# The chains and the spare list are the base's.
+$(ECO2_LAYOUT)/scan_chains.txt $(ECO2_LAYOUT)/spare_cells.txt: $(ECO2_LAYOUT)/%: $(ECO2_BASE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/final.def flow/stream_gds.py
+	scripts/stage.sh -o $@ -i $< -i flow/stream_gds.py $(addprefix -i ,$(gds_lefs) $(gds_cells)) \
+		-l $(ECO2_LAYOUT)/logs/stream.log \
+		-- $(KLAYOUT) -zz -r flow/stream_gds.py $(gds_settings) -rd def_file=$< -rd gds_file=$@
+
+# CHANGED MASKS
+# The base's and the ECO's GDS layer by layer. Only M1 to M4 and V1 to V3
+# may differ.
+ECO2_MASKS := M1,M2,M3,M4,V1,V2,V3
+$(ECO2_LAYOUT)/masks.txt: $(ECO2_BASE)/final.gds $(ECO2_LAYOUT)/final.gds scripts/compare_gds_layers.py
+	$(PYTHON_EXE) scripts/compare_gds_layers.py --allowed $(ECO2_MASKS) $(ECO2_BASE)/final.gds \
+		$(ECO2_LAYOUT)/final.gds > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# The spares that the ECO left, in the base list's form.
+$(ECO2_LAYOUT)/spares_left.txt: $(ECO2_LAYOUT)/spare_cells.txt $(ECO2_LAYOUT)/eco_spares.txt
+	awk 'NR == FNR { if (FNR > 1) used[$$1] = 1; next } !($$1 in used)' $(ECO2_LAYOUT)/eco_spares.txt \
+		$(ECO2_LAYOUT)/spare_cells.txt > $@
+
+.PHONY: eco2-files
+eco2-files: $(addprefix $(ECO2_LAYOUT)/,final.def final.v final.gds scan_chains.txt spare_cells.txt \
+	spares_left.txt masks.txt)
+endif
+
+# The base is release 1.4's layout, rebuilt by its own rules first.
+.PHONY: eco2-layout
+eco2-layout:
+	$(MAKE) --no-print-directory spares-layout
+	$(MAKE) --no-print-directory eco2-files
+
+# VIEWS, HAND-OFF AND LAYOUT CHECKS
+# The 1.0 rules with the ECO's folders. The ECO's final database, chains and
+# spare list are made above, never by the layout rules, so make takes them
+# as they stand.
+eco2_layout_make = $(MAKE) --no-print-directory $(addprefix -o $(ECO2_LAYOUT)/,final.odb scan_chains.txt spare_cells.txt) \
+	LAYOUT_DIR=$(ECO2_LAYOUT) \
+	LAYOUT_NETLIST=$(ECO2_DIR)/synth/moberly_rmc.v LAYOUT_SDC=$(GRADE900_CONSTRAINTS)/func.sdc \
+	CONSTRAINTS_DIR=$(GRADE900_CONSTRAINTS) FLOW_GRADE=flow/grade900lp_eco2.tcl \
+	FLOW_GRADE_INPUTS="flow/grade900.tcl flow/grade900lp.tcl flow/grade900lp_spares.tcl" \
+	VIEWS_DIR=$(ECO2_DIR)/views HANDOFF_DIR=$(ECO2_HANDOFF) HANDOFF_WORK=$(ECO2_DIR)/handoff_work \
+	VIEW_TIMING_DIR=$(ECO2_DIR)/view_timing CHECKS_DIR=$(ECO2_DIR)/checks RESET_RTL_DIR=$(ECO2_DIR)/rtl \
+	CLOCK_DBS=$(ECO2_LAYOUT)/final.odb LAYOUT_CHECK_DIR=$(BUILD_DIR)/signoff/layout_check_900lp_eco2 \
+	SIGNOFF_CONFIG=$(ECO2_CONFIG) HANDOFF_SPARES=1 HANDOFF_ECO=1 GRADE900_GATED_CHECKS=check-sram-clocks
+
+.PHONY: eco2-views eco2-handoff eco2-layout-check eco2-update-views eco2-picture
+eco2-views: eco2-layout
+	$(eco2_layout_make) views
+
+eco2-handoff: eco2-views
+	$(eco2_layout_make) handoff-timing view-timing
+
+eco2-layout-check: eco2-layout
+	$(eco2_layout_make) layout-check
+
+eco2-update-views: eco2-views
+	mkdir -p views/1.5
+	cp $(addprefix $(ECO2_DIR)/views/,moberly_rmc.lef moberly_rmc_ss.lib moberly_rmc_ff.lib) views/1.5/
+
+# EQUIVALENCE
+# A netlist of the ECO against the patched RTL, with the hints of its
+# synthesis: the routed one by default, the edit of the placed base in CI.
+ECO2_NETLIST ?= $(ECO2_LAYOUT)/final.v
+ECO2_RTL := $(addprefix $(ECO2_DIR)/,$(RTL) rtl/rmc_ram_clock_gates.sv)
+ECO2_EQUIVALENCE_DIR ?= $(ECO2_DIR)/equivalence/final
+.PHONY: eco2-equivalence
+eco2-equivalence:
+	$(eco2_make) grade900-synth
+	@$(STAGE) -o $(ECO2_EQUIVALENCE_DIR)/proved -l $(ECO2_EQUIVALENCE_DIR)/run.log \
+		$(addprefix -i ,$(ECO2_NETLIST) $(ECO2_DIR)/synth/stages/hints.lec $(ECO2_RTL) tools/eqcheck/run.sh \
+			$(EQUIVALENCE_LIBERTY)) \
+		-s "$(shell eqcheck --version)" \
+		-- env EQCHECK_RTL_DIR=$(ECO2_DIR)/rtl tools/eqcheck/run.sh $(ECO2_EQUIVALENCE_DIR) \
+			$(ECO2_NETLIST) $(ECO2_DIR)/synth/stages $(EQUIVALENCE_LIBERTY)
+	@tail -n 2 $(ECO2_EQUIVALENCE_DIR)/run.log
