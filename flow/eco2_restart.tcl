@@ -446,7 +446,7 @@ foreach net [$block getNets] {
 }
 close $flag_out
 
-puts "eco: [llength $used_list] spares and ties in islands [join $used_islands {, }], [llength $changed_nets] nets to route"
+puts "eco: [llength $used_list] spares in islands [join $used_islands {, }], [llength $changed_nets] nets to route"
 write_db $eco_edit_db
 write_def $eco_edit_def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $eco_edit_netlist
