@@ -152,3 +152,58 @@ eco2-equivalence:
 		-- env EQCHECK_RTL_DIR=$(ECO2_DIR)/rtl tools/eqcheck/run.sh $(ECO2_EQUIVALENCE_DIR) \
 			$(ECO2_NETLIST) $(ECO2_DIR)/synth/stages $(EQUIVALENCE_LIBERTY)
 	@tail -n 2 $(ECO2_EQUIVALENCE_DIR)/run.log
+
+# EDIT OF THE PLACED BASE
+# The same edit on the spare-cell base's placed database, which CI builds:
+# its netlist for equivalence and the scan shift, its database for the census.
+ECO2_PLACED := $(ECO2_DIR)/placed_edit
+.PHONY: eco2-edit-placed eco2-equivalence-placed eco2-scan-placed eco2-census-placed
+eco2-edit-placed:
+	@mkdir -p $(ECO2_PLACED)/logs
+	cp $(SPARES_LAYOUT)/spare_cells.txt $(SPARES_LAYOUT)/scan_chains.txt $(ECO2_PLACED)/
+	env $(eco2_env) RESULTS_DIR=$(ECO2_PLACED) ECO_BASE_DB=$(SPARES_LAYOUT)/6_detail_place.odb \
+		$(LAYPNR) -exit flow/eco2_restart.tcl > $(ECO2_PLACED)/logs/1_edit.log 2>&1 \
+		|| { tail -n 5 $(ECO2_PLACED)/logs/1_edit.log; exit 1; }
+	@cat $(ECO2_PLACED)/reports/eco_taps.rpt
+	@tail -n 1 $(ECO2_PLACED)/logs/1_edit.log
+
+eco2-equivalence-placed:
+	$(MAKE) --no-print-directory eco2-equivalence ECO2_NETLIST=$(ECO2_PLACED)/1_edit.v \
+		ECO2_EQUIVALENCE_DIR=$(ECO2_DIR)/equivalence/placed_edit
+
+eco2-scan-placed:
+	$(eco2_layout_make) check-scan SCAN_NETLIST=$(ECO2_PLACED)/1_edit.v SCAN_CHAINS=$(ECO2_PLACED)/scan_chains.txt
+
+# CENSUS
+# The spares of the ECO's layout: those in its list held to the rules of a
+# used spare, every other one as in 1.4.
+# $(call eco2_census,RESULTS FOLDER,LAYOUT FILE,LOG)
+define eco2_census
+	@echo "census: $(2) with $(1)/eco_spares.txt"
+	@env RESULTS_DIR=$(1) FLOW_GRADE=flow/grade900lp_eco2.tcl NUM_CORES=4 SPARE_LAYOUT=$(2) \
+		SPARE_USED=$(1)/eco_spares.txt $(LAYPNR) -exit scripts/check_spares.tcl > $(3) 2>&1; \
+	grep -E '^(ok|FAIL|info)  ' $(3); \
+	grep -q '^census: PASS$$' $(3) || { tail -n 5 $(3); echo "census failed on $(2), see $(3)" >&2; exit 1; }
+endef
+
+.PHONY: eco2-census
+eco2-census:
+	$(call eco2_census,$(ECO2_LAYOUT),$(ECO2_LAYOUT)/final.odb,$(ECO2_DIR)/census.log)
+
+eco2-census-placed:
+	$(call eco2_census,$(ECO2_PLACED),$(ECO2_PLACED)/1_edit.odb,$(ECO2_PLACED)/census.log)
+
+# OWN CHECKS
+# The meeting check of the grade, the SRAM clock edges on the patched RTL and
+# the ECO's netlist, the census, then the scan shift, four-state reset, SLVT
+# share and clock checks of release 1.0 on the ECO's layout.
+.PHONY: eco2-checks
+eco2-checks:
+	@status=0; mkdir -p $(ECO2_DIR)/checks; \
+	$(call check_step,eco2-check-meeting,$(ECO2_DIR)/check-meeting.log,\
+		$(MAKE) --no-print-directory eco2-check-meeting) \
+	$(call check_step,eco2-check-sram-clocks,$(ECO2_DIR)/checks/check-sram-clocks.log,\
+		$(MAKE) --no-print-directory eco2-check-sram-clocks) \
+	$(call check_step,eco2-census,$(ECO2_DIR)/checks/census.log,$(MAKE) --no-print-directory eco2-census) \
+	$(eco2_layout_make) checks || status=1; \
+	exit $$status
