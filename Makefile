@@ -17,21 +17,23 @@ include tools/eco1.mk
 include tools/grade900.mk
 include tools/grade900lp.mk
 include tools/grade900lp_spares.mk
+include tools/grade900lp_eco2.mk
 
 # SIGN-OFF
 # Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade,
-# its low-power grade and the spare-cell base from the committed files, then
-# runs the sign-off command on the five configurations, at most three side
-# by side, the project's own checks on the five layouts with the census of
-# the spares, the digest check of the released layouts and the drop-in
-# check of the three grades' LEFs. Every part always runs, and the target
-# fails if any does. Each sign-off run's output is kept in
+# its low-power grade, the spare-cell base and the restart ECO on it from the
+# committed files, then runs the sign-off command on the six configurations,
+# at most three side by side, the project's own checks on the six layouts
+# with the census of the spares, the digest check of the released layouts
+# and the drop-in check of the four grades' LEFs. Every part always runs,
+# and the target fails if any does. Each sign-off run's output is kept in
 # build/signoff/NAME.log.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
 SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
 SIGNOFF_900_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900
 SIGNOFF_900LP_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp
 SIGNOFF_SPARES_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_spares
+SIGNOFF_ECO2_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_eco2
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -41,15 +43,17 @@ signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS
 	tail -n 1 $(BUILD_DIR)/signoff/$(1).log; }
 
 .PHONY: signoff
-signoff: layout eco1-views grade900-views grade900lp-views spares-views
+signoff: layout eco1-views grade900-views grade900lp-views spares-views eco2-views eco2-synth
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(BUILD_DIR)/signoff/*.failed
 	{ $(call signoff_run,moberly_rmc,$(SIGNOFF_DIR)); $(call signoff_run,moberly_rmc_eco1,$(SIGNOFF_ECO1_DIR)); } & \
 	{ $(call signoff_run,moberly_rmc_900,$(SIGNOFF_900_DIR)); $(call signoff_run,moberly_rmc_900lp,$(SIGNOFF_900LP_DIR)); } & \
-	{ $(call signoff_run,moberly_rmc_900lp_spares,$(SIGNOFF_SPARES_DIR)); } & \
+	{ $(call signoff_run,moberly_rmc_900lp_spares,$(SIGNOFF_SPARES_DIR)); \
+	  $(call signoff_run,moberly_rmc_900lp_eco2,$(SIGNOFF_ECO2_DIR)); } & \
 	wait
 	status=0; \
-	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares; do \
+	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares \
+			moberly_rmc_900lp_eco2; do \
 		grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff/$$name.log || status=1; \
 		if [ -e $(BUILD_DIR)/signoff/$$name.failed ]; then status=1; fi; \
 	done; \
@@ -59,6 +63,7 @@ signoff: layout eco1-views grade900-views grade900lp-views spares-views
 	$(MAKE) grade900lp-checks || status=1; \
 	$(MAKE) spares-checks || status=1; \
 	$(MAKE) spares-census || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	$(MAKE) --no-print-directory check-digests || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	exit $$status
@@ -72,12 +77,12 @@ check-digests:
 	python3 scripts/check_digests.py runs/release_digests.txt
 
 # DROP-IN LEF
-# The three grades' abstracts against the committed 1.1 one: size, signal and
+# The four grades' abstracts against the committed 1.1 one: size, signal and
 # supply pins, pin shapes, layers and obstructions.
 .PHONY: check-lef
 check-lef:
 	status=0; \
-	for grade in grade900 grade900lp grade900lp_spares; do \
+	for grade in grade900 grade900lp grade900lp_spares grade900lp_eco2; do \
 		python3 scripts/compare_lef.py views/1.1/moberly_rmc.lef $(BUILD_DIR)/$$grade/views/moberly_rmc.lef || status=1; \
 	done; \
 	exit $$status
@@ -85,7 +90,7 @@ check-lef:
 # RELEASE
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
-# 1.0 to 1.4 are gathered and timed, and the whole sign-off runs with its
+# 1.0 to 1.5 are gathered and timed, and the whole sign-off runs with its
 # release bars beside the own checks.
 .PHONY: release
 release:
@@ -98,20 +103,23 @@ release:
 	$(MAKE) grade900-handoff
 	$(MAKE) grade900lp-handoff
 	$(MAKE) spares-handoff
+	$(MAKE) eco2-handoff
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # HAND-OFF SETS
 # One target for each release: 1.0 in build/handoff, 1.1 in
 # build/handoff-1.1, 1.2, the 900 MHz grade, in build/handoff-1.2 and 1.3,
-# its low-power grade, in build/handoff-1.3, and 1.4, the spare-cell base,
-# in build/handoff-1.4. Each is gathered, timed in fresh sessions and its
-# views compared with flat timing.
-.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+# its low-power grade, in build/handoff-1.3, 1.4, the spare-cell base, in
+# build/handoff-1.4, and 1.5, the restart ECO on it, in build/handoff-1.5.
+# Each is gathered, timed in fresh sessions and its views compared with flat
+# timing.
+.PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
 handoff-1.0: handoff-timing view-timing
 handoff-1.1: eco1-handoff
 handoff-1.2: grade900-handoff
 handoff-1.3: grade900lp-handoff
 handoff-1.4: spares-handoff
+handoff-1.5: eco2-handoff
 
 # HAND-OFF TIMING
 # A fresh timer session for each mode and corner reads the hand-off set and

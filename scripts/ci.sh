@@ -42,6 +42,13 @@ spares_function() {
     make spares-sources && signoff_only moberly_rmc_900lp_spares lock,design,bench build/signoff/ci_spares_function
 }
 
+# Release 1.5's function: the restart patch and the counters' tests on the
+# spare-cell base's sources, with coverage and mutants.
+eco2_function() {
+    make eco2-sources \
+        && signoff_only moberly_rmc_900lp_eco2 lock,design,bench,coverage,mutants build/signoff/ci_eco2_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -78,10 +85,21 @@ lane_grade() {
     step "${grade}_floorplan" make "$grade-check-floorplan"
 }
 
-# The spare-cell base adds the census of its spares on the placed layout.
+# The spare-cell base adds the census of its spares on the placed layout,
+# then the restart ECO's edit of that database: equivalence of the edited
+# netlist with the patched RTL, a shift through the chains and the census
+# with the used spares.
 lane_spares() {
     lane_grade spares moberly_rmc_900lp_spares grade900lp_spares
     step spares_census make spares-census-placed
+    step eco2_edit make eco2-edit-placed || return
+    step eco2_equivalence make eco2-equivalence-placed
+    step eco2_chains make eco2-scan-placed
+    step eco2_census make eco2-census-placed
+}
+
+lane_eco2() {
+    step eco2_function eco2_function
 }
 
 started=$SECONDS
@@ -91,13 +109,15 @@ lane_flow &
 lane_grade grade900 moberly_rmc_900 grade900 &
 lane_grade grade900lp moberly_rmc_900lp grade900lp &
 lane_spares &
+lane_eco2 &
 wait
 
 # RESULTS
 steps="function eco1_function flow equivalence early floorplan
        grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan
        grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan
-       spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census"
+       spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census
+       eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census"
 passed=0
 failed=0
 failures=()
