@@ -6,6 +6,7 @@ if {![info exists spare_cells]} {
 set layout_file [env_or_default SPARE_LAYOUT $results_dir/final.odb]
 set list_path [env_or_default SPARE_LIST $spare_list_file]
 set chain_path [env_or_default SCAN_CHAINS $scan_chain_file]
+set used_path [env_or_default SPARE_USED ""]
 
 read_layout $layout_file
 set db [ord::get_db]
@@ -210,6 +211,53 @@ check {[llength $moved] == 0} "listed spares keep their location and orientation
 check {[llength $loose] == 0} "listed spares FIXED ([llength $loose] not) [first $loose]"
 check {[llength $unlisted] == 0} "every spare in the layout listed [first $unlisted]"
 
+# USED SPARES
+# A metal-only ECO lists the spares and ties that it connected, one a line
+# after the header "instance cell island use". Without the list every spare
+# and tie is held to the base's rules.
+set used [dict create]
+if {$used_path ne ""} {
+    set used_faults {}
+    if {[file readable $used_path]} {
+        set used_file [open $used_path]
+        set used_header [regexp -all -inline {\S+} [gets $used_file]]
+        if {$used_header ne {instance cell island use}} {
+            lappend used_faults "header '$used_header'"
+        }
+        while {[gets $used_file line] >= 0} {
+            set fields [regexp -all -inline {\S+} $line]
+            if {[llength $fields] == 0} {
+                continue
+            }
+            lassign $fields name cell island use
+            if {[llength $fields] != 4} {
+                lappend used_faults "line '$line'"
+            } elseif {[dict exists $used $name]} {
+                lappend used_faults "$name twice"
+            } elseif {![dict exists $listed $name]} {
+                lappend used_faults "$name not in the spare list"
+            } elseif {[lrange [dict get $listed $name] 0 1] ne [list $cell $island]} {
+                lappend used_faults "$name listed as $cell $island, spare list [lrange [dict get $listed $name] 0 1]"
+            } elseif {![regexp {^[a-z][a-z0-9_]*$} $use]} {
+                lappend used_faults "$name use '$use'"
+            } else {
+                dict set used $name $use
+            }
+        }
+        close $used_file
+    } else {
+        lappend used_faults "cannot read $used_path"
+    }
+    set used_ties 0
+    foreach name [dict keys $used] {
+        if {[regexp {_([a-z]+)[0-9]+$} $name -> cell] && [dict exists $spare_ties $cell]} {
+            incr used_ties
+        }
+    }
+    check {[llength $used_faults] == 0} [format "used-spare list with %d spares and %d ties %s" \
+        [expr {[dict size $used] - $used_ties}] $used_ties [first $used_faults]]
+}
+
 # TIES AND OUTPUTS
 # Flop clock pins are left to the next section.
 proc drivers {net} {
@@ -249,6 +297,9 @@ foreach {tie master} $spare_ties {
 lassign [dict keys $tie_pins] low_tie
 dict for {name entry} $spare_insts {
     lassign $entry inst island cell
+    if {[dict exists $used $name]} {
+        continue
+    }
     set tie_source spare_${island}_${low_tie}0/[dict get $tie_pins $low_tie]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
@@ -270,8 +321,148 @@ dict for {name entry} $spare_insts {
         }
     }
 }
-check {[llength $untied] == 0} "spare inputs driven only by their own island's tie low: $tied_inputs inputs, [llength $untied] not [first $untied]"
-check {[llength $loaded] == 0} "no spare or tie high output loaded [first $loaded]"
+set scope [expr {$used_path eq "" ? "" : "unused "}]
+check {[llength $untied] == 0} "${scope}spare inputs driven only by their own island's tie low: $tied_inputs inputs, [llength $untied] not [first $untied]"
+check {[llength $loaded] == 0} "no ${scope}spare or tie high output loaded [first $loaded]"
+
+# USED SPARE CONNECTIONS
+# A used spare drives a load, and each of its inputs is on a logic net, on a
+# used spare or tie, or still on its own island's tie low. A used tie loads
+# used spares alone, and a tie low that is not listed loads only its own
+# island's spares.
+if {$used_path ne ""} {
+    proc owner {pin} {
+        set slash [string last / $pin]
+        if {$slash < 0} {
+            return ""
+        }
+        return [string range $pin 0 [expr {$slash - 1}]]
+    }
+
+    set odb_input [expr {[file extension $layout_file] eq ".odb"}]
+    set touch_faults {}
+    set output_faults {}
+    set input_faults {}
+    set tie_faults {}
+    set low_faults {}
+    set used_spares 0
+    set logic_inputs 0
+    set still_tied 0
+    set low_ties 0
+    dict for {name entry} $spare_insts {
+        lassign $entry inst island cell
+        set is_used [dict exists $used $name]
+        set sig_types [lmap iterm [$inst getITerms] {[$iterm getMTerm] getSigType}]
+        set kept [expr {!$is_used && "CLOCK" ni $sig_types}]
+        if {$odb_input && [$inst isDoNotTouch] != $kept} {
+            lappend touch_faults "$name [expr {[$inst isDoNotTouch] ? "set" : "clear"}]"
+        }
+
+        # Ties
+        if {[dict exists $tie_pins $cell]} {
+            if {!$is_used && $cell ne $low_tie} {
+                continue
+            }
+            if {!$is_used} {
+                incr low_ties
+            }
+            set pin $name/[dict get $tie_pins $cell]
+            set net [[$inst findITerm [dict get $tie_pins $cell]] getNet]
+            set foreign {}
+            set used_loads 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [[$iterm getInst] getName]
+                    set own [expr {[dict exists $spare_insts $load] && [lindex [dict get $spare_insts $load] 1] eq $island}]
+                    if {[dict exists $used $load]} {
+                        incr used_loads
+                        set allowed [expr {$is_used || $own}]
+                    } else {
+                        set allowed [expr {$cell eq $low_tie && $own}]
+                    }
+                    if {!$allowed} {
+                        lappend foreign $load/[[$iterm getMTerm] getName]
+                    }
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend foreign [$bterm getName]
+                }
+            }
+            set more [expr {[llength $foreign] > 1 ? " and [expr {[llength $foreign] - 1}] more" : ""}]
+            if {[llength $foreign] > 0} {
+                set fault "$pin loads [lindex $foreign 0]$more"
+                if {$is_used} {
+                    lappend tie_faults $fault
+                } else {
+                    lappend low_faults $fault
+                }
+            } elseif {$is_used && $used_loads == 0} {
+                lappend tie_faults "$pin loads no used spare"
+            }
+            continue
+        }
+
+        # Spares
+        if {!$is_used} {
+            continue
+        }
+        incr used_spares
+        set tie_source spare_${island}_${low_tie}0/[dict get $tie_pins $low_tie]
+        set driving 0
+        set open_outputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin $name/[[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net eq "NULL"} {
+                    lappend open_outputs "$pin open"
+                } elseif {[drivers $net] ne [list $pin]} {
+                    lappend output_faults "$pin on [$net getName] with [first [drivers $net]]"
+                } elseif {[loads $net] == 0} {
+                    lappend output_faults "$pin on [$net getName] without a load"
+                } else {
+                    incr driving
+                }
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend input_faults "$pin open"
+                continue
+            }
+            set sources [drivers $net]
+            set source_inst [owner [lindex $sources 0]]
+            if {[llength $sources] != 1} {
+                lappend input_faults "$pin on [$net getName] with [llength $sources] drivers"
+            } elseif {$sources eq [list $tie_source]} {
+                incr still_tied
+            } elseif {[dict exists $spare_insts $source_inst] && ![dict exists $used $source_inst]} {
+                lappend input_faults "$pin from [lindex $sources 0]"
+            } else {
+                incr logic_inputs
+            }
+        }
+        if {$driving == 0} {
+            lappend output_faults {*}$open_outputs
+        }
+    }
+
+    set touch_text [expr {$odb_input ? "[llength $touch_faults] differ [first $touch_faults]" : "unknown, a DEF keeps no dont_touch"}]
+    check {$odb_input && [llength $touch_faults] == 0} \
+        "dont_touch cleared on the used cells and the flops, kept on every other spare and tie: $touch_text"
+    check {[llength $output_faults] == 0} "used spare outputs drive a load: $used_spares spares,\
+ [llength $output_faults] outputs not [first $output_faults]"
+    check {[llength $input_faults] == 0} "used spare inputs on a logic net, a used spare or tie, or their own island's tie low:\
+ $logic_inputs connected, $still_tied still tied, [llength $input_faults] not [first $input_faults]"
+    check {[llength $tie_faults] == 0} "used ties load only used spares: $used_ties ties, [llength $tie_faults] not [first $tie_faults]"
+    check {[llength $low_faults] == 0} "unused tie lows load only their own island's spares: $low_ties ties,\
+ [llength $low_faults] not [first $low_faults]"
+}
 
 # CLOCKS
 # A spare flop's clock pin must reach its port through buffers, inverters and
