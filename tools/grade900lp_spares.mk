@@ -69,3 +69,75 @@ spares-census-broken:
 		fi; \
 	done; \
 	exit $$failed
+
+# The census with a used-spare list, on copies of the final database that a
+# script reconnects without routing: it must pass on a correct reconnection
+# and fail on each fault added to it with the line that names the fault.
+spares_used_runs := "reconnect|^census: PASS$$" \
+	"unlisted_output|^FAIL  no unused spare or tie high output loaded spare_3_2_nor0/Y " \
+	"listed_tied|^FAIL  used spare outputs drive a load: .* spare_3_2_nor0/Y open$$" \
+	"tie_high_to_logic|^FAIL  used ties load only used spares: .* spare_3_2_tiehi0/H loads [^ ]+$$" \
+	"foreign_tie|^FAIL  used spare inputs .* spare_3_2_aoi0/B from spare_3_1_tielo0/L$$" \
+	"dont_touch_kept|^FAIL  dont_touch cleared .*: 1 differ spare_3_2_nand0 set$$" \
+	"unknown_spare|^FAIL  used-spare list .* spare_3_2_nand9 not in the spare list$$"
+
+.PHONY: spares-census-used-broken
+spares-census-used-broken:
+	@mkdir -p $(SPARES_CENSUS_DIR)/used
+	@failed=0; \
+	for run in $(spares_used_runs); do \
+		fault=$${run%%|*}; expected=$${run#*|}; broken=$(SPARES_CENSUS_DIR)/used/$$fault.odb; \
+		list=$(SPARES_CENSUS_DIR)/used/$$fault.txt; log=$(SPARES_CENSUS_DIR)/used/$$fault.log; \
+		env $(spares_census_env) SPARE_LAYOUT=$(SPARES_LAYOUT)/final.odb SPARE_FAULT=$$fault \
+			SPARE_FAULT_OUTPUT=$$broken SPARE_FAULT_LIST=$$list $(LAYPNR) -exit scripts/spare_faults.tcl \
+			> $$log.fault 2>&1 || { echo "census: no layout for $$fault, see $$log.fault"; failed=1; continue; }; \
+		status=0; \
+		env $(spares_census_env) SPARE_LAYOUT=$$broken SPARE_USED=$$list $(LAYPNR) -exit scripts/check_spares.tcl \
+			> $$log 2>&1 || status=$$?; \
+		if ! grep -qE "$$expected" $$log; then \
+			echo "census on $$fault without '$$expected' (exit $$status, see $$log)"; failed=1; \
+		elif [ $$fault = reconnect ] && [ $$status -eq 0 ]; then \
+			echo "census passes the correct reconnection"; \
+		elif [ $$fault != reconnect ] && [ $$status -ne 0 ]; then \
+			echo "census fails on $$fault: $$(grep -E "$$expected" $$log)"; \
+		else \
+			echo "census on $$fault exits $$status (see $$log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# WHOLE-RUN POWER
+# Sign-off's power and IR checks of 1.4 over the whole workload run, as
+# grade900lp-power-whole-run does for 1.2 and 1.3, with the window taken out
+# of a copy of the grade's limits. The power_run rule writes into the
+# profile folder of this grade.
+SPARES_PROFILE_DIR := $(SPARES_DIR)/profile
+
+.PHONY: spares-power-whole-run
+spares-power-whole-run: POWER_PROFILE_DIR := $(SPARES_PROFILE_DIR)
+spares-power-whole-run:
+	@mkdir -p $(SPARES_PROFILE_DIR)
+	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp_spares.limits.toml \
+		> $(SPARES_PROFILE_DIR)/whole_run.limits.toml
+	! grep -qE '^(from|to)_ns = ' $(SPARES_PROFILE_DIR)/whole_run.limits.toml
+	$(call power_run,whole_run_1_4,$(SPARES_CONFIG),$(SPARES_PROFILE_DIR)/whole_run.limits.toml)
+
+# ISLAND PICTURE
+# The routed 1.4 layout with every listed spare cell highlighted, drawn in
+# the GUI without a window, since highlights need it. PICTURE_NETS may name
+# a file of nets, one a line, to draw in a second colour. The picture is
+# committed, so it is made only on request.
+SPARES_ISLANDS_PICTURE ?= doc/layout_1_4_islands.png
+SPARES_TRACE_DIR := $(BUILD_DIR)/spares_trace
+PICTURE_NETS ?=
+
+.PHONY: spares-picture-islands
+spares-picture-islands: $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/spare_cells.txt scripts/picture_islands.tcl \
+		flow/settings.tcl
+	@mkdir -p $(SPARES_TRACE_DIR)
+	env RESULTS_DIR=$(SPARES_LAYOUT) FLOW_GRADE=flow/grade900lp_spares.tcl PICTURE_DEF=$< \
+		PICTURE_FILE=$(SPARES_ISLANDS_PICTURE) PICTURE_WIDTH=700 PICTURE_NETS=$(PICTURE_NETS) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit scripts/picture_islands.tcl \
+		> $(SPARES_TRACE_DIR)/picture_islands.log 2>&1 \
+		|| { tail -n 3 $(SPARES_TRACE_DIR)/picture_islands.log; exit 1; }
+	@grep '^picture: ' $(SPARES_TRACE_DIR)/picture_islands.log
