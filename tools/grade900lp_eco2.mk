@@ -207,3 +207,17 @@ eco2-checks:
 	$(call check_step,eco2-census,$(ECO2_DIR)/checks/census.log,$(MAKE) --no-print-directory eco2-census) \
 	$(eco2_layout_make) checks || status=1; \
 	exit $$status
+
+# PICTURE
+# The ECO's nets (yellow) beside the spares that they use (magenta) on the
+# routed layout. The picture is committed, so it is made only on request.
+ECO2_PICTURE := doc/layout_1_5_eco.png
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/eco_spares.txt $(ECO2_LAYOUT)/eco_nets.txt \
+		scripts/picture_islands.tcl
+	env RESULTS_DIR=$(ECO2_LAYOUT) FLOW_GRADE=flow/grade900lp_eco2.tcl PICTURE_DEF=$(ECO2_LAYOUT)/final.def \
+		PICTURE_FILE=$(ECO2_PICTURE) PICTURE_WIDTH=700 PICTURE_CELLS=$(ECO2_LAYOUT)/eco_spares.txt \
+		PICTURE_NETS=$(ECO2_LAYOUT)/eco_nets.txt QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash \
+		-exit scripts/picture_islands.tcl > $(ECO2_LAYOUT)/logs/picture.log 2>&1 \
+		|| { tail -n 3 $(ECO2_LAYOUT)/logs/picture.log; exit 1; }
+	@grep '^picture: ' $(ECO2_LAYOUT)/logs/picture.log
