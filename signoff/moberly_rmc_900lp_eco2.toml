@@ -54,6 +54,18 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "metal-only ECO on release 1.4: a wafer held at 1.4's base layers and upper masks takes it, and the abstract is 1.4's"
 
+[[rebuilt]]
+committed = "views/1.5/moberly_rmc.lef"
+built = "build/grade900lp_eco2/views/moberly_rmc.lef"
+
+[[rebuilt]]
+committed = "views/1.5/moberly_rmc_ss.lib"
+built = "build/grade900lp_eco2/views/moberly_rmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.5/moberly_rmc_ff.lib"
+built = "build/grade900lp_eco2/views/moberly_rmc_ff.lib"
+
 [[goal]]
 figure = "cells_added"
 max = 0
