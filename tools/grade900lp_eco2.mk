@@ -221,3 +221,30 @@ eco2-picture: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/eco_spares.txt $(ECO2_LAYO
 		-exit scripts/picture_islands.tcl > $(ECO2_LAYOUT)/logs/picture.log 2>&1 \
 		|| { tail -n 3 $(ECO2_LAYOUT)/logs/picture.log; exit 1; }
 	@grep '^picture: ' $(ECO2_LAYOUT)/logs/picture.log
+
+# BROKEN INPUTS
+# The edit must stop when a net it would reroute has wiring above the ECO's
+# layers (here with M4 taken out of them), and the splice when a held net
+# differs from the base (one via dropped from the edited DEF).
+ECO2_BROKEN := $(ECO2_DIR)/broken
+.PHONY: eco2-checks-broken
+eco2-checks-broken:
+	@mkdir -p $(ECO2_BROKEN)/edit/logs $(ECO2_BROKEN)/edit/reports
+	@printf 'source flow/grade900lp_eco2.tcl\nset eco_metal_layers {M1 M2 M3}\n' > $(ECO2_BROKEN)/layers.tcl
+	@failed=0; \
+	if env $(eco2_env) RESULTS_DIR=$(ECO2_BROKEN)/edit FLOW_GRADE=$(ECO2_BROKEN)/layers.tcl $(LAYPNR) \
+			-exit flow/eco2_restart.tcl > $(ECO2_BROKEN)/edit/edit.log 2>&1; then \
+		echo "eco2: the edit passed with M4 held"; failed=1; \
+	elif line=$$(grep -E 'eco: (no (true|inverted) net of .* lies on M1, M2, M3 alone|.* has wiring on .*M4)' \
+			$(ECO2_BROKEN)/edit/edit.log); then \
+		echo "eco2: the edit stops with M4 held: $$line"; \
+	else echo "eco2: the edit failed without its layer message, see $(ECO2_BROKEN)/edit/edit.log"; failed=1; fi; \
+	awk 'BEGIN { done = 0 } /^NETS / { nets = 1 } nets && !done && / VIA[0-9]+ *;?$$/ && !/restart_/ \
+		{ sub(/ VIA[0-9]+/, ""); done = 1 } { print }' $(ECO2_LAYOUT)/1_edit.def > $(ECO2_BROKEN)/held.def; \
+	if python3 scripts/splice_def.py $(ECO2_BASE)/final.def $(ECO2_BROKEN)/held.def $(ECO2_LAYOUT)/2_route.def \
+			$(ECO2_LAYOUT)/eco_nets.txt $(ECO2_BROKEN)/spliced.def > $(ECO2_BROKEN)/splice.log 2>&1; then \
+		echo "eco2: the splice passed a changed held net"; failed=1; \
+	elif line=$$(grep -E 'held nets differ from the base' $(ECO2_BROKEN)/splice.log); then \
+		echo "eco2: the splice stops: $$line"; \
+	else echo "eco2: the splice failed without its message, see $(ECO2_BROKEN)/splice.log"; failed=1; fi; \
+	exit $$failed
