@@ -84,3 +84,20 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# FAULTS OF THE RESTART
+[[fault]]
+patch = "tests/faults/stall_restart_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_restart_bit0_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_restart_writes_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stall_restart_wrong_counter.patch"
+fails = "bench"
