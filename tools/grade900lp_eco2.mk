@@ -193,15 +193,33 @@ eco2-census:
 eco2-census-placed:
 	$(call eco2_census,$(ECO2_PLACED),$(ECO2_PLACED)/1_edit.odb,$(ECO2_PLACED)/census.log)
 
+# SATURATED COUNTERS
+# The edge run with the deposit module bound in, on the patched RTL only:
+# saturation takes 2^32 - 1 cycles, so the bench loads STALL_EGRESS near it
+# by name, which no netlist and no sign-off bench run can do.
+ECO2_SATURATED_LOG := $(ECO2_DIR)/checks/saturated/simulation.log
+eco2_saturated_bench = $(addprefix $(ECO2_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv)
+
+.PHONY: eco2-check-saturated
+eco2-check-saturated:
+	$(eco2_make) grade900-sources
+	$(call simulate,$(ECO2_SATURATED_LOG),BENCH PASS,--top moberly_rmc_tb $(ECO2_RTL) tb/models/*.sv \
+		$(eco2_saturated_bench) $(ECO2_DIR)/tb/stall_deposit.sv +test=stall_edges +stall_deposit +period_ns=1.111)
+	@grep '^saturated counter cases run on a deposit' $(ECO2_SATURATED_LOG) \
+		|| { echo "$@: the saturated cases did not run, see $(ECO2_SATURATED_LOG)" >&2; exit 1; }
+
 # OWN CHECKS
-# The meeting check of the grade, the SRAM clock edges on the patched RTL and
-# the ECO's netlist, the census, then the scan shift, four-state reset, SLVT
-# share and clock checks of release 1.0 on the ECO's layout.
+# The meeting check of the grade, the saturated counters on the patched RTL,
+# the SRAM clock edges on the patched RTL and the ECO's netlist, the census,
+# then the scan shift, four-state reset, SLVT share and clock checks of
+# release 1.0 on the ECO's layout.
 .PHONY: eco2-checks
 eco2-checks:
 	@status=0; mkdir -p $(ECO2_DIR)/checks; \
 	$(call check_step,eco2-check-meeting,$(ECO2_DIR)/check-meeting.log,\
 		$(MAKE) --no-print-directory eco2-check-meeting) \
+	$(call check_step,eco2-check-saturated,$(ECO2_DIR)/checks/check-saturated.log,\
+		$(MAKE) --no-print-directory eco2-check-saturated) \
 	$(call check_step,eco2-check-sram-clocks,$(ECO2_DIR)/checks/check-sram-clocks.log,\
 		$(MAKE) --no-print-directory eco2-check-sram-clocks) \
 	$(call check_step,eco2-census,$(ECO2_DIR)/checks/census.log,$(MAKE) --no-print-directory eco2-census) \
@@ -224,8 +242,9 @@ eco2-picture: $(ECO2_LAYOUT)/final.def $(ECO2_LAYOUT)/eco_spares.txt $(ECO2_LAYO
 
 # BROKEN INPUTS
 # The edit must stop when a net it would reroute has wiring above the ECO's
-# layers (here with M4 taken out of them), and the splice when a held net
-# differs from the base (one via dropped from the edited DEF).
+# layers (here with M4 taken out of them), the splice when a held net
+# differs from the base (one via dropped from the edited DEF), and the
+# saturated run when the deposit module is left out.
 ECO2_BROKEN := $(ECO2_DIR)/broken
 .PHONY: eco2-checks-broken
 eco2-checks-broken:
@@ -247,4 +266,11 @@ eco2-checks-broken:
 	elif line=$$(grep -E 'held nets differ from the base' $(ECO2_BROKEN)/splice.log); then \
 		echo "eco2: the splice stops: $$line"; \
 	else echo "eco2: the splice failed without its message, see $(ECO2_BROKEN)/splice.log"; failed=1; fi; \
+	if $(poppy_sim) --top moberly_rmc_tb $(ECO2_RTL) tb/models/*.sv $(eco2_saturated_bench) \
+			+test=stall_edges +stall_deposit +period_ns=1.111 > $(ECO2_BROKEN)/saturated.log 2>&1 \
+			&& grep -q '^BENCH PASS$$' $(ECO2_BROKEN)/saturated.log; then \
+		echo "eco2: the saturated cases passed without the deposit"; failed=1; \
+	elif line=$$(grep -m 1 'saturated counter read with the cause clear' $(ECO2_BROKEN)/saturated.log); then \
+		echo "eco2: the saturated cases fail without the deposit: $$line"; \
+	else echo "eco2: the saturated run failed without its message, see $(ECO2_BROKEN)/saturated.log"; failed=1; fi; \
 	exit $$failed
