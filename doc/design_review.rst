@@ -520,3 +520,98 @@ the review raised.
        reaches. The spare stage joins the supplies, then sets dont_touch.
      - ``make check-digests`` of 1.0 to 1.3; census after detailed
        placement; runs 27 and 29
+
+Metal-only ECO on the spare-cell base (release 1.5)
+---------------------------------------------------
+
+Release 1.5 makes the stall counters restart on a read or a write, as a
+metal-only ECO of release 1.4's routed layout with its spare cells. Its plan
+was reviewed by one reader who had the requirements, the plan and the notes
+of the sign-off tool, and who worked firmware samples, resets in the middle
+of a transfer, saturation, the scan chains, the restart path's stages, the
+spare count and the frozen check's semantics through it. The restart path's
+timing was estimated by stage count and left to the run (run 31: +164.7 ps
+at SS, same cycle). E1 to E9 are the cases that the review raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen layers were listed as M1 to M4 and V1 to V3, but the
+       frozen check compares what it names: the first spare input moved off
+       its tie adds M2 wire and V1 vias and fails, while a change on M5 to
+       M9 passes unseen.
+     - serious
+     - ``layers`` names the held layers, M5 to M9 and V4 to V9, with
+       ``base_layers`` kept.
+     - sign-off frozen check on the 1.5 layout (16 items, runs 31 and 32)
+   * - E2
+     - Each clear register's output also feeds the next flop's scan input
+       (SDFHx1 has QN only and every core flop is on a chain), so handing
+       that net to the restart gate breaks the chain in shift mode.
+     - serious
+     - Only the clear register's counter loads move to the restart gate's
+       net. The register keeps its place and its scan path.
+     - scan shift through the 17 chains on the ECO's netlist
+       (``eco2-checks``) and on the edited placed database in CI
+       (``eco2-scan-placed``)
+   * - E3
+     - A register port reset after a counter read is taken and before
+       ``cfg_ack`` is seen loses the count, which up to 1.4 could be read
+       again, so "none is lost" gives the wrong expected value.
+     - minor
+     - The interface's edge table states the loss, and the test expects it.
+     - ``+test=stall_edges``, resets at each cfg_clk cycle of a read
+   * - E4
+     - The label RC contradicts a write that restarts and a read that
+       leaves 1, so a bench written from the label fails a correct design.
+     - minor
+     - No access-type label; the edge table defines the access.
+     - ``+test=stall_edges`` and ``+test=stall_sums``, written from the
+       table
+   * - E5
+     - The loss per sample of 1.4's read and clearing write recomputes to
+       52 to 63 ns, 49 to 59 cycles at 1.111 ns, not 60 to 90.
+     - minor
+     - Figure corrected in the plan and the interface.
+     - none needed
+   * - E6
+     - Sign-off draws its mutants over the whole design, so few or none
+       land in the changed lines.
+     - minor
+     - Four fault entries for the patch: the restart one edge late, bit 0
+       cleared instead of loaded, the write term kept and the wrong counter
+       decoded.
+     - sign-off faults check (run 32)
+   * - E7
+     - Saturation takes 2^32 - 1 cycles (4.8 s of ``clk``), beyond any
+       bench run, and a write can no longer preload a value.
+     - minor
+     - The bench deposits a value near saturation into the counter by name,
+       on the RTL runs only, and says so in its log.
+     - ``+test=stall_edges``
+   * - E8
+     - Ties are dont_touch and not spares, so connecting a TIEHI stops with
+       ODB-0369 and the census fails its loaded output.
+     - minor
+     - dont_touch is cleared only on the used spares and ties, which are
+       listed. The ECO uses no tie in the end: a connected TIEHI counted
+       as an added cell in the frozen check's figures, so bit 0's next
+       state is formed without a constant.
+     - census with the used-spare list (``eco2-census``, CI); frozen check
+       (cells added 0)
+   * - E9
+     - Rerouting a tapped net whole under an M4 limit removes its 1.4
+       shapes on M5 to M7.
+     - minor
+     - The edit taps only nets whose 1.4 wiring is on M1 to M4, checks each
+       changed net by query and stops otherwise; every held net is spliced
+       back word for word.
+     - ``eco2-checks-broken``; frozen check (E1); GDS layer comparison
+       (M2, V1, V2, M3, V3, M4 differ)

@@ -515,3 +515,54 @@ SRAM (estimates on the SRAM's typical-only model):
 The spare flops' clock pins and the tree buffers that drive them cost most
 of the 0.33 mW. The IR drop's worst point moved to the register trunk
 buffer, which the tree placed beside the east SRAM column in this layout.
+
+Release 1.5: stall counters restart on a read
+---------------------------------------------
+
+Release 1.5 is a metal-only ECO of release 1.4: STALL_QUEUE, STALL_REFIT
+and STALL_EGRESS restart at the edge that takes a read or a write of them
+(interface specification, section Registers). It is made on 1.4's routed
+layout by reconnecting 19 of its spare cells and existing pins, and only
+M1 to M4 and V1 to V3 differ from 1.4, so a wafer held at 1.4's base layers
+can take it. ``make handoff-1.5`` builds its set into build/handoff-1.5, and
+``views/1.5`` holds its committed LEF and Liberty views. doc/layout_1_5_eco.png
+shows the ECO's nets beside the spares they use (``make eco2-picture``). The
+figures below are those of runs 31 and 32 and of the set.
+
+Nothing changes at the pins or in the abstract:
+
+- The die, the signal and supply pins, their order and shapes and the
+  obstructions are 1.4's, and so is every placed cell, fill included. The
+  LEF matches 1.1's pin for pin and shape for shape (``make check-lef``); it
+  lists the two supply pins ahead of the signal pins, where 1.4's lists them
+  last, because the ECO's layout is read back from a DEF.
+- The clock period, the port budgets, every latency, the reset lengths and
+  every register other than the three counters are 1.4's. The 17 scan
+  chains and ``moberly_rmc_scan_chains.txt`` are 1.4's.
+- In a fresh timer session the set reads +46.9 ps of setup at SS and
+  +7.4 ps of hold at FF in the functional mode, as 1.4 does.
+
+For firmware:
+
+- A read of a counter returns the count held before the edge that takes it,
+  and the counter restarts with the cause of that cycle. Successive reads
+  therefore add up to every cycle with the cause set, and a sample is one
+  read. A clearing write after each read, as up to 1.4, now loses the
+  cycles between the read and the write, since a write restarts the
+  counter too. Firmware that serves both 1.4 and 1.5 should read the
+  release's counters without writing them and keep the differences itself
+  for 1.4.
+- A register port reset between a counter read's take and its acknowledge
+  loses that read's count. The master cannot read it again.
+
+The set has three more files:
+
+- ``moberly_rmc_spares_used.txt``: the 19 spares of the ECO (instance, cell,
+  island and use). Seven in island 2_4 form take and the address decode,
+  four in each of islands 3_3, 2_3 and 2_2 the restart and bit 0 of the
+  queue, refit and egress counters. No tie is used.
+- ``moberly_rmc_spares_left.txt``: the 656 spares and ties that remain, in
+  the form of ``moberly_rmc_spare_cells.txt``, which lists all 675 as in 1.4.
+- ``moberly_rmc_masks.txt``: the base's and the ECO's GDS compared layer by
+  layer. M2, V1, V2, M3, V3 and M4 differ; every other layer, M1 included,
+  is 1.4's.

@@ -65,6 +65,28 @@ moberly_rmc_900lp,setup_slack_ns,0.041304
 moberly_rmc_900lp,synth_cells,35777
 moberly_rmc_900lp,timed_endpoints,49036
 moberly_rmc_900lp,wire_length_um,297781
+moberly_rmc_900lp_eco2,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_900lp_eco2,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_900lp_eco2,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_900lp_eco2,bench_cycles,68453
+moberly_rmc_900lp_eco2,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_900lp_eco2,bench_marker_to_last_scale_max,173
+moberly_rmc_900lp_eco2,bench_stall_egress_cycles,0
+moberly_rmc_900lp_eco2,bench_stall_queue_cycles,2
+moberly_rmc_900lp_eco2,bench_stall_refit_cycles,335
+moberly_rmc_900lp_eco2,cell_area_um2,7816.8
+moberly_rmc_900lp_eco2,core_area_um2,16191.5
+moberly_rmc_900lp_eco2,die_area_um2,17331.8
+moberly_rmc_900lp_eco2,excepted_endpoints,996
+moberly_rmc_900lp_eco2,exceptions,15
+moberly_rmc_900lp_eco2,hold_slack_ns,0.006796
+moberly_rmc_900lp_eco2,max_delays_ns,11.111
+moberly_rmc_900lp_eco2,period_ns,1.111
+moberly_rmc_900lp_eco2,power_mw,74.5929
+moberly_rmc_900lp_eco2,setup_slack_ns,0.054306
+moberly_rmc_900lp_eco2,synth_cells,35925
+moberly_rmc_900lp_eco2,timed_endpoints,49036
+moberly_rmc_900lp_eco2,wire_length_um,298891
 moberly_rmc_900lp_spares,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_900lp_spares,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_900lp_spares,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
