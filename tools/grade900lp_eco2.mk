@@ -274,3 +274,17 @@ eco2-checks-broken:
 		echo "eco2: the saturated cases fail without the deposit: $$line"; \
 	else echo "eco2: the saturated run failed without its message, see $(ECO2_BROKEN)/saturated.log"; failed=1; fi; \
 	exit $$failed
+
+# WHOLE-RUN POWER
+# Sign-off's power and IR checks of 1.5 over the whole workload run, with the
+# window taken out of a copy of its limits.
+ECO2_PROFILE_DIR := $(ECO2_DIR)/profile
+
+.PHONY: eco2-power-whole-run
+eco2-power-whole-run: POWER_PROFILE_DIR := $(ECO2_PROFILE_DIR)
+eco2-power-whole-run:
+	@mkdir -p $(ECO2_PROFILE_DIR)
+	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp_eco2.limits.toml \
+		> $(ECO2_PROFILE_DIR)/whole_run.limits.toml
+	! grep -qE '^(from|to)_ns = ' $(ECO2_PROFILE_DIR)/whole_run.limits.toml
+	$(call power_run,whole_run_1_5,$(ECO2_CONFIG),$(ECO2_PROFILE_DIR)/whole_run.limits.toml)
