@@ -567,14 +567,15 @@ at SS, same cycle). E1 to E9 are the cases that the review raised.
        again, so "none is lost" gives the wrong expected value.
      - minor
      - The interface's edge table states the loss, and the test expects it.
-     - ``+test=stall_edges``, resets at each cfg_clk cycle of a read
+     - the stall_edges cases of the registers run: a reset at each
+       cfg_clk cycle of a read
    * - E4
      - The label RC contradicts a write that restarts and a read that
        leaves 1, so a bench written from the label fails a correct design.
      - minor
      - No access-type label; the edge table defines the access.
-     - ``+test=stall_edges`` and ``+test=stall_sums``, written from the
-       table
+     - the stall_edges and stall_sums cases of the registers run, written
+       from the table
    * - E5
      - The loss per sample of 1.4's read and clearing write recomputes to
        52 to 63 ns, 49 to 59 cycles at 1.111 ns, not 60 to 90.
@@ -595,7 +596,7 @@ at SS, same cycle). E1 to E9 are the cases that the review raised.
      - minor
      - The bench deposits a value near saturation into the counter by name,
        on the RTL runs only, and says so in its log.
-     - ``+test=stall_edges``
+     - ``make eco2-check-saturated`` (stall_edges with the deposit)
    * - E8
      - Ties are dont_touch and not spares, so connecting a TIEHI stops with
        ODB-0369 and the census fails its loaded output.

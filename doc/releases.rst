@@ -17,6 +17,10 @@ the project's checks.
      - Commit
      - Release run
      - Change
+   * - 1.5
+     - not released
+     - none
+     - stall counters restart on a read, a metal-only ECO of 1.4
    * - 1.4
      - 6c87f55
      - 29
@@ -37,6 +41,85 @@ the project's checks.
      - e905a7a
      - 15
      - first release, 800 MHz
+
+Release 1.5: stall counters restart on a read
+---------------------------------------------
+
+Up to 1.4 a firmware sample of a stall counter is a read followed by a
+clearing write, and every cycle with the cause set between the two
+transfers is lost, 49 to 59 ``clk`` cycles a sample at 1.111 ns. In 1.5 a
+read or a write of STALL_QUEUE, STALL_REFIT or STALL_EGRESS restarts that
+counter at the edge that takes it, with the cause of that cycle in bit 0,
+so successive reads add up exactly (interface specification, section
+Registers). 1.5 is made on 1.4's routed layout by changing metal and vias
+only, and its limits, window and goals are 1.4's:
+
+- eco/stall_restart.patch decodes the restart in the core domain from
+  ``take`` and the held address, without the write term, and loads the
+  cause into bit 0 in the same cycle, in place of the registered clear.
+  Synthesis of the patched RTL is the reference for equivalence.
+- flow/eco2_restart.tcl edits 1.4's final database. It finds the registers
+  by name, takes each signal from the nearest net of its register's tree
+  whose 1.4 wiring is on M1 to M4, and builds take, the decode, the restart
+  and bit 0's new next state from 19 spares in four islands. Only the clear
+  registers' counter loads move, so the registers keep their scan paths.
+  flow/eco_route.tcl routes the 40 changed nets on M2 to M4 in a scratch
+  session from the DEF with every other net held as special wires, and
+  scripts/splice_def.py splices them into the edited DEF, holding every
+  other net to 1.4's word for word.
+- signoff/moberly_rmc_900lp_eco2.toml freezes 1.4's base layers, ports,
+  pins, pin order, outline and M5 to M9 and V4 to V9, with goals of no
+  cell added, removed, resized or moved.
+- The bench patch adds the counters' tests to the registers run, and four
+  fault entries of the patch each fail it. The census checks the used
+  spares by their list and every other one as in 1.4, and the GDS layer
+  comparison lists the masks that differ.
+
+Run 31 is the ECO and run 32 its whole sign-off with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+     - Runs
+   * - Setup at SS, worst mode
+     - +54.3 ps
+     - +54.3 ps
+     - 28; 32
+   * - Restart path at SS, same cycle
+     - n/a
+     - +164.7 ps
+     - 31
+   * - Hold at FF and SS
+     - +6.8, +24.3 ps
+     - +6.8, +24.3 ps
+     - 28; 32
+   * - Power at TT, traffic window (estimate)
+     - 74.59 mW
+     - 74.59 mW
+     - 28; 32
+   * - Power at TT, whole workload run (estimate)
+     - 56.64 mW
+     - 56.64 mW
+     - 30; 32
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.60%, 1.53%
+     - 1.60%, 1.53%
+     - 28; 32
+   * - Cells added, removed, resized, moved
+     - n/a
+     - 0, 0, 0, 0
+     - 32
+   * - Masks that differ from 1.4
+     - n/a
+     - M2, V1, V2, M3, V3, M4
+     - 31
+
+The 1.5 targets are in build/grade900lp_eco2 (``make eco2-layout``, which
+rebuilds 1.4 first, ``eco2-checks``, ``eco2-handoff``, ``eco2-picture``).
+``make handoff-1.5`` builds the set.
 
 Release 1.4: the spare-cell base
 --------------------------------
@@ -725,8 +808,13 @@ was checked:
 - In 1.4 the static IR drop is 1.60% on VDD and 1.53% on VSS (run 28), against
   0.87% in 1.3, with its worst point at the register trunk buffer. The tree
   builder placed the root and trunk buffers at (53.3, 100.2) beside the
-  east SRAM column, where 1.3 has them at (29.4, 79.1). The drop was not
-  traced further.
+  east SRAM column, where 1.3 has them at (29.4, 79.1). Run 30 traced it:
+  the trunk buffer stands at a row end beside the pin channel of the east
+  SRAM column, where the core's M5 strap pair is cut over every SRAM, so
+  its rails are fed from 4.8 um to the east only and drop 11.18 mV there,
+  against 2.43 mV at 1.3's place. The grid is 1.3's. The tree builder, not
+  a rule, chose the place; run 30 gives a rule from the clock pin and the
+  sink centroid for a later base. 1.5 keeps 1.4's tree and drop.
 - In 1.4 hold at FF is +6.8 ps (run 28), on a scan link from an ungated
   register to one behind a register clock gate; 1.3 has +7.1 ps.
 - The census of 1.4 does not check that the island named in the spare list
@@ -734,3 +822,17 @@ was checked:
   island; the names and tie nets come from one stage. The equivalence proof
   pairs no register one to one, so the spare flops, which have no fanout,
   need no entry and are not compared.
+- In 1.5 the bench runs twelve runs at most, so the counters' tests run in
+  the registers run. Only the egress cause shows at the pins, so the queue
+  and refit counters get exact values only while idle, after resets and in
+  the sums of the differential run. The saturated-counter cases deposit a
+  value by name and run only on the RTL in ``make eco2-check-saturated``;
+  sign-off's bench and gate-level runs skip them and say so.
+- In 1.5 the clear registers of 1.4, their decode and the buffers that fed
+  the counters stay as unread logic, and the frozen check counted a tie
+  whose open output an ECO connects as an added cell, so the ECO uses no
+  tie. The 1.5 LEF matches 1.1's by content (``make check-lef``) but lists
+  the supply pins first, since the ECO's layout is read back from a DEF.
+- The 1.5 ECO's address bits 3 and 0 are tapped beside their flops at the
+  south edge, where their nets lie on M1 to M4 alone, and run 57 um north on
+  new M3 and M4 wire. The restart path keeps 164.7 ps at SS (run 31).

@@ -104,5 +104,24 @@ sees the edit stop with M4 taken out of its layers, the splice stop on a
 held net with one via dropped, and the saturated run fail without the
 deposit.
 
-Not checked here: the hand-off and whole sign-off are run 32; the ECO's
-picture is a whole-die view and does not resolve single shapes.
+Hand-off
+--------
+
+``make handoff-1.5`` gathered the set into build/handoff-1.5 from this
+layout, with the spares used and left and the changed masks, and timed it
+in fresh sessions::
+
+    mode   corner   setup ps    hold ps unconstrained
+    func   ss         46.927     23.608             3
+    func   ff        281.676      7.395             3
+    shift  ss       9053.793     27.146         15215
+    shift  ff       9482.403      8.673         15215
+
+These are 1.4's hand-off figures of run 29. No Liberty view is optimistic
+beyond its port's flat margin. The LEF matches 1.1's in size, pins, pin
+shapes, layers and obstructions (``make check-lef``), but not byte for byte
+as 1.4's did: the layout read back from the DEF lists the two supply pins
+first. The Liberty views differ from 1.4's by at most 0.01 ps.
+
+Not checked here: the whole sign-off is run 32. The ECO's picture is a
+whole-die view and does not resolve single shapes.
