@@ -12,8 +12,9 @@ layout of release 1.0, with the patched RTL's resynthesized netlist as the
 reference for equivalence. Runs 19 on are the 900 MHz grade: its layouts use
 the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
 that period. Runs 23 on are the low-power grade, the same with the SRAM
-clock gating patch, and runs 27 on its spare-cell base, which adds 675
-spare cells. The WNS of runs 24 and 27 is the flow's, after the ECO stage.
+clock gating patch, runs 27 on its spare-cell base, which adds 675
+spare cells, and runs 31 on the restart ECO on that base, which reconnects
+19 of them and adds no cell. The WNS of runs 24 and 27 is the flow's, after the ECO stage.
 The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
@@ -327,3 +328,36 @@ incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 45,691
+   * - 30 trace of 1.4
+     - 50dedfd
+     - analysis of the 1.3 and 1.4 final layouts: IR drop at the trunk
+       buffer, clock root places, 1.4's whole-run power (56.64 mW), island
+       picture
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 42,890
+   * - 31 restart ECO
+     - b1e4f95
+     - metal-only ECO on 1.4's final database: 19 spares, 40 nets routed on
+       M2 to M4, read back; own checks and hand-off
+     - +45.1 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0
+     - 16,191.5
+     - 42,890
+   * - 32 sign-off 1.5
+     - 9ca69a2
+     - whole sign-off with --record, SIGNOFF PASS
+     - +54.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 16,191.5
+     - 42,890
