@@ -14,8 +14,8 @@ the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
 that period. Runs 23 on are the low-power grade, the same with the SRAM
 clock gating patch, runs 27 on its spare-cell base, which adds 675
 spare cells, and runs 31 on the restart ECO on that base, which reconnects
-19 of them and adds no cell. The WNS of runs 24 and 27 is the flow's, after the ECO stage.
-The overflow of the grade's runs is the global router's after its
+19 of them and adds no cell. The WNS of runs 24, 27 and 31 is the flow's,
+after the ECO stage. The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
 .. list-table::
