@@ -122,8 +122,8 @@ lanes side by side:
 - the sign-off command's lock, design, bench, coverage and mutant checks on
   the patched 1.5 design
 
-On a clean clone with an empty HOME, `.ci/run` passed its 22 steps in
-7 minutes 4 seconds at commit 9be3942 (15 cores).
+On a clean clone with an empty HOME, `.ci/run` passed its 27 steps in
+6 minutes 25 seconds at commit 5860240 (15 cores).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
 OpenSTA, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
