@@ -18,8 +18,8 @@ the project's checks.
      - Release run
      - Change
    * - 1.5
-     - not released
-     - none
+     - 5860240
+     - 33
      - stall counters restart on a read, a metal-only ECO of 1.4
    * - 1.4
      - 6c87f55
@@ -116,6 +116,13 @@ Run 31 is the ECO and run 32 its whole sign-off with ``--record``.
      - n/a
      - M2, V1, V2, M3, V3, M4
      - 31
+
+Run 33 built the release from a fresh clone of 5860240 in 101 minutes: the
+six layouts and hand-off sets, SIGNOFF PASS for all six configurations with
+``--release``, the own checks of the six layouts, the digests of 1.0 to 1.4
+(20 of 20) and the four LEFs against 1.1's. The 1.5 layout has the digests
+of runs 31 and 32, now in runs/release_digests.txt. The commits after
+5860240 add the record of run 33, 1.5's digests and these notes.
 
 The 1.5 targets are in build/grade900lp_eco2 (``make eco2-layout``, which
 rebuilds 1.4 first, ``eco2-checks``, ``eco2-handoff``, ``eco2-picture``).

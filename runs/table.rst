@@ -361,3 +361,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 42,890
+   * - 33 release 1.5
+     - 5860240
+     - make release: six layouts rebuilt, whole sign-off of 1.0 to 1.5 with
+       --release, SIGNOFF PASS for all six
+     - +54.3
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 16,191.5
+     - 42,890

@@ -59,8 +59,8 @@ commit of that run.
 | Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | 42,890 (run 28, 25ac64f) | 42,890 (run 32, 9ca69a2) |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | 99.7%, 99.7% (run 28, 25ac64f) | 99.7%, 99.7% (run 32, 9ca69a2) |
 | Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | 90%, 100% (run 28, 25ac64f) | 90%, 100% (run 32, 9ca69a2) |
-| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 31, b1e4f95) |
-| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 31, b1e4f95) |
+| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 33, 5860240) |
+| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 33, 5860240) |
 
 The traffic window runs from 1,000 to 23,000 ns of the workload run, and
 the IR analysis adds 4 mW for each SRAM up to 1.1 and 4.5 mW from 1.2.
@@ -71,14 +71,13 @@ rebuilt these layouts and held every recorded figure to within 2%.
 
 ## Status
 
-Releases 1.0 to 1.4 are signed off and released. Run 29, the release of
-commit 6c87f55, gave SIGNOFF PASS on the five configurations with
-`--release`, and the project's checks passed on the five layouts.
-
-Release 1.5 is signed off but not yet released: run 32, the whole sign-off
-of its configuration with `--record` at commit 9ca69a2, gave SIGNOFF PASS
-(31 passed), and its own checks passed on the ECO layout of run 31.
-signoff/pending is empty, and no check fails.
+Releases 1.0 to 1.5 are signed off and released. Run 33, the release of
+commit 5860240, gave SIGNOFF PASS on the six configurations with
+`--release`, and the project's checks passed on the six layouts, with the
+census of the 1.4 spares and of the spares that 1.5 uses, the digest check
+of 1.0 to 1.4 and the LEF check of the four grades. signoff/pending is
+empty, and no check fails. The commits after 5860240 add the record of run
+33, 1.5's digests and these notes, and change no result.
 
 | Release | Commit | Release run | Figures from |
 |---|---|---|---|
@@ -87,7 +86,7 @@ signoff/pending is empty, and no check fails.
 | 1.2 | 313fbe2 | 22 | run 21, 5ac2f83 |
 | 1.3 | e5d1302 | 26 | run 25, 8060817 |
 | 1.4 | 6c87f55 | 29 | runs 27 and 28, f2671a1 and 25ac64f |
-| 1.5 | not released | none | runs 31 and 32, b1e4f95 and 9ca69a2 |
+| 1.5 | 5860240 | 33 | runs 31 and 32, b1e4f95 and 9ca69a2 |
 
 Closed for each release: specification, reference model, RTL with four
 lanes, testbench, constraints for both modes, synthesis, floorplan, power
@@ -99,8 +98,8 @@ Closed for 1.5: the counter restart in the interface and specification,
 the patch and its tests and faults, the metal-only ECO with the census of
 its used spares, the comparison of its masks with 1.4's and its hand-off.
 
-Open: the release of 1.5. The known limits of what was checked are listed
-in the release notes.
+Nothing is open. The known limits of what was checked are listed in the
+release notes.
 
 ## Building and testing
 
