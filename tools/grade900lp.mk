@@ -36,13 +36,19 @@ define power_run
 	signoff run $(POWER_PROFILE_DIR)/$(1).toml --only power,ir -j 4 --out $(POWER_PROFILE_DIR)/$(1)
 endef
 
+# $(call whole_run_power,NAME,CONFIGURATION,LIMITS)
+# The window taken out of a copy of LIMITS, then power_run on that copy.
+define whole_run_power
+	@mkdir -p $(POWER_PROFILE_DIR)
+	sed '/^from_ns = /d; /^to_ns = /d' $(3) > $(POWER_PROFILE_DIR)/whole_run.limits.toml
+	! grep -qE '^(from|to)_ns = ' $(POWER_PROFILE_DIR)/whole_run.limits.toml
+	$(call power_run,$(1),$(2),$(POWER_PROFILE_DIR)/whole_run.limits.toml)
+endef
+
 .PHONY: grade900lp-power-profile grade900lp-power-whole-run
 grade900lp-power-profile:
 	$(call power_run,window_1_2,signoff/moberly_rmc_900.toml,signoff/moberly_rmc_900lp.limits.toml)
 
 grade900lp-power-whole-run:
-	@mkdir -p $(POWER_PROFILE_DIR)
-	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp.limits.toml > $(POWER_PROFILE_DIR)/whole_run.limits.toml
-	! grep -qE '^(from|to)_ns = ' $(POWER_PROFILE_DIR)/whole_run.limits.toml
-	$(call power_run,whole_run_1_2,signoff/moberly_rmc_900.toml,$(POWER_PROFILE_DIR)/whole_run.limits.toml)
+	$(call whole_run_power,whole_run_1_2,signoff/moberly_rmc_900.toml,signoff/moberly_rmc_900lp.limits.toml)
 	$(call power_run,whole_run_1_3,signoff/moberly_rmc_900lp.toml,$(POWER_PROFILE_DIR)/whole_run.limits.toml)

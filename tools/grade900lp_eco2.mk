@@ -283,8 +283,4 @@ ECO2_PROFILE_DIR := $(ECO2_DIR)/profile
 .PHONY: eco2-power-whole-run
 eco2-power-whole-run: POWER_PROFILE_DIR := $(ECO2_PROFILE_DIR)
 eco2-power-whole-run:
-	@mkdir -p $(ECO2_PROFILE_DIR)
-	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp_eco2.limits.toml \
-		> $(ECO2_PROFILE_DIR)/whole_run.limits.toml
-	! grep -qE '^(from|to)_ns = ' $(ECO2_PROFILE_DIR)/whole_run.limits.toml
-	$(call power_run,whole_run_1_5,$(ECO2_CONFIG),$(ECO2_PROFILE_DIR)/whole_run.limits.toml)
+	$(call whole_run_power,whole_run_1_5,$(ECO2_CONFIG),signoff/moberly_rmc_900lp_eco2.limits.toml)

@@ -116,11 +116,7 @@ SPARES_PROFILE_DIR := $(SPARES_DIR)/profile
 .PHONY: spares-power-whole-run
 spares-power-whole-run: POWER_PROFILE_DIR := $(SPARES_PROFILE_DIR)
 spares-power-whole-run:
-	@mkdir -p $(SPARES_PROFILE_DIR)
-	sed '/^from_ns = /d; /^to_ns = /d' signoff/moberly_rmc_900lp_spares.limits.toml \
-		> $(SPARES_PROFILE_DIR)/whole_run.limits.toml
-	! grep -qE '^(from|to)_ns = ' $(SPARES_PROFILE_DIR)/whole_run.limits.toml
-	$(call power_run,whole_run_1_4,$(SPARES_CONFIG),$(SPARES_PROFILE_DIR)/whole_run.limits.toml)
+	$(call whole_run_power,whole_run_1_4,$(SPARES_CONFIG),signoff/moberly_rmc_900lp_spares.limits.toml)
 
 # ISLAND PICTURE
 # The routed 1.4 layout with every listed spare cell highlighted, drawn in
