@@ -23,6 +23,25 @@ set pin_sides {
     scan_ south
 }
 
+# The compact derivative (release 2.0) has an outline of its own and is held
+# to these targets only when FLOORPLAN_TARGETS=compact. Every 1.x layout
+# keeps the full-size targets above.
+set compact_utilization 0.58              ;# starting figure of the 2.0 synthesis
+set compact_die {101.52 153.36}
+set compact_die_area 15598.0              ;# um2, most
+set compact_stack_pitch 36.72             ;# lane pairs stacked from the south
+
+set target_set [env_or_default FLOORPLAN_TARGETS full]
+if {$target_set ni {full compact}} {
+    puts "FAIL  floorplan targets $target_set, expected full or compact"
+    exit 1
+}
+set compact [expr {$target_set eq "compact"}]
+if {$compact} {
+    set target_utilization $compact_utilization
+}
+set pin_reference [env_or_default PIN_ORDER_REFERENCE ""]
+
 read_layout $def_file
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -54,7 +73,18 @@ proc layer_number {name} {
 }
 
 # FLOW SETTINGS
-check {$core_utilization == $target_utilization} "flow utilization setting $core_utilization"
+# The compact core comes from the grade's core_size, so the utilization
+# setting is not read by its floorplan.
+if {!$compact} {
+    check {$core_utilization == $target_utilization} "flow utilization setting $core_utilization"
+} else {
+    set stack_setting none
+    if {[info exists sram_stack_pitch] && $sram_stack_pitch ne ""} {
+        set stack_setting $sram_stack_pitch
+    }
+    check {[string is double -strict $stack_setting] && $stack_setting == $compact_stack_pitch} \
+        "flow SRAM stack pitch setting $stack_setting"
+}
 check {$core_aspect_ratio == $target_aspect_ratio} "flow aspect ratio setting $core_aspect_ratio"
 set signal_top [lindex [split $signal_layers -] 1]
 set clock_top [lindex [split $clock_layers -] 1]
@@ -71,14 +101,56 @@ set core_y1 [microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set aspect_ratio [expr {$core_height / $core_width}]
-check {abs($aspect_ratio - $target_aspect_ratio) <= $aspect_ratio_band} \
-    [format "core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect_ratio]
+if {!$compact} {
+    check {abs($aspect_ratio - $target_aspect_ratio) <= $aspect_ratio_band} \
+        [format "core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect_ratio]
+}
 
 # A grade with a fixed core is held to it exactly, whatever its netlist's area.
 if {[info exists core_size]} {
     lassign $core_size fixed_width fixed_height
     check {abs($core_width - $fixed_width) < 0.0005 && abs($core_height - $fixed_height) < 0.0005} \
         [format "core equals the fixed %.3f x %.3f um of the grade" $fixed_width $fixed_height]
+} elseif {$compact} {
+    check 0 "core fixed by the grade's core_size setting"
+}
+
+# The compact die is held to its own size, area and aspect, and its core to
+# the outline steps and to a margin per axis.
+if {$compact} {
+    set die [$block getDieArea]
+    set die_x0 [microns [$die xMin]]
+    set die_y0 [microns [$die yMin]]
+    set die_x1 [microns [$die xMax]]
+    set die_y1 [microns [$die yMax]]
+    set die_width [expr {$die_x1 - $die_x0}]
+    set die_height [expr {$die_y1 - $die_y0}]
+    lassign $compact_die target_die_width target_die_height
+    check {abs($die_width - $target_die_width) < 0.0005 && abs($die_height - $target_die_height) < 0.0005} \
+        [format "die %.3f x %.3f um, target %.3f x %.3f um" $die_width $die_height $target_die_width $target_die_height]
+    set die_area [expr {$die_width * $die_height}]
+    check {$die_area <= $compact_die_area} [format "die area %.1f um2, at most %.1f um2" $die_area $compact_die_area]
+    set die_aspect_ratio [expr {$die_height / $die_width}]
+    check {abs($die_aspect_ratio - $target_aspect_ratio) <= $aspect_ratio_band} \
+        [format "die height over width %.3f, core %.3f x %.3f um" $die_aspect_ratio $core_width $core_height]
+
+    set step_x [expr {round($outline_step_x * $dbu)}]
+    set step_y [expr {round($outline_step_y * $dbu)}]
+    check {[$core dx] % $step_x == 0 && [$core dy] % $step_y == 0} \
+        [format "core on the %.3f um steps in x and %.3f um steps in y" $outline_step_x $outline_step_y]
+
+    set margin_x [expr {[info exists core_margin_x] ? $core_margin_x : $core_margin}]
+    set margin_y [expr {[info exists core_margin_y] ? $core_margin_y : $core_margin}]
+    set margins [list [expr {$core_x0 - $die_x0}] [expr {$die_x1 - $core_x1}] \
+        [expr {$core_y0 - $die_y0}] [expr {$die_y1 - $core_y1}]]
+    set margin_faults 0
+    foreach margin $margins target [list $margin_x $margin_x $margin_y $margin_y] {
+        if {abs($margin - $target) >= 0.0005} {
+            incr margin_faults
+        }
+    }
+    check {$margin_faults == 0} [format "core margins %.3f and %.3f um west and east, %.3f and %.3f um south and north, target %.3f and %.3f um" \
+        {*}$margins $margin_x $margin_y]
 }
 
 # The outline was sized from the synthesized netlist, before taps, scan
@@ -168,6 +240,18 @@ dict for {lane rams} $lane_rams {
         set position [expr {([microns $joint] - $core_x0) / $core_width}]
         check {abs($position - $spine_position) <= $spine_band} \
             [format "lane %d spine at %.3f of the width" $lane $position]
+
+        # Compact spine stacked from the south
+        if {$compact && [string is double -strict $stack_setting]} {
+            set west_bottom [expr {[microns [[$west_ram getBBox] yMin]] - $core_y0}]
+            set east_bottom [expr {[microns [[$east_ram getBBox] yMin]] - $core_y0}]
+            set level [expr {$lane_count - 1 - $lane}]
+            set stack_y [expr {$core_y0 + $sram_stack_bottom + $level * $compact_stack_pitch}]
+            set stack_bottom [expr {round($stack_y / $macro_grid_y) * $macro_grid_y - $core_y0}]
+            check {abs($west_bottom - $stack_bottom) < 0.0005 && abs($east_bottom - $stack_bottom) < 0.0005} \
+                [format "lane %d SRAMs at %.3f and %.3f um over the core edge, %.3f in the stack at %.2f um from the south" \
+                    $lane $west_bottom $east_bottom $stack_bottom $compact_stack_pitch]
+        }
     }
 }
 check {[llength [lsort -unique $west_columns]] == 1 && [llength [lsort -unique $east_columns]] == 1} \
@@ -208,7 +292,25 @@ foreach blockage [$block getBlockages] {
         incr channels
     }
 }
-check {$channels >= $lane_count - 1} "$channels soft blockages in the spine channels"
+if {!$compact} {
+    check {$channels >= $lane_count - 1} "$channels soft blockages in the spine channels"
+} else {
+    # The placement blocks only the gaps of the stack wider than one outline
+    # step, so the blockages are counted against those gaps.
+    set halo_y [expr {round($macro_halo_y * $dbu)}]
+    set edges [list [$core yMin] [$core yMax]]
+    foreach macro [join [dict values $lane_rams]] {
+        lappend edges [expr {[[$macro getBBox] yMin] - $halo_y}] [expr {[[$macro getBBox] yMax] + $halo_y}]
+    }
+    set wide_gaps 0
+    foreach {gap_bottom gap_top} [lsort -integer -unique $edges] {
+        if {$gap_top - $gap_bottom > round($outline_step_y * $dbu)} {
+            incr wide_gaps
+        }
+    }
+    check {$channels == $wide_gaps} \
+        [format "%d soft blockages in the spine channels, %d gaps wider than %.2f um" $channels $wide_gaps $outline_step_y]
+}
 
 set tap_columns [dict create]
 foreach inst [$block getInsts] {
@@ -292,6 +394,275 @@ foreach bterm [$block getBTerms] {
 check {[llength $wrong_side] == 0} "pin sides by prefix [lrange $wrong_side 0 9]"
 check {[llength $wrong_band] == 0} "bin slot pins at their lane bands [lrange $wrong_band 0 9]"
 check {[llength $high_pins] == 0} "signal pins up to $top_signal_layer, supply pins on $top_supply_layer [lrange [lsort -unique $high_pins] 0 9]"
+
+# PIN ORDER
+# The pins along each edge, in the order of their centres along it, are
+# compared with a reference layout (DEF) or abstract (LEF). The compact
+# derivative has no frozen pin table, so it must name a reference.
+proc edge_of {box die} {
+    lassign $box x0 y0 x1 y1
+    lassign $die die_x0 die_y0 die_x1 die_y1
+    if {$x0 == $die_x0} {
+        return [list west [expr {$y0 + $y1}]]
+    } elseif {$x1 == $die_x1} {
+        return [list east [expr {$y0 + $y1}]]
+    } elseif {$y0 == $die_y0} {
+        return [list south [expr {$x0 + $x1}]]
+    } elseif {$y1 == $die_y1} {
+        return [list north [expr {$x0 + $x1}]]
+    }
+    return {}
+}
+
+# Returns the signal pins of a DEF as {name edge position} and a list of the
+# pins that could not be read.
+proc def_pins {path} {
+    set orients {N {1 0 0 1} S {-1 0 0 -1} W {0 -1 1 0} E {0 1 -1 0}
+                 FN {-1 0 0 1} FS {1 0 0 -1} FW {0 1 1 0} FE {0 -1 -1 0}}
+    set handle [open $path]
+    set die {}
+    set declared -1
+    set statements {}
+    set statement ""
+    set in_pins 0
+    while {[gets $handle line] >= 0} {
+        if {!$in_pins} {
+            if {[regexp {^\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> x0 y0 x1 y1]} {
+                set die [list $x0 $y0 $x1 $y1]
+            } elseif {[regexp {^\s*PINS\s+(\d+)\s*;} $line -> declared]} {
+                set in_pins 1
+            }
+            continue
+        }
+        if {[regexp {^\s*END\s+PINS} $line]} {
+            set in_pins 0
+            break
+        }
+        append statement " " $line
+        if {[string first ";" $line] >= 0} {
+            lappend statements $statement
+            set statement ""
+        }
+    }
+    close $handle
+    if {[llength $die] == 0} {
+        error "no rectangular DIEAREA"
+    }
+    if {$declared < 0 || $in_pins} {
+        error "no complete PINS section"
+    }
+    if {[llength $statements] != $declared} {
+        error "[llength $statements] pins where the PINS line declares $declared"
+    }
+
+    set pins {}
+    set faults {}
+    foreach statement $statements {
+        if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+            lappend faults "unparsed [string range [string trim $statement] 0 40]"
+            continue
+        }
+        set name [string map {\\ ""} $name]
+        if {[regexp {\+\s*USE\s+(POWER|GROUND)} $statement] || [regexp {\+\s*SPECIAL\M} $statement]} {
+            continue
+        }
+        set rectangle {LAYER\s+\S+(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)*\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)}
+        set placement {(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)}
+        if {![regexp $rectangle $statement -> rx0 ry0 rx1 ry1] || ![regexp $placement $statement -> px py orient]
+                || ![dict exists $orients $orient]} {
+            lappend faults "$name unplaced"
+            continue
+        }
+        lassign [dict get $orients $orient] a b c d
+        set xs [list [expr {$px + $a * $rx0 + $b * $ry0}] [expr {$px + $a * $rx1 + $b * $ry1}]]
+        set ys [list [expr {$py + $c * $rx0 + $d * $ry0}] [expr {$py + $c * $rx1 + $d * $ry1}]]
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        set edge [edge_of $box $die]
+        if {[llength $edge] == 0} {
+            lappend faults "$name off the edges"
+            continue
+        }
+        lappend pins [concat [list $name] $edge]
+    }
+    return [list $pins $faults]
+}
+
+# The same for the macro of this design in a LEF, in units of 0.1 nm.
+proc lef_pins {path design} {
+    set handle [open $path]
+    set in_macro 0
+    set found 0
+    set size {}
+    set origin {0 0}
+    set pin ""
+    set pins {}
+    set faults {}
+    set records {}
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        set keyword [lindex $words 0]
+        if {$keyword eq "MACRO"} {
+            set in_macro [expr {[lindex $words 1] eq $design}]
+            set found [expr {$found || $in_macro}]
+        } elseif {!$in_macro} {
+            continue
+        } elseif {$keyword eq "SIZE" && $pin eq ""} {
+            set size [list [expr {round([lindex $words 1] * 10000)}] [expr {round([lindex $words 3] * 10000)}]]
+        } elseif {$keyword eq "ORIGIN" && $pin eq ""} {
+            set origin [lrange $words 1 2]
+        } elseif {$keyword eq "PIN"} {
+            set pin [string map {\\ ""} [lindex $words 1]]
+            set use SIGNAL
+            set boxes {}
+        } elseif {$keyword eq "USE" && $pin ne ""} {
+            set use [lindex $words 1]
+        } elseif {$keyword eq "RECT" && $pin ne ""} {
+            if {[lindex $words 1] eq "MASK"} {
+                set words [lreplace $words 1 2]
+            }
+            set box {}
+            foreach value [lrange $words 1 4] {
+                lappend box [expr {round($value * 10000)}]
+            }
+            lappend boxes $box
+        } elseif {$keyword eq "END" && $pin ne "" && [string map {\\ ""} [lindex $words 1]] eq $pin} {
+            lappend records [list $pin $use $boxes]
+            set pin ""
+        } elseif {$keyword eq "END" && [lindex $words 1] eq $design} {
+            set in_macro 0
+        }
+    }
+    close $handle
+    if {!$found} {
+        error "no MACRO $design"
+    }
+    if {[llength $size] != 2} {
+        error "no SIZE for $design"
+    }
+    if {$origin ne {0 0} && $origin ne {0.0 0.0}} {
+        error "ORIGIN $origin is not 0 0"
+    }
+    set die [concat {0 0} $size]
+    foreach record $records {
+        lassign $record name use boxes
+        if {$use in {POWER GROUND}} {
+            continue
+        }
+        if {[llength $boxes] == 0} {
+            lappend faults "$name has no RECT"
+            continue
+        }
+        set box [lindex $boxes 0]
+        foreach other [lrange $boxes 1 end] {
+            set box [list [expr {min([lindex $box 0], [lindex $other 0])}] [expr {min([lindex $box 1], [lindex $other 1])}] \
+                [expr {max([lindex $box 2], [lindex $other 2])}] [expr {max([lindex $box 3], [lindex $other 3])}]]
+        }
+        set edge [edge_of $box $die]
+        if {[llength $edge] == 0} {
+            lappend faults "$name off the edges"
+            continue
+        }
+        lappend pins [concat [list $name] $edge]
+    }
+    return [list $pins $faults]
+}
+
+proc edge_order {pins edge} {
+    set along {}
+    foreach pin [lsort -index 0 $pins] {
+        if {[lindex $pin 1] eq $edge} {
+            lappend along $pin
+        }
+    }
+    set names {}
+    foreach pin [lsort -integer -index 2 $along] {
+        lappend names [lindex $pin 0]
+    }
+    return $names
+}
+
+if {$compact || $pin_reference ne ""} {
+    set reference_pins {}
+    set reference_faults {}
+    if {$pin_reference eq ""} {
+        set reference_faults [list "PIN_ORDER_REFERENCE not given"]
+    } elseif {![file readable $pin_reference]} {
+        set reference_faults [list "$pin_reference not readable"]
+    } else {
+        switch -- [string tolower [file extension $pin_reference]] {
+            .def {set reader [list def_pins $pin_reference]}
+            .lef {set reader [list lef_pins $pin_reference $design_name]}
+            default {set reader ""}
+        }
+        if {$reader eq ""} {
+            set reference_faults [list "$pin_reference is neither DEF nor LEF"]
+        } elseif {[catch {{*}$reader} result]} {
+            set reference_faults [list "$pin_reference: $result"]
+        } else {
+            lassign $result reference_pins reference_faults
+            if {[llength $reference_pins] == 0} {
+                lappend reference_faults "no signal pins in $pin_reference"
+            }
+        }
+    }
+    set summary "pin order reference [expr {$pin_reference eq "" ? "none" : $pin_reference}], [llength $reference_pins] signal pins"
+    if {[llength $reference_faults] > 0} {
+        append summary ", " [join [lrange $reference_faults 0 4] ", "]
+    }
+    check {[llength $reference_faults] == 0} $summary
+
+    set design_pins {}
+    set design_faults {}
+    set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set bpin [lindex [$bterm getBPins] 0]
+        if {$bpin eq ""} {
+            lappend design_faults "[$bterm getName] unplaced"
+            continue
+        }
+        set box [$bpin getBBox]
+        set edge [edge_of [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $die_box]
+        if {[llength $edge] == 0} {
+            lappend design_faults "[$bterm getName] off the edges"
+            continue
+        }
+        lappend design_pins [concat [list [$bterm getName]] $edge]
+    }
+    set summary "every signal pin on an edge"
+    if {[llength $design_faults] > 0} {
+        append summary ", " [join [lrange $design_faults 0 4] ", "]
+    }
+    check {[llength $design_faults] == 0} $summary
+
+    set pin_edges {}
+    foreach {prefix side} $pin_sides {
+        lappend pin_edges $side
+    }
+    foreach edge {west north south east} {
+        set here [edge_order $design_pins $edge]
+        set there [edge_order $reference_pins $edge]
+        set start [expr {$edge in {west east} ? "south" : "west"}]
+        set summary "pin order on the $edge edge: [llength $here] pins, [llength $there] in the reference"
+        if {$here eq $there && [llength $here] > 0} {
+            check 1 $summary
+        } elseif {[llength $here] == 0 && [llength $there] == 0} {
+            set expected_empty [expr {$edge ni $pin_edges && [llength $reference_pins] > 0}]
+            check {$expected_empty} "$summary, [expr {$expected_empty ? "none expected" : "an empty edge"}]"
+        } else {
+            set index 0
+            while {[lindex $here $index] eq [lindex $there $index]} {
+                incr index
+            }
+            set found [expr {$index < [llength $here] ? [lindex $here $index] : "no pin"}]
+            set expected [expr {$index < [llength $there] ? [lindex $there $index] : "no pin"}]
+            check 0 "$summary, pin [expr {$index + 1}] from the $start end is $found where the reference has $expected"
+        }
+    }
+}
 
 # SIGNAL WIRES
 set high_wires 0
