@@ -84,6 +84,13 @@ foreach iterm [$root_net getITerms] {
 $trunk_buffer setLocation {*}[$root_buffer getLocation]
 $trunk_buffer setPlacementStatus PLACED
 set_dont_touch [get_cells [sta_name $trunk_buffer]]
+
+# ROOT AND TRUNK PLACES
+# By default the trunk takes the root's place, which is the tree builder's.
+# A grade may place both by rule instead, on rails fed from both sides.
+if {$clock_buffer_rule} {
+    source flow/clock_places.tcl
+}
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCH

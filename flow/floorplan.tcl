@@ -22,16 +22,20 @@ if {[info exists core_size]} {
     set core_width [expr {round($core_width / $outline_step_x) * $outline_step_x}]
     set core_height [expr {round($core_width * $core_aspect_ratio / $outline_step_y) * $outline_step_y}]
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+
+# A grade may give the margin per axis. By default both are core_margin.
+set margin_x [expr {[info exists core_margin_x] ? $core_margin_x : $core_margin}]
+set margin_y [expr {[info exists core_margin_y] ? $core_margin_y : $core_margin}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f %%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-        [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $margin_x $margin_y \
+        [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $track_script
 
 # MACROS

@@ -38,7 +38,9 @@ set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 
 # SPINE
-# Lane 0 is the north band. The SRAM of a lane's pair that matches the west
+# Lane 0 is the north band. Each pair sits at the middle of its band, or,
+# where the grade gives a stack pitch, the pairs are stacked from the south
+# on that pitch and the gaps between them are left to wires and taps. The SRAM of a lane's pair that matches the west
 # pattern takes the west column, pins west toward the coder. The other is
 # mirrored so that its pins face east toward the staging logic.
 set band_height [expr {$core_height / $lane_count}]
@@ -51,8 +53,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {$west_ram eq "" || $east_ram eq ""} {
         error "lane $lane SRAMs $rams do not split by $west_ram_pattern"
     }
-    set band_top [expr {$core_y1 - $lane * $band_height}]
-    set y [snap [expr {$band_top - ($band_height + $macro_height) / 2}] $macro_grid_y]
+    if {$sram_stack_pitch eq ""} {
+        set band_top [expr {$core_y1 - $lane * $band_height}]
+        set y [snap [expr {$band_top - ($band_height + $macro_height) / 2}] $macro_grid_y]
+    } else {
+        set level [expr {$lane_count - 1 - $lane}]
+        set y [snap [expr {$core_y0 + $sram_stack_bottom + $level * $sram_stack_pitch}] $macro_grid_y]
+    }
     place_macro -macro_name $west_ram -location [list [expr {$spine_x - $macro_width}] $y] \
         -orientation R0 -exact
     place_macro -macro_name $east_ram -location [list $spine_x $y] -orientation MY -exact

@@ -22,6 +22,15 @@ foreach {layer strap} [list M5 $core_strap_m5 M6 $core_strap_m6 M7 $core_strap_m
                            M8 $core_strap_m8 M9 $core_strap_m9] {
     add_straps core_grid $layer $strap
 }
+
+# ROW ENDS BESIDE HALOS
+# Rows that end at a macro halo get one more M5 pair just outside the halo,
+# unless a core pair already lies there, so that no rail end hangs from one
+# side. The core pairs inside the halo are cut over the macro.
+if {$row_end_strap_gap ne ""} {
+    source flow/row_end_straps.tcl
+}
+
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

@@ -59,6 +59,8 @@ set lane_pattern {^[^.]*lane[^0-9.]*([0-9]+)}  ;# first level of the hierarchy
 set west_ram_pattern {*ram_low*}            ;# context index bit 8 clear
 set spine_position 0.35                   ;# joint of the two columns, share of core width
 set sums_ram_bottom 0.56                  ;# share of core height
+set sram_stack_pitch ""                   ;# um, empty for one pair a band
+set sram_stack_bottom 0.0                 ;# um, core edge to the lowest pair
 set macro_grid_y 2.16                     ;# keeps the M4 pins on M4 tracks
 set macro_grid_x 0.432
 
@@ -93,6 +95,8 @@ set core_strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
 set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set sram_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 set cut_pitch_m6_m7 0.078
+set row_end_strap_gap ""                  ;# um, halo edge to a row-end M5 pair, empty for none
+set row_end_reach 1.0                     ;# um, farthest row end from a feeding pair
 set cut_pitch_m8_m9 0.114
 
 # ROUTING LAYERS
@@ -135,6 +139,8 @@ set clock_max_skew 25                     ;# ps, with the tree's routing reserve
 set clock_rule clock_trunk
 set clock_rule_layers M5:M7
 set clock_rule_spacing *2                 ;# the layers' own width, since cuts limit it
+set clock_buffer_rule 0                   ;# 1 places the root and trunk on fed rails
+set clock_root_target pin                 ;# pin or registers, with the rule
 
 # SRAM CLOCK BRANCH
 # The macros need 50 ps of hold on every input, so their clock pins take an

@@ -61,6 +61,9 @@ for {set row 0} {$row < $spare_grid_rows} {incr row} {
     }
 }
 
+# The gaps are counted from the placed pairs: the strip under the lowest,
+# the strip over the highest and one between each two, wherever a gap holds
+# two rows or more.
 set stack_edges [list $core_y0]
 foreach box [lsort -real -index 1 $spine_boxes] {
     lappend stack_edges [expr {[lindex $box 1] - $macro_halo_y}] [expr {[lindex $box 3] + $macro_halo_y}]
@@ -69,15 +72,21 @@ lappend stack_edges $core_y1
 set stack_edges [lsort -real -unique $stack_edges]
 set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
 set joint 0
+set gaps 0
 foreach {gap_y0 gap_y1} $stack_edges {
+    incr gaps
     if {$gap_y1 - $gap_y0 > 0.5} {
         lappend points [list ${joint}_spine $spine_x [expr {($gap_y0 + $gap_y1) / 2}]]
         incr joint
     }
 }
-if {$joint != $lane_count + 1} {
-    error "found $joint gaps in the spine's stack, expected [expr {$lane_count + 1}]"
+if {$gaps != [llength $spine_boxes] / 2 + 1} {
+    error "found $gaps gaps around [expr {[llength $spine_boxes] / 2}] stacked pairs, expected one more gap than pairs"
 }
+if {$joint == 0} {
+    error "no gap in the spine's stack holds an island"
+}
+puts "spine gaps: $joint of $gaps hold an island"
 
 # ISLAND CONTENTS
 # The ties sit in the middle of the island, so every tied input is a short

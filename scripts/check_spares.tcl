@@ -48,7 +48,23 @@ set cell_names [dict keys $cell_counts]
 set island_size [tcl::mathop::+ {*}[dict values $cell_counts]]
 
 set grid_columns [tcl::mathop::+ {*}$spare_grid_columns]
-set spine_islands [expr {$lane_count + 1}]
+
+# One spine island in each gap of the stack that holds two rows or more,
+# counted from the layout's macros: the strips under and over the stack and
+# the channels between stacked pairs.
+set stack_edges [list [microns [[$block getCoreArea] yMin]] [microns [[$block getCoreArea] yMax]]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master && [regexp $lane_pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend stack_edges [expr {[microns [$box yMin]] - $macro_halo_y}] [expr {[microns [$box yMax]] + $macro_halo_y}]
+    }
+}
+set spine_islands 0
+foreach {gap_y0 gap_y1} [lsort -real -unique $stack_edges] {
+    if {$gap_y1 - $gap_y0 > 0.5} {
+        incr spine_islands
+    }
+}
 set islands {}
 for {set row 0} {$row < $spare_grid_rows} {incr row} {
     for {set column 0} {$column < $grid_columns} {incr column} {
