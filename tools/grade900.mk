@@ -71,6 +71,10 @@ grade900-place: $(GRADE900_SYNTH)
 grade900-layout: $(GRADE900_SYNTH)
 	$(grade900_make) layout
 
+.PHONY: grade900-goal
+grade900-goal: $(GRADE900_SYNTH)
+	$(grade900_make) $(GOAL)
+
 grade900-views: grade900-layout
 	$(grade900_make) views
 

@@ -1,0 +1,79 @@
+# THE COMPACT DERIVATIVE (RELEASE 2.0)
+# Release 1.5's RTL and bench, synthesized afresh and laid out on a smaller
+# die with the grade's rules: a source copy and folder of its own, its own
+# settings, configuration, hand-off folder and committed views, and detailed
+# placement reading the spare stage's database.
+COMPACT_DIR := $(BUILD_DIR)/grade900lp_compact
+COMPACT_LAYOUT := $(COMPACT_DIR)/layout
+COMPACT_HANDOFF := $(BUILD_DIR)/handoff-2.0
+COMPACT_CONFIG := signoff/moberly_rmc_900lp_compact.toml
+COMPACT_SETTINGS := flow/grade900lp_compact.tcl
+COMPACT_SETTING_INPUTS := flow/grade900.tcl flow/grade900lp.tcl flow/grade900lp_spares.tcl flow/clock_places.tcl \
+	flow/row_end_straps.tcl
+compact_make = $(MAKE) --no-print-directory GRADE900_DIR=$(COMPACT_DIR) GRADE900_PATCHES="$(ECO2_PATCHES)" \
+	GRADE900_NEW_RTL=rtl/rmc_ram_clock_gates.sv GRADE900_SETTINGS=$(COMPACT_SETTINGS) \
+	FLOW_GRADE_INPUTS="$(COMPACT_SETTING_INPUTS)" \
+	DETAIL_PLACE_INPUT=$(COMPACT_LAYOUT)/5_spares.odb HANDOFF_SPARES=1 \
+	GRADE900_HANDOFF=$(COMPACT_HANDOFF) GRADE900_CONFIG=$(COMPACT_CONFIG) \
+	GRADE900_LAYOUT_CHECK=$(BUILD_DIR)/signoff/layout_check_900lp_compact GRADE900_COMMITTED_VIEWS=views/2.0 \
+	GRADE900_PICTURE=doc/layout_2_0.png GRADE900_GATED_CHECKS=check-sram-clocks
+
+# The floorplan check holds 2.0 to its own outline and to the pin order of
+# release 1.5's abstract, which sign-off holds equal to 1.5's final layout.
+COMPACT_PIN_ORDER := views/1.5/moberly_rmc.lef
+compact_floorplan = FLOORPLAN_TARGETS=compact PIN_ORDER_REFERENCE=$(COMPACT_PIN_ORDER)
+
+COMPACT_TARGETS := sources synth place layout views check-meeting equivalence \
+	handoff layout-check update-views picture check-sram-clocks checks-broken
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
+$(addprefix compact-,$(COMPACT_TARGETS)): compact-%:
+	$(compact_make) grade900-$*
+
+.PHONY: compact-check-floorplan
+compact-check-floorplan:
+	$(compact_make) $(compact_floorplan) grade900-check-floorplan
+
+# One layout file by name (GOAL), for runs judged at placement or global
+# route before the rest is made.
+.PHONY: compact-goal
+compact-goal:
+	$(compact_make) grade900-goal GOAL=$(GOAL)
+
+# CENSUS
+# The spare census of release 1.4 on the derivative's placed, tree and final
+# databases, or on its placed DEF alone.
+compact_census_env = RESULTS_DIR=$(COMPACT_LAYOUT) FLOW_GRADE=$(COMPACT_SETTINGS) NUM_CORES=4
+COMPACT_CENSUS_DIR := $(COMPACT_DIR)/census
+
+# $(call compact_census,LAYOUT FILE,LOG)
+define compact_census
+	@mkdir -p $(COMPACT_CENSUS_DIR)
+	@echo "census: $(1)"
+	@env $(compact_census_env) SPARE_LAYOUT=$(1) $(LAYPNR) -exit scripts/check_spares.tcl > $(2) 2>&1; \
+	grep -E '^(ok|FAIL|info)  ' $(2); \
+	grep -q '^census: PASS$$' $(2) || { tail -n 5 $(2); echo "census failed on $(1), see $(2)" >&2; exit 1; }
+endef
+
+.PHONY: compact-census compact-census-placed
+compact-census:
+	$(call compact_census,$(COMPACT_LAYOUT)/6_detail_place.odb,$(COMPACT_CENSUS_DIR)/detail_place.log)
+	$(call compact_census,$(COMPACT_LAYOUT)/7_cts.odb,$(COMPACT_CENSUS_DIR)/cts.log)
+	$(call compact_census,$(COMPACT_LAYOUT)/final.odb,$(COMPACT_CENSUS_DIR)/final.log)
+
+compact-census-placed:
+	$(call compact_census,$(COMPACT_LAYOUT)/place.def,$(COMPACT_CENSUS_DIR)/place.log)
+
+# SATURATED COUNTERS
+# The deposit run of release 1.5 on the derivative's source copy.
+.PHONY: compact-check-saturated
+compact-check-saturated:
+	$(MAKE) --no-print-directory eco2-check-saturated ECO2_DIR=$(COMPACT_DIR)
+
+# WHOLE-RUN POWER
+.PHONY: compact-power-whole-run
+compact-power-whole-run: POWER_PROFILE_DIR := $(COMPACT_DIR)/profile
+compact-power-whole-run:
+	$(call whole_run_power,whole_run_2_0,$(COMPACT_CONFIG),signoff/moberly_rmc_900lp_compact.limits.toml)
+
+.PHONY: handoff-2.0
+handoff-2.0: compact-handoff
