@@ -18,6 +18,8 @@ include tools/grade900.mk
 include tools/grade900lp.mk
 include tools/grade900lp_spares.mk
 include tools/grade900lp_eco2.mk
+include tools/grade900lp_compact.mk
+include tools/compact_checks.mk
 
 # SIGN-OFF
 # Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade,

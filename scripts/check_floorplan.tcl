@@ -26,7 +26,7 @@ set pin_sides {
 # The compact derivative (release 2.0) has an outline of its own and is held
 # to these targets only when FLOORPLAN_TARGETS=compact. Every 1.x layout
 # keeps the full-size targets above.
-set compact_utilization 0.58              ;# starting figure of the 2.0 synthesis
+set compact_utilization 0.58                ;# synthesized netlist and macros over the core
 set compact_die {101.52 153.36}
 set compact_die_area 15598.0              ;# um2, most
 set compact_stack_pitch 36.72             ;# lane pairs stacked from the south
