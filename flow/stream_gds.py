@@ -42,5 +42,11 @@ for index in top.each_child_cell():
 if empty:
     raise RuntimeError("cells without layout: " + ", ".join(sorted(empty)))
 
-layout.write(gds_file)
+# The stream's BGNLIB and BGNSTR records would otherwise carry the time of
+# writing, and two streams of one DEF would then have different digests.
+# With timestamps off the date fields are written as zeros.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream: {gds_file}, {len(list(top.each_child_cell()))} masters under {top.name}")
