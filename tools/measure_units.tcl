@@ -18,7 +18,7 @@ set_keep_registers
 
 # UNITS
 # Every unit keeps its border so that its cells can be counted. Logic is not
-# optimised across the borders, so the sum runs a little over the flat
+# optimised across the borders, so the total differs a little from the flat
 # synthesis.
 set_keep_hierarchy rmc_lane rmc_lane_staging rmc_ingress rmc_stall rmc_merge_queue rmc_accumulate \
     rmc_refit rmc_divider rmc_egress rmc_config rmc_reset_sync
