@@ -836,6 +836,180 @@ register, every port, the pins, the abstract and every target are those of
   stage, its masks and its checks are described in the physical design notes
   of the release (integration notes, section Release 1.5).
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is release 1.5's function on a smaller die, since the chip holds
+eight calibrators and area given back here counts eight times. It is
+synthesized afresh from rtl/ with the three RTL patches of 1.5 and laid out
+anew, so it is not a drop-in. The abstract changes, while the ports,
+registers, timing at the ports, pin sides and the order of the pins along
+each edge are those of 1.5. Every target of 1.5 holds, and the die is at most
+15,598 um2, 3:2 with long west and east edges, with its height over width
+within 0.02 of 1.5.
+
+The 53% starting utilization of the targets belongs to the outline of
+releases 1.0 to 1.5, which keep it. Release 2.0 starts at the utilization
+that its own outline gives, derived below, and the floorplan check holds it
+to that figure. The sizes below are derived from 1.5's final layout and from
+a synthesis of 2.0's sources that keeps the units' borders (run 34).
+
+Outline
+~~~~~~~
+
+The core is stepped by 0.432 um in x (eight sites, nine M5 tracks) and by
+2.16 um in y (eight rows, 45 M4 tracks), and so is the die. The largest die
+on these steps within 15,598 um2 and within 0.02 of 1.5 in height over width
+is 101.52 x 153.36 um (15,569 um2, 1.511). A die one step wider is
+15,635 um2, and one step taller must be under 100.3 um wide, which puts it
+at 1.55.
+
+Run 34 measured what 1.5's 2.16 um margin carries. Its wires either cross
+the margin straight from a pin into the core or jog along the edge, and a
+margin needs room for the pin shape and for the widest layer of those jogs
+(the most that cross one line, times the layer's pitch).
+
+=====  ================  ===========================================  =============  ========
+Edge   Pins              Jogs along the edge (most across one line)   Least needed   Margin
+=====  ================  ===========================================  =============  ========
+West   223 on M4, 84 nm  M3 (8), M5 (9), M7 (3)                       0.52 um        0.864 um
+East   none              none                                         none           0.864 um
+South  108 on M5, 84 nm  M4 (2), M6 (1)                               0.20 um        2.16 um
+North  21 on M5, 84 nm   M4 (4), M2 (2)                               0.39 um        2.16 um
+=====  ================  ===========================================  =============  ========
+
+- West: 0.084 um of pin and nine M5 jogs at 0.048 um pitch need 0.516 um,
+  which is two x steps.
+- East: the edge has no pin, wire, supply shape or cell. It keeps the west
+  figure.
+- North and south: the pins, the jogs and the outermost rail's via stacks,
+  which reach 0.023 um out of the core, need well under one y step, so the
+  margin stays one step.
+- No supply ring is needed, because the block is fed from its M9 pins over
+  the core.
+
+The core is therefore 101.52 - 2 x 0.864 = 99.792 um wide and 153.36 - 2 x
+2.16 = 149.04 um tall (14,873.0 um2). The margins hold 696 um2 of the die,
+against 1,082 um2 with 2.16 um on every edge.
+
+Synthesis of 2.0's sources gives 35,934 cells and 6,138.9 um2 of standard
+cells, and the nine SRAMs take 2,528.1 um2. By the measure of section Area
+and outline, the starting utilization is (6,138.9 + 2,528.1) / 14,873.0 =
+58.3%. The floorplan check holds 2.0 within one point of 58%.
+
+Lane bands and spine
+~~~~~~~~~~~~~~~~~~~~
+
+The four lane bands are stacked north to south as before, lane 0 at the
+north, each 149.04 / 4 = 37.26 um tall. Each lane's pin group stays at its
+band.
+
+The four SRAM pairs take 134.4 of the 149.04 um, which leaves 14.64 um for
+the channels between them and the two end strips. A pair's place must lie on
+the 2.16 um grid that keeps its M4 pins on M4 tracks, so the pitch is a
+multiple of 2.16 um. The pairs are stacked from the south at 36.72 um (17
+steps), the largest pitch at which four pairs fit, with the lowest pair
+2.16 um above the core's south edge.
+
+=====  ===================  =====================
+Lane   Band (um from the    SRAM pair (um from
+       core's south edge)   the core's south edge)
+=====  ===================  =====================
+0      111.78 to 149.04     112.32 to 145.92
+1      74.52 to 111.78      75.60 to 109.20
+2      37.26 to 74.52       38.88 to 72.48
+3      0 to 37.26           2.16 to 35.76
+=====  ===================  =====================
+
+Stacked pairs are 3.12 um apart, and the end strips are 2.16 um at the south
+and 3.12 um at the north. With the 1.08 um y halos of 1.x the gaps between
+halos would be 1.08, 0.96, 0.96, 0.96 and 2.04 um from the south, which
+leaves three whole rows between stacked pairs, and the tap stage removes rows
+that short. The halo in y is therefore 0.81 um (three rows), since the pins
+are on the x side. That leaves five rows between stacked pairs, five at the
+south end and eight at the north end for taps, spares and the buffers of
+nets that cross the spine.
+
+The spine's joint stays at 35% of the core width, 34.992 um from the core's
+west edge on the x step. With two 8.36 um columns and a 3.456 um pin channel
+on each outer side, the spine keeps out 23.632 um of width from 23.176 to
+46.808 um. That leaves 23.176 um west of it (3,454 um2) and 52.984 um east of
+it, where the sums SRAM also stands.
+
+At synthesis the four coders (L0 to L4) take 912.9 um2 and the ingress
+105.1 um2, 17% of the standard-cell area. The staging (L5 and L6 with the
+banks, 3,582.4 um2) and the shared units take the rest. In 1.5's layout the
+standard cells (7,816.8 um2 at sign-off, run 28) are 1.274 times its
+synthesized netlist (6,135.1 um2). At the 72% density aim the coders and the ingress
+therefore need 1,801 um2, or 12.1 um of width, which would put the joint at
+24% of the core width. At 35% the west side also holds about 1,200 um2 of
+staging cells at the aim. 1.5 shows the same with the joint at 35%, where
+the placer put 1,633 of the 6,564 staging bank registers west of the spine
+(run 34).
+
+Pin channels
+~~~~~~~~~~~~
+
+Each SRAM has its 210 signal pins on M4 at 0.144 um pitch on one edge, and
+its halo on that side is kept free of cells for the escape. In 1.5's final
+layout, 1,164 of the 1,826 connected pins leave M4 inside the 4.32 um
+channel, 997 of them within 0.432 um of the SRAM edge, and 662 run on along
+M4 past the channel. The vertical wires in a channel, of the pin nets and of
+others, are at most 57 across one horizontal line (lane 1's west SRAM). At
+the busiest line of any SRAM they need 40 M5 tracks and 23 M3 tracks.
+
+- At full track use, 40 M5 wires at 0.048 um pitch need 1.92 um, so the
+  least channel that carries the same escape is 2.16 um on the x step.
+- We keep M5 at about 60% of its tracks at that line, which needs 3.2 um.
+  The channel is therefore 3.456 um, with 72 M5 and 96 M3 tracks, 1.296 um
+  over the least.
+- Only 29 of 1.5's turns lie between 3.456 and 4.32 um from the edge.
+- The width does not change a channel's M4 tracks. The pin nets use 202 to
+  236 of the 700 along an SRAM.
+
+Shared strip
+~~~~~~~~~~~~
+
+The merge queue, accumulate, refit with its divider and egress take
+1,319.9 um2 at synthesis (65.5, 342.2, 750.8 and 161.4 um2). At 1.274 times
+that and the 72% aim they need 2,336 um2, and the sums SRAM with its halo
+keeps out 11.816 x 35.22 = 416 um2. Over the core height that is a strip of
+18.5 um along the east edge, 18.576 um on the x step. The register port and
+the reset synchronizers (126.2 um2, 223 um2 at the aim) sit under the strip
+at the south edge, about 12 um tall. The flow does not fence the strip. In
+1.5 every shared register but the ingress's, one of the stall unit's and one
+reset synchronizer flop lies east of the spine (run 34).
+
+Density
+~~~~~~~
+
+The keep-outs are the spine's span over the whole core height (23.632 x
+149.04 = 3,522.1 um2) and the sums SRAM with its halo (416.2 um2), which
+leave 10,934.7 um2 of the 14,873.0 um2 core. The aim is a standard-cell area
+at the end of the flow, taps and fill excluded, of about 72% of that area.
+1.5's cell area at sign-off (7,816.8 um2, run 28) would fill 71.5% of it.
+
+On a 97.2 um core with 1.x's 2.16 um margins, 4.32 um channels and halos,
+1.5's cells would fill 76.2% of the 10,253.6 um2 left. Reaching 72% from
+there needs the cells given back plus 0.72 of each um2 of keep-out given back
+to come to 7,816.8 - 0.72 x 10,253.6 = 434 um2, about 430 um2. The outline
+above gives back 681.1 um2 of area to the cells, worth 490 um2:
+
+===================================================  ==========
+Given back to the cells                              um2
+===================================================  ==========
+West and east margins, 2 x 1.296 um over 149.04 um   386.3
+Pin channels, 2 x 0.864 um over 149.04 um            257.5
+Sums SRAM halo, 0.864 um in x and 0.27 um in y       37.3
+Total                                                681.1
+Worth in cells at 0.72                               490.4
+===================================================  ==========
+
+No cells therefore have to be given back for the aim. Should the new
+synthesis or placement need more room, the largest classes that could give
+some are the hold buffers of 1.5 (248.4 um2) and the BUFx16f roots of its
+772 gated clock nets (247.6 um2, run 34).
+
 Verification
 ------------
 
