@@ -102,6 +102,19 @@ lane_eco2() {
     step eco2_function eco2_function
 }
 
+# Release 2.0 has release 1.5's RTL and bench, whose function checks run in
+# the eco2 lane. Here its lock, its own flow to detailed placement with
+# equivalence, the early sign-off, the floorplan check and the census.
+lane_compact() {
+    step compact_lock signoff_only moberly_rmc_900lp_compact lock build/signoff/ci_compact_lock
+    step compact_flow make compact-place || return
+    step compact_equivalence make compact-equivalence
+    step compact_early signoff run signoff/moberly_rmc_900lp_compact.toml --early \
+        build/grade900lp_compact/layout/place.def --out build/signoff/ci_compact_early
+    step compact_floorplan make compact-check-floorplan
+    step compact_census make compact-census-placed
+}
+
 started=$SECONDS
 lane_function &
 lane_eco1 &
@@ -110,6 +123,7 @@ lane_grade grade900 moberly_rmc_900 grade900 &
 lane_grade grade900lp moberly_rmc_900lp grade900lp &
 lane_spares &
 lane_eco2 &
+lane_compact &
 wait
 
 # RESULTS
@@ -117,7 +131,8 @@ steps="function eco1_function flow equivalence early floorplan
        grade900_function grade900_flow grade900_equivalence grade900_early grade900_floorplan
        grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan
        spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census
-       eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census"
+       eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census
+       compact_lock compact_flow compact_equivalence compact_early compact_floorplan compact_census"
 passed=0
 failed=0
 failures=()

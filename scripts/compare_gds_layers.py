@@ -180,7 +180,9 @@ def main():
         print(f"{name:<12} {key[0]:>3}/{key[1]:<3} {count:>11} {area:>14.4f} {texts:>7}")
         if count or texts:
             differing.append((name, f"{key[0]}/{key[1]}"))
-    print(f"{len(results)} layers compared in {time.monotonic() - started:.1f} s")
+    # The time goes to stderr, so that the report of one pair of files is
+    # always the same bytes.
+    print(f"{len(results)} layers compared in {time.monotonic() - started:.1f} s", file=sys.stderr)
     print("differing layers: " + (" ".join(name for name, _ in differing) if differing else "none"))
 
     if allowed is None:
