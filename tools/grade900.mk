@@ -125,6 +125,11 @@ grade900-checks:
 	$(grade900_make) checks || status=1; \
 	exit $$status
 
+# The own checks of release 1.0 alone on the grade's layout.
+.PHONY: grade900-own-checks
+grade900-own-checks:
+	$(grade900_make) checks
+
 # Every check on an input with a known fault, in the grade's checks folder.
 .PHONY: grade900-checks-broken
 grade900-checks-broken:

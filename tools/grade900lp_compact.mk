@@ -77,3 +77,23 @@ compact-power-whole-run:
 
 .PHONY: handoff-2.0
 handoff-2.0: compact-handoff
+
+# OWN CHECKS
+# The floorplan check with 2.0's targets on the routed DEF, the meeting
+# check, the saturated counters, the SRAM clock edges on the patched RTL and
+# the routed netlist, the census, then the scan shift, four-state reset,
+# SLVT share and clock checks of release 1.0 on 2.0's layout.
+.PHONY: compact-checks
+compact-checks:
+	@status=0; mkdir -p $(COMPACT_DIR)/checks; \
+	$(call check_step,compact-check-floorplan,$(COMPACT_DIR)/check-floorplan.log,\
+		$(MAKE) --no-print-directory compact-check-floorplan PLACED_DEF=$(COMPACT_LAYOUT)/final.def) \
+	$(call check_step,compact-check-meeting,$(COMPACT_DIR)/check-meeting.log,\
+		$(MAKE) --no-print-directory compact-check-meeting) \
+	$(call check_step,compact-check-saturated,$(COMPACT_DIR)/checks/check-saturated.log,\
+		$(MAKE) --no-print-directory compact-check-saturated) \
+	$(call check_step,compact-check-sram-clocks,$(COMPACT_DIR)/checks/check-sram-clocks.log,\
+		$(MAKE) --no-print-directory compact-check-sram-clocks) \
+	$(call check_step,compact-census,$(COMPACT_DIR)/checks/census.log,$(MAKE) --no-print-directory compact-census) \
+	$(compact_make) grade900-own-checks || status=1; \
+	exit $$status
