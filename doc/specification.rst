@@ -947,6 +947,11 @@ staging cells at the aim. 1.5 shows the same with the joint at 35%, where
 the placer put 1,633 of the 6,564 staging bank registers west of the spine
 (run 34).
 
+Run 36 took the layout with the joint at 24% to global route. The wires
+were 2.5% shorter, but the staging banks moved away from their lanes'
+SRAMs, hold repair more than doubled (3,507 cells against 1,497) and the
+latest register clock rose by 41 ps at SS. The joint therefore stays at 35%.
+
 Pin channels
 ~~~~~~~~~~~~
 
@@ -1009,6 +1014,35 @@ No cells therefore have to be given back for the aim. Should the new
 synthesis or placement need more room, the largest classes that could give
 some are the hold buffers of 1.5 (248.4 um2) and the BUFx16f roots of its
 772 gated clock nets (247.6 um2, run 34).
+
+Power grid
+~~~~~~~~~~
+
+The grid is 1.x's, with one addition. Where rows end at a macro halo, an M5
+pair of the core grid must lie outside the halo within 1 um of the row end,
+so that both rails of every row are fed from both sides. The grid stage
+finds those halo sides from the placed macros and adds a pair 0.1 um
+outside the halo where no core pair lies within that distance. On 2.0 the
+rows end at three halo sides, two of which already have a core pair 0.96 um
+away, and the east side of the east column gets a new pair (run 36).
+
+Clock root and trunk
+~~~~~~~~~~~~~~~~~~~~
+
+The tree stage keeps 1.4's arrangement: the register trunk buffer one level
+below the root, three SRAM gates on the root net and six on the trunk net,
+as the lead search places them. The trunk goes to the legal site nearest
+the register centroid whose two rails are fed from both sides across the
+cell, and the root to the next such site beside it. Both are fixed before
+the SRAM branches are hung and the tree is repaired.
+
+Run 30's rule put the root at the fed site nearest the ``clk`` pin. On 2.0's
+placement the root then drives 50 um to the trunk and about 100 um more to
+the SRAM gates on its net, and the latest register clock at global route
+came to 391.3 ps at SS and 269.2 ps at FF, against 352.8 and 224.5 ps with
+the root beside the trunk, which leaves the least SRAM lead at FF 4.6 ps
+over its 50 ps limit (run 36). The port's driver then carries the 52 um
+from the pin.
 
 Verification
 ------------
