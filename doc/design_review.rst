@@ -616,3 +616,115 @@ at SS, same cycle). E1 to E9 are the cases that the review raised.
        back word for word.
      - ``eco2-checks-broken``; frozen check (E1); GDS layer comparison
        (M2, V1, V2, M3, V3, M4 differ)
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 lays release 1.5's function out anew on a die 10% smaller. Its
+plan was reviewed by one reader who had the requirements, the plan and the
+released design's documents, run records and flow scripts, and who
+recomputed the outline, keep-outs, spine gaps, pins, IR and clock budgets
+of the smaller die. Congestion, closure at the new density, the escape
+width of the pin channels and the insertion delay were left to the runs
+(runs 34 and 36). C1 to C7 are the cases that the review raised.
+
+Four fixes differ from the plan as reviewed, because a run measured them:
+the west and east margins are 0.864 um (run 34), the y halo is 0.81 um, the
+clock root stands beside the trunk rather than at the ``clk`` pin, and the
+spine's joint stays at 35% of the core width after a trial at 24%, which
+shortened the wires by 2.5% but more than doubled the hold repair (run 36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan check held every configuration to 53% within one
+       point, by the specification's measure. 1.3's netlist fills 53.50% of
+       the 16,191.5 um2 core (run 24), so it gives about 59.8% on any core
+       under a 15,598 um2 die. The plan's check of 2.0 left utilization
+       out, so the CI lane would either fail on every landing or drop the
+       figure unsaid.
+     - serious
+     - The 53% belongs to the outline of 1.0 to 1.5, which keep it. The
+       specification derives 2.0's own starting utilization from its
+       outline (58.3%), and the floorplan check holds 2.0 within one point
+       of 58% with utilization among its items.
+     - scripts/check_floorplan.tcl with ``FLOORPLAN_TARGETS=compact``
+       (58.27% on run 36's layout), CI lane compact_floorplan
+   * - C2
+     - The plan's 97.66 x 148.65 um core is off the 0.432 and 2.16 um
+       steps. On the steps a 146.88 um core puts the SRAMs at 4.32 to
+       148.08 um with 0.96 um channels and no north end strip, and the
+       spare stage stops with "found 4 gaps in the spine's stack,
+       expected 5".
+     - serious
+     - Die 101.52 x 153.36 um with the pairs stacked from the south at
+       36.72 um. The plan's 97.2 um core became 99.792 um, since run 34
+       found that 0.864 um margins west and east carry the pins' wires.
+       With 1.08 um y halos the tap stage cut away the three-row channels,
+       so the y halo is 0.81 um and each channel keeps five rows (run 36).
+       The spare stage and the census count the spine's gaps from the
+       placed macros.
+     - CI lane compact_census; census on the final layout (5 of 5 spine
+       gaps hold an island); runs 34, 36
+   * - C3
+     - The plan kept the SRAM gates on the root net. In 1.4 only three
+       are; six load the register trunk net, and that load gives the
+       62.3 ps lead. Run 27's trunk without it gave 51.49 ps and stopped
+       the tree stage at its 60 ps aim, and run 30's rule would add about
+       3 ps of root wire in the registers' favour.
+     - serious
+     - 1.4's split (three on the root net, six on the trunk net) stays.
+       The clock places were timed on a 2.0 placement first. Run 30's
+       rule, with the root at the pin, made the latest register clock
+       38.5 ps later at SS than a root beside the trunk, which the flow
+       now takes. No second trunk buffer was tried.
+     - run 36 (three places timed); the project's clock check on 2.0
+       (lead 66.8 ps at FF, insertion 338.8 ps at SS, both modes);
+       sign-off clocks, run 37
+   * - C4
+     - Releases 1.2 to 1.5 got their pin order from the frozen pin order,
+       which a new layout lacks, and the floorplan check tested only sides
+       and lane bands, so ``init_word[0]`` and ``init_word[63]`` swapped
+       would pass.
+     - minor
+     - The floorplan check compares the order along each edge with 1.5's
+       committed abstract, which sign-off holds equal to 1.5's final
+       layout. 1.5's final DEF can be named instead.
+     - floorplan check, CI lane compact_floorplan; ``make
+       compact-check-floorplan-broken`` fails on the swapped pair ("pin 86
+       from the south end is init_word[63] where the reference has
+       init_word[0]")
+   * - C5
+     - The digest check covered the netlists, DEFs and SPEFs only, so a
+       change to the GDS stream that altered the geometry of 1.0 to 1.5
+       would pass unseen.
+     - minor
+     - The old and new streams of 1.0 to 1.5 were compared layer by layer
+       (none of 41 layers differ) and record by record. They differed only
+       in their dates, which the stream now leaves out, so it is
+       repeatable. The release digests hold the six GDS.
+     - run 35; ``make check-digests`` (30 files)
+   * - C6
+     - The plan put the give-back at about 400 um2 of cells. A um2 of
+       keep-out given back holds only 0.72 um2 of cells, hold buffers
+       could give 130 to 180 um2 at most, and the logic current per unit
+       of cell area rises 15%, not 11%.
+     - minor
+     - The specification states about 430 um2 of cells plus 0.72 of each
+       um2 of keep-out, and run 34 measured the margins and pin channels
+       first. The outline gives back 681.1 um2 to the cells, worth 490 um2,
+       so no cells had to go. The density at the end is 71.1%.
+     - specification, section Compact derivative (release 2.0); runs 34,
+       36
+   * - C7
+     - 10% under 17,332 um2 is 15,598.8 um2, not 15,600.
+     - minor
+     - The locked goal is 15,598 um2.
+     - sign-off goal ``die_area_um2`` (15,569 um2, run 37)

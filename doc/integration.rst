@@ -566,3 +566,202 @@ The set has three more files:
 - ``moberly_rmc_masks.txt``: the base's and the ECO's GDS compared layer by
   layer. M2, V1, V2, M3, V3 and M4 differ; every other layer, M1 included,
   is 1.4's.
+
+Release 2.0: the compact derivative
+-----------------------------------
+
+Release 2.0 is release 1.5's function on a die 10% smaller, 101.52 x
+153.36 um (15,569.1 um2) against 108.432 x 159.84 um (specification, section
+Compact derivative (release 2.0)). It is synthesized afresh and laid out
+anew, so it is not a drop-in for 1.0 to 1.5: the abstract, the pin
+positions and the supply pins change. ``make handoff-2.0`` builds its set
+into build/handoff-2.0, and ``views/2.0`` holds its committed LEF and
+Liberty views. doc/layout_2_0.png shows the routed layout (``make
+compact-picture``). The figures below are those of sign-off run 37, of the
+project's checks on the same layout (``make compact-checks``) and of the
+set.
+
+What stays 1.5's:
+
+- The ports, the registers, the function at the ports, every latency in
+  cycles and the reset lengths, with the stall counters restarting on a
+  read or a write as in 1.5. Firmware and testbenches of 1.5 serve
+  unchanged.
+- The clock period (1,111 ps), the port budgets (445 ps for ``bin_*``,
+  ``init_*`` and the core scan ports, 556 ps for ``scale_*``, 4 ns for
+  ``cfg_*``) and the driver and load they are timed with.
+- The pin sides and the order of the pins along each edge: 223 on the
+  west edge on M4, 21 on the north edge and 108 on the south edge on M5,
+  none on the east edge. The pin shapes are 1.5's, and so is the pitch of
+  0.192 um inside a group.
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every group moved towards the die's lower left corner, by 0.8 to 5.7 um.
+Positions are pin centres along the edge, in um from the lower left
+corner. A lane's group holds its 36 ``bin_slot`` bits and its
+``bin_lane_valid`` bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Pins
+     - Edge
+     - 1.5 (108.432 x 159.84)
+     - 2.0 (101.52 x 153.36)
+   * - Lane 3 group (37)
+     - west
+     - 18.156 to 25.068
+     - 17.340 to 24.252
+   * - Lane 2 group (37)
+     - west
+     - 57.036 to 63.948
+     - 54.588 to 61.500
+   * - ``bin_picture_end``, ``bin_ready``, ``bin_valid``
+     - west
+     - 79.164 to 79.548
+     - 75.900 to 76.284
+   * - ``rst_n``
+     - west
+     - 79.740
+     - 76.476
+   * - ``clk``
+     - west
+     - 79.932
+     - 76.668
+   * - Init group (70)
+     - west
+     - 80.124 to 93.372
+     - 76.860 to 90.108
+   * - Lane 1 group (37)
+     - west
+     - 95.916 to 102.828
+     - 91.836 to 98.748
+   * - Lane 0 group (37)
+     - west
+     - 134.796 to 141.708
+     - 129.132 to 136.044
+   * - Scale group (21)
+     - north
+     - 83.532 to 87.372
+     - 78.780 to 82.620
+   * - Scan group (35)
+     - south
+     - 50.940 to 57.468
+     - 47.484 to 54.012
+   * - Register port group with ``cfg_clk`` and ``cfg_rst_n`` (73)
+     - south
+     - 78.540 to 92.364
+     - 73.788 to 87.612
+
+The floorplan check holds the order along each edge to 1.5's committed
+abstract (``make compact-check-floorplan``). The LEF check against 1.1's
+abstract (``make check-lef``) does not apply to 2.0, since its size, pins
+and supply pins differ from 1.1's by design.
+
+Abstract and SLVT
+~~~~~~~~~~~~~~~~~
+
+The final netlist keeps three SLVT cells (two AND5x1 and one AO32x2), which
+power recovery could not return to LVT without going below its setup
+margin (run 36). The SLVT share is 0.01% of the placed cells, against the
+28% of the specification. Because the abstract obstructs every layer that
+the block uses over the whole die, the 2.0 LEF carries SLVTN and SLVTP
+obstructions beside LVTN and LVTP, where the 1.x abstracts have LVTN and
+LVTP only. A chip flow that takes the implant layers of a block's abstract
+as its Vt use, or that allows LVT blocks only, will therefore see 2.0 as an
+SLVT block. The three cells stand inside the core, at x = 79 to 86 um.
+
+Hand-off set
+~~~~~~~~~~~~
+
+The set has the eleven files of 1.4: the files of 1.0 with the spare list
+``moberly_rmc_spare_cells.txt``. 2.0 carries 1.4's 45 islands of spare
+cells in the same form (675 spares and ties), placed anew on the smaller
+core. Every logic cell is within 14.96 um of an island. The scan chains
+hold 11,497 flops, three fewer than 1.5, because the three clear registers
+that 1.5 keeps as unread logic are not synthesized. Chains 0 to 10 hold 714
+flops, chains 11 to 15 hold 713 and chain 16 (``cfg_clk``) holds 78, so the
+2.0 ``moberly_rmc_scan_chains.txt`` must be used.
+
+The hand-off SDC takes its port budgets from new reference pins,
+``u_ingress.slot_data[103]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_config.held_write$_DFFE_PP_/CLK`` for ``cfg_clk``.
+
+In a fresh timer session (``make handoff-2.0``), on the router's
+extraction:
+
+======  ======  ==========  =======  ==========================
+Mode    Corner  Setup ps    Hold ps  Unconstrained endpoints
+======  ======  ==========  =======  ==========================
+func    SS      +12.3       +9.9     3
+func    FF      +294.1      +6.2     3
+shift   SS      +8,983.2    +25.7    15,119
+shift   FF      +9,447.8    +8.5     15,119
+======  ======  ==========  =======  ==========================
+
+Sign-off reads +23.6 ps of setup at SS and +4.8 ps of hold at FF on its own
+extraction (run 37). The shift mode leaves the sinks of every clock gate
+untimed in a fresh session for the reason given under release 1.3, and
+sign-off times them.
+
+The Liberty views are written again from the 2.0 layout, in a session for
+each corner. Against flat timing of the routed netlist (``make
+handoff-2.0`` compares them port by port), no view hides more than its
+port's flat margin:
+
+- Input hold constraints are between 0.33 ps smaller (``scan_en``, which
+  has no flat hold check in the functional mode) and 3.31 ps larger in the
+  views at FF, against a least flat hold margin of 5.66 ps at an input
+  (``scan_in[6]``).
+- Input setup constraints are up to 1.04 ps smaller, against a least flat
+  setup margin of 96.7 ps at SS (``scan_en``).
+- The latest clock-to-output is up to 1.50 ps later in the views.
+- The earliest clock-to-output is up to 0.84 ps later in the views at FF,
+  against a least flat hold margin of 41.4 ps at an output
+  (``cfg_rdata[1]``).
+
+Clocks
+~~~~~~
+
+The clock tree is new. Its root and register trunk buffers stand side by
+side near the register centroid, with three SRAM clock gates on the root
+net and six on the trunk net, as in 1.4. The project's clock check on the
+routed layout gives these insertion delays, the same in both modes:
+
+==========================  ==========  ==========
+Sinks                       SS, ps      FF, ps
+==========================  ==========  ==========
+``clk``, 11,505 flops       338.8       207.1
+``clk``, 18 SRAM pins       194.5       120.2
+``cfg_clk``, 82 flops       85.2        51.3
+==========================  ==========  ==========
+
+The latest flop is 11.2 ps under the 350 ps limit at SS, and the SRAM pins
+lead their flops by at least 66.8 ps at FF. The 292 ``clk`` port registers
+have a mean arrival of 293.7 ps at SS and 177.5 ps at FF, and the 74
+``cfg_clk`` port registers 76.8 and 45.2 ps. Sign-off's port skew is
+16.4 ps at SS (run 37). For balancing with the binarizer and the search
+lanes, use the mean arrival at the port registers, 294 ps at SS and 178 ps
+at FF, against 1.0's 264 and 156 ps.
+
+Power grid
+~~~~~~~~~~
+
+The supply pins are on M9 as before, but there are nine full-height stripes
+for each net instead of ten, 1.6 um wide, from y = 2.151 to 151.209 um.
+Their left edges are at x = 5.664 + 10.8 k um for VDD and x = 3.064 + 10.8 k
+um for VSS (k = 0 to 8), so the pitch stays 10.8 um and the stripes sit
+1.296 um further west, relative to the die, than in 1.x. The core's M9
+stripes must be placed again over the block at these positions. The LEF
+still obstructs M1 to M9 over the whole block apart from the pins.
+
+The grid inside is 1.x's, with one more M5 pair at a row end beside the
+east SRAM column. With ideal supplies at its M9 pins the block drops 0.72%
+on VDD and 0.80% on VSS (run 37, worst at the sums SRAM and at one of lane
+0's SRAMs), against 1.60% and 1.53% in 1.4 and 1.5. The analysis adds 4.5 mW
+to each SRAM, and the figures are estimates on the SRAM's typical-only
+model. The core's grid must stay within the rest of whatever share of the
+chip's drop the block is given.

@@ -1,9 +1,11 @@
 Moberly-RMC releases
 ====================
 
-Moberly-RMC is one flat hard macro on ASAP7, and every release keeps the
-die, signal pins, pin order and power grid of release 1.0. A chip built
-around one release therefore takes any later one as a drop-in. Each release
+Moberly-RMC is one flat hard macro on ASAP7. Releases 1.0 to 1.5 keep the
+die, signal pins, pin order and power grid of release 1.0, so a chip built
+around one of them takes any later one of them as a drop-in. Release 2.0
+is a derivative on a smaller die that keeps the pin sides and order but
+not the positions, and needs a new abstract at the top. Each release
 is built by ``make release`` from a fresh clone. The target refuses a
 changed working tree, removes every result, rebuilds every layout and
 hand-off set, times the sets and compares their views with flat timing, and
@@ -17,6 +19,10 @@ the project's checks.
      - Commit
      - Release run
      - Change
+   * - 2.0
+     -
+     -
+     - 1.5's function on a die 10% smaller, not a drop-in
    * - 1.5
      - 5860240
      - 33
@@ -41,6 +47,191 @@ the project's checks.
      - e905a7a
      - 15
      - first release, 800 MHz
+
+Release 2.0: the compact derivative
+-----------------------------------
+
+The chip holds eight calibrators, so area given back in the block counts
+eight times. Release 2.0 is release 1.5's function synthesized afresh and
+laid out anew on a die of 101.52 x 153.36 um (15,569.1 um2), 10% under the
+17,331.8 um2 of 1.0 to 1.5 (specification, section Compact derivative
+(release 2.0)). The pin sides and the order of the pins along each edge
+are 1.5's, but the pin positions, the supply pins and the abstract change,
+so 2.0 is not a drop-in. Its limits are 1.5's, with a locked die goal of at
+most 15,598 um2:
+
+- The source copy in build/grade900lp_compact is rtl/ with eco/rtl.patch,
+  eco/sram_clock_gating.patch and eco/stall_restart.patch, and the bench
+  has eco/bench.patch and eco/stall_restart_bench.patch. Synthesis gives
+  the same netlist as 1.5's own reference synthesis, without the three
+  clear registers that 1.5 keeps as unread logic.
+- flow/grade900lp_compact.tcl builds on the spare-cell base's settings. It
+  fixes the core at 99.792 x 149.04 um with 0.864 um margins west and east
+  and 2.16 um north and south, stacks the four SRAM pairs from the south on
+  a 36.72 um pitch, narrows the pin channels to 3.456 um and the y halos to
+  0.81 um, and keeps the spine's joint at 35% of the core width.
+- flow/row_end_straps.tcl adds a core M5 pair 0.1 um outside a macro halo
+  where rows end and no pair lies within 1 um, so both rails of every row
+  are fed from both sides. On 2.0 it adds one pair, east of the east SRAM
+  column.
+- flow/clock_places.tcl places the register trunk buffer on a fed site
+  nearest the register centroid and the root buffer beside it
+  (``clock_root_target registers``), both fixed before the SRAM branches
+  are hung. The split of 1.4, three SRAM gates on the root net and six on
+  the trunk net, comes out of the lead search unchanged.
+- signoff/moberly_rmc_900lp_compact.toml signs it off against its own
+  locked limits, with no frozen start, the views of views/2.0 held equal
+  to the rebuilt ones and 1.5's four restart faults planted in its own
+  source copy. The floorplan check holds 2.0 to its own outline, to its
+  starting utilization of 58% within one point and to 1.5's pin order (``make
+  compact-check-floorplan``).
+- The GDS stream is repeatable since run 35, and the release digests hold
+  the GDS of 1.0 to 1.5 beside their netlists, DEFs and SPEFs.
+
+Run 34 measured 1.5's layout for the outline, run 35 made the GDS stream
+repeatable, run 36 chose the floorplan and clock places and routed the
+layout, and run 37 is its whole sign-off with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 2.0
+     - Runs
+   * - Die (goal at most 15,598 um2)
+     - 108.432 x 159.84 um, 17,331.8 um2
+     - 101.52 x 153.36 um, 15,569.1 um2
+     - 32; 37
+   * - Core
+     - 104.112 x 155.52 um
+     - 99.792 x 149.04 um
+     - 32; 37
+   * - Utilization of the synthesized netlist
+     - 53.5%
+     - 58.3%
+     - 24; 34
+   * - Standard cells at sign-off, density over the keep-outs
+     - 7,816.8 um2, 66.3%
+     - 7,779.7 um2, 71.1%
+     - 34; 36, 37
+   * - Setup at SS, worst mode
+     - +54.3 ps
+     - +23.6 ps
+     - 32; 37
+   * - Hold at FF and SS
+     - +6.8, +24.3 ps
+     - +4.8, +9.9 ps
+     - 32; 37
+   * - Clock insertion at SS and FF, both modes
+     - 334.8, 204.9 ps
+     - 338.8, 207.1 ps
+     - 27; own checks
+   * - SRAM lead at FF
+     - 62.3 ps
+     - 66.8 ps
+     - 27; own checks
+   * - Power at TT, traffic window (goal at most 80.0 mW, estimate)
+     - 74.59 mW
+     - 74.67 mW
+     - 32; 37
+   * - SRAM power at TT, traffic window (goal at most 64.0 mW, estimate)
+     - 61.03 mW
+     - 61.01 mW
+     - 32; 37
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.60%, 1.53%
+     - 0.72%, 0.80%
+     - 32; 37
+   * - SLVT share
+     - 0%
+     - 0.01% (3 cells)
+     - 32; 37
+   * - Synthesized cells, sign-off's placed cells
+     - 35,777, 42,890
+     - 35,925, 42,639
+     - 28; 37
+   * - Wire length
+     - 298,891 um
+     - 291,462 um
+     - 32; 37
+   * - Spare islands, worst distance of a logic cell
+     - 45, 15.63 um
+     - 45, 14.96 um
+     - 27; own checks
+   * - Throughput, marker to last scale
+     - 0.9706, 173
+     - 0.9706, 173
+     - 32; 37
+   * - Coverage, mutants
+     - 99.7% / 99.7%, 90%
+     - 99.7% / 99.7%, 90%
+     - 32; 37
+   * - Restart faults caught
+     - 4 of 4
+     - 4 of 4
+     - 32; 37
+   * - DRC, LVS
+     - pass
+     - pass, no marker beyond a stock block's on 36 of 176 windows
+     - 32; 37
+   * - Hand-off set in a fresh timer, setup at SS and hold at FF
+     - +46.9, +7.4 ps
+     - +12.3, +6.2 ps
+     - the two sets
+
+The insertion delay and SRAM lead of 2.0 come from the project's clock
+check on the routed layout that run 37 signs off, and the spare distance
+from its census. The cell area fell by only 37.1 um2, so the smaller die
+rests on the margins, pin channels and halos given back, and the density
+rose from 66.3% to 71.1%. Setup at SS fell by 30.7 ps, and power recovery
+returned cells to LVT down to its 10 ps margin in the flow's timing,
+keeping three SLVT cells (run 36). The IR drop's worst points moved from
+1.4's register trunk buffer to the SRAMs, since both clock buffers now
+stand on rails fed from both sides.
+
+Run 37 ran the whole sign-off of 2.0 on the layout of run 36 with
+``--record`` and gave SIGNOFF PASS (30 passed, with frozen, antenna, levels
+and record not applicable). A first run without ``--record`` passed the
+same 30 checks and failed only the record check, because runs/signoff.csv
+had no row for the configuration yet. The figures of the release run are
+added with its record.
+
+The derivative's targets are in build/grade900lp_compact (``make
+compact-layout``, ``compact-checks``, ``compact-census``,
+``compact-handoff`` or ``handoff-2.0``, ``compact-update-views`` into
+views/2.0, ``compact-picture`` and the rest). ``make
+compact-check-floorplan-broken`` runs the floorplan check on three broken
+copies of the placed DEF.
+
+These limits of 1.5 stay, and 2.0 adds some:
+
+- The SRAM model is typical only, so every SRAM timing figure, the power
+  and the IR drop are estimates. DRC ran on the command's sample of 36 of
+  176 windows.
+- Hold at FF has 4.8 ps of margin at sign-off. The Liberty views never hide
+  hold at an input, and hide at most 0.84 ps at FF and 1.08 ps at SS at an
+  output, where the least flat margins are 41.4 and 86.0 ps.
+- The hand-off SPEF is the router's extraction. A fresh timer session on
+  it reads setup at SS 11.3 ps worse than sign-off.
+- Shift mode cannot be timed in OpenSTA with the kit's clock gate model as
+  it stands (15,119 unconstrained endpoints). Sign-off times it.
+- Three mutants survive, 1.0's survivors 5, 12 and 27 (numbered 5, 13 and
+  26 in run 37), for the reasons given under Known limits.
+- The equivalence of the synthesized netlist with the RTL is not a full
+  proof: 51 of 35,854 compare points rest on 20,000 random cycles (55 in
+  1.5), the first of them in the accumulate's cross sum.
+- The saturated-counter cases run only on the RTL (``make
+  compact-check-saturated``), and the testbench's clk runs at 1.112 ns, as
+  in 1.5.
+- The layout flow times ``scan_en`` to the SRAM gates' test enables, which
+  sign-off times in neither mode.
+- Three SLVT cells stay, so the abstract carries SLVT implant obstructions.
+  The LEF check against 1.1 does not apply to 2.0.
+- The floorplan variants of run 36 were judged at global route on the
+  flow's estimate. The joint at 24% was not routed, and no joint between
+  24% and 35% was tried.
+- Current density is not checked, because the kit gives no limit.
 
 Release 1.5: stall counters restart on a read
 ---------------------------------------------
