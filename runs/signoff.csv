@@ -65,6 +65,28 @@ moberly_rmc_900lp,setup_slack_ns,0.041304
 moberly_rmc_900lp,synth_cells,35777
 moberly_rmc_900lp,timed_endpoints,49036
 moberly_rmc_900lp,wire_length_um,297781
+moberly_rmc_900lp_compact,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_900lp_compact,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_900lp_compact,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_900lp_compact,bench_cycles,68453
+moberly_rmc_900lp_compact,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_900lp_compact,bench_marker_to_last_scale_max,173
+moberly_rmc_900lp_compact,bench_stall_egress_cycles,0
+moberly_rmc_900lp_compact,bench_stall_queue_cycles,2
+moberly_rmc_900lp_compact,bench_stall_refit_cycles,335
+moberly_rmc_900lp_compact,cell_area_um2,7779.71
+moberly_rmc_900lp_compact,core_area_um2,14873
+moberly_rmc_900lp_compact,die_area_um2,15569.1
+moberly_rmc_900lp_compact,excepted_endpoints,948
+moberly_rmc_900lp_compact,exceptions,15
+moberly_rmc_900lp_compact,hold_slack_ns,0.004796
+moberly_rmc_900lp_compact,max_delays_ns,11.111
+moberly_rmc_900lp_compact,period_ns,1.111
+moberly_rmc_900lp_compact,power_mw,74.6734
+moberly_rmc_900lp_compact,setup_slack_ns,0.023598
+moberly_rmc_900lp_compact,synth_cells,35925
+moberly_rmc_900lp_compact,timed_endpoints,49006
+moberly_rmc_900lp_compact,wire_length_um,291462
 moberly_rmc_900lp_eco2,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_900lp_eco2,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_900lp_eco2,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
