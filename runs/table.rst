@@ -14,8 +14,9 @@ the 1.1 RTL synthesized at 1.111 ns on the same core, and their WNS is at
 that period. Runs 23 on are the low-power grade, the same with the SRAM
 clock gating patch, runs 27 on its spare-cell base, which adds 675
 spare cells, and runs 31 on the restart ECO on that base, which reconnects
-19 of them and adds no cell. The WNS of runs 24, 27 and 31 is the flow's,
-after the ECO stage. The overflow of the grade's runs is the global router's after its
+19 of them and adds no cell. Runs 34 on are the compact derivative, 1.5's
+RTL synthesized afresh and laid out on a core of 99.792 x 149.04 um. The
+WNS of runs 24, 27 and 31 is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
 .. list-table::
@@ -372,3 +373,48 @@ incremental repair, which detailed routing cleared.
      - 0
      - 16,191.5
      - 42,890
+   * - 34 compact outline
+     - bff3226
+     - measurement of 1.5's final layout (cell area by class, pin channel
+       escape, core margins) and a synthesis of 2.0's sources by unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,191.5
+     - 42,890
+   * - 35 repeatable GDS
+     - 69cf5f8
+     - trace of the GDS digests of runs 29 and 33 (dates only), stream
+       without timestamps, equal to the old stream on all 41 layers for 1.0
+       to 1.5, GDS added to the release digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 36 compact layout
+     - e21ee4f
+     - 2.0 floorplan (y halo 0.81 um after the tap stage cut three-row
+       channels), three clock root places and the spine at 24% judged at
+       global route, routed layout
+     - +9.9 (flow)
+     - 0
+     - +5.7 (flow)
+     - 2
+     - 0
+     - 14,873.0
+     - 42,639
+   * - 37 sign-off 2.0
+     - 649746e
+     - whole sign-off with --record, SIGNOFF PASS
+     - +23.6
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 14,873.0
+     - 42,639
