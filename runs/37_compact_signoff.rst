@@ -84,6 +84,22 @@ draw's numbers (5, 13 and 26), which change no output (release notes, known
 limits). The four restart faults, planted in 2.0's own source copy, each
 failed the bench.
 
+Power over the whole workload run
+---------------------------------
+
+``make compact-power-whole-run`` ran sign-off's power and IR checks on the
+same layout at commit c4bbf48, with the window taken out of a copy of the
+limits (build/grade900lp_compact/profile/whole_run_2_0, 4 jobs)::
+
+    power total 56.83 mW on the run test=workload, mode func, corner TT
+    drop/VDD 0.58286 % (at most 2), 4.08 mV at clock_register_trunk (52.65, 76.41)
+    drop/VSS 0.74571 % (at most 2), 5.22 mV at clkbuf_0_clk (52.65, 76.68)
+
+1.4 and 1.5 drew 56.64 mW over the same run, with 10.9 mV at the trunk
+(run 30). The trunk's current is clock current and does not fall with the
+traffic, so over the whole run it still sets the worst VDD point, now at
+4.08 mV on rails fed from both sides.
+
 Not checked
 -----------
 
