@@ -25,7 +25,7 @@ include tools/compact_checks.mk
 # Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade,
 # its low-power grade, the spare-cell base, the restart ECO on it and the
 # compact derivative from the committed files, then runs the sign-off
-# command on the seven configurations, at most four side by side, the
+# command on the seven configurations, at most three side by side, the
 # project's own checks on the seven layouts with the census of the spares,
 # the digest check of the released layouts and the drop-in check of the four
 # grades' LEFs. Every part always runs, and the target fails if any does.
@@ -49,11 +49,11 @@ signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS
 signoff: layout eco1-views grade900-views grade900lp-views spares-views eco2-views eco2-synth compact-views
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(BUILD_DIR)/signoff/*.failed
-	{ $(call signoff_run,moberly_rmc,$(SIGNOFF_DIR)); $(call signoff_run,moberly_rmc_eco1,$(SIGNOFF_ECO1_DIR)); } & \
+	{ $(call signoff_run,moberly_rmc,$(SIGNOFF_DIR)); $(call signoff_run,moberly_rmc_eco1,$(SIGNOFF_ECO1_DIR)); \
+	  $(call signoff_run,moberly_rmc_900lp_compact,$(SIGNOFF_COMPACT_DIR)); } & \
 	{ $(call signoff_run,moberly_rmc_900,$(SIGNOFF_900_DIR)); $(call signoff_run,moberly_rmc_900lp,$(SIGNOFF_900LP_DIR)); } & \
 	{ $(call signoff_run,moberly_rmc_900lp_spares,$(SIGNOFF_SPARES_DIR)); \
 	  $(call signoff_run,moberly_rmc_900lp_eco2,$(SIGNOFF_ECO2_DIR)); } & \
-	{ $(call signoff_run,moberly_rmc_900lp_compact,$(SIGNOFF_COMPACT_DIR)); } & \
 	wait
 	status=0; \
 	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares \
