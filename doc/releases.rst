@@ -20,8 +20,8 @@ the project's checks.
      - Release run
      - Change
    * - 2.0
-     -
-     -
+     - 2d4f23f
+     - 38
      - 1.5's function on a die 10% smaller, not a drop-in
    * - 1.5
      - 5860240
@@ -194,8 +194,11 @@ Run 37 ran the whole sign-off of 2.0 on the layout of run 36 with
 ``--record`` and gave SIGNOFF PASS (30 passed, with frozen, antenna, levels
 and record not applicable). A first run without ``--record`` passed the
 same 30 checks and failed only the record check, because runs/signoff.csv
-had no row for the configuration yet. The figures of the release run are
-added with its record.
+had no row for the configuration yet. Run 38 built the release from a
+fresh clone of 2d4f23f in 152 minutes: SIGNOFF PASS with ``--release`` for
+1.0 to 1.5 and 2.0, the project's checks of the seven layouts, 30 of 30
+digests of 1.0 to 1.5 and the LEF check of the four grades. 2.0's rebuilt
+netlist, DEF, GDS and SPEFs are byte-equal to run 36's.
 
 The derivative's targets are in build/grade900lp_compact (``make
 compact-layout``, ``compact-checks``, ``compact-census``,

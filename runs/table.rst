@@ -418,3 +418,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,639
+   * - 38 release 2.0
+     - 2d4f23f
+     - make release: seven layouts rebuilt, whole sign-off of 1.0 to 2.0
+       with --release, SIGNOFF PASS for all seven
+     - +23.6
+     - 0
+     - +4.8
+     - 2
+     - 0
+     - 14,873.0
+     - 42,639
