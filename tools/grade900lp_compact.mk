@@ -40,28 +40,20 @@ compact-goal:
 	$(compact_make) grade900-goal GOAL=$(GOAL)
 
 # CENSUS
-# The spare census of release 1.4 on the derivative's placed, tree and final
-# databases, or on its placed DEF alone.
-compact_census_env = RESULTS_DIR=$(COMPACT_LAYOUT) FLOW_GRADE=$(COMPACT_SETTINGS) NUM_CORES=4
-COMPACT_CENSUS_DIR := $(COMPACT_DIR)/census
+# The spare census of release 1.4, by its own rule, on the derivative's
+# placed, tree and final databases, or on its placed DEF alone.
+compact_census_targets := compact-census compact-census-placed
+$(compact_census_targets): spares_census_env = RESULTS_DIR=$(COMPACT_LAYOUT) FLOW_GRADE=$(COMPACT_SETTINGS) NUM_CORES=4
+$(compact_census_targets): SPARES_CENSUS_DIR = $(COMPACT_DIR)/census
 
-# $(call compact_census,LAYOUT FILE,LOG)
-define compact_census
-	@mkdir -p $(COMPACT_CENSUS_DIR)
-	@echo "census: $(1)"
-	@env $(compact_census_env) SPARE_LAYOUT=$(1) $(LAYPNR) -exit scripts/check_spares.tcl > $(2) 2>&1; \
-	grep -E '^(ok|FAIL|info)  ' $(2); \
-	grep -q '^census: PASS$$' $(2) || { tail -n 5 $(2); echo "census failed on $(1), see $(2)" >&2; exit 1; }
-endef
-
-.PHONY: compact-census compact-census-placed
+.PHONY: $(compact_census_targets)
 compact-census:
-	$(call compact_census,$(COMPACT_LAYOUT)/6_detail_place.odb,$(COMPACT_CENSUS_DIR)/detail_place.log)
-	$(call compact_census,$(COMPACT_LAYOUT)/7_cts.odb,$(COMPACT_CENSUS_DIR)/cts.log)
-	$(call compact_census,$(COMPACT_LAYOUT)/final.odb,$(COMPACT_CENSUS_DIR)/final.log)
+	$(call spares_census,$(COMPACT_LAYOUT)/6_detail_place.odb,$(COMPACT_DIR)/census/detail_place.log)
+	$(call spares_census,$(COMPACT_LAYOUT)/7_cts.odb,$(COMPACT_DIR)/census/cts.log)
+	$(call spares_census,$(COMPACT_LAYOUT)/final.odb,$(COMPACT_DIR)/census/final.log)
 
 compact-census-placed:
-	$(call compact_census,$(COMPACT_LAYOUT)/place.def,$(COMPACT_CENSUS_DIR)/place.log)
+	$(call spares_census,$(COMPACT_LAYOUT)/place.def,$(COMPACT_DIR)/census/place.log)
 
 # SATURATED COUNTERS
 # The deposit run of release 1.5 on the derivative's source copy.
