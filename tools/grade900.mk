@@ -14,6 +14,8 @@ GRADE900_CONSTRAINTS := constraints/grade900
 GRADE900_SETTINGS := flow/grade900.tcl
 GRADE900_PATCHES := eco/rtl.patch eco/bench.patch
 GRADE900_SYNTH_SDC := $(GRADE900_CONSTRAINTS)/func.sdc
+# The bench's clk period in ns in the grade's own runs.
+GRADE900_PERIOD := 1.111
 
 # SOURCE COPY
 # The 1.1 patches on a copy of rtl/ and tb/ of the grade's own. Synthesis
@@ -107,7 +109,7 @@ GRADE900_MEETING_LOG := $(GRADE900_DIR)/checks/meeting/simulation.log
 
 .PHONY: grade900-check-meeting
 grade900-check-meeting: $(GRADE900_SOURCES)
-	$(call meeting_check,$@,$(GRADE900_MEETING_LOG),$(GRADE900_DIR),$(GRADE900_RTL),1.111)
+	$(call meeting_check,$@,$(GRADE900_MEETING_LOG),$(GRADE900_DIR),$(GRADE900_RTL),$(GRADE900_PERIOD))
 
 # The floorplan and scan check on the routed DEF, the meeting check and the
 # checks that only a grade with gated SRAM clocks names, then the own checks
@@ -152,10 +154,13 @@ grade900-picture: $(GRADE900_LAYOUT)/final.def flow/picture.tcl flow/settings.tc
 PROFILE_LAYOUT ?= build/eco1/layout
 PROFILE_DIR ?= $(GRADE900_DIR)/profile
 PROFILE_NAME ?= release_1_1
+PROFILE_DB ?= $(PROFILE_LAYOUT)/final.odb
+PROFILE_SDC ?= constraints/grade900/func.sdc
+PROFILE_CLOCKS ?= propagated
 .PHONY: grade900-profile
 grade900-profile:
 	@mkdir -p $(PROFILE_DIR)
-	env RESULTS_DIR=$(PROFILE_LAYOUT) PROFILE_DB=$(PROFILE_LAYOUT)/final.odb \
+	env RESULTS_DIR=$(PROFILE_LAYOUT) PROFILE_DB=$(PROFILE_DB) PROFILE_SDC=$(PROFILE_SDC) PROFILE_CLOCKS=$(PROFILE_CLOCKS) FLOW_GRADE=$(GRADE900_SETTINGS) \
 		PROFILE_FILE=$(PROFILE_DIR)/$(PROFILE_NAME).tsv \
 		$(LAYPNR) -exit scripts/profile_paths.tcl > $(PROFILE_DIR)/paths.log 2>&1 \
 		|| { tail -n 20 $(PROFILE_DIR)/paths.log; exit 1; }
@@ -170,7 +175,7 @@ DUTY_DIR ?= $(GRADE900_DIR)/enable_duty
 grade900-enable-duty: $(GRADE900_SOURCES)
 	$(call simulate,$(DUTY_DIR)/simulation.log,BENCH PASS,--top moberly_rmc_tb $(GRADE900_RTL) tb/models/*.sv \
 		$(addprefix $(GRADE900_DIR)/tb/,rmc_ref_model.sv rmc_stimulus.sv moberly_rmc_tb.sv) \
-		scripts/sram_enable_duty.sv +test=workload +period_ns=1.111)
+		scripts/sram_enable_duty.sv +test=workload +period_ns=$(GRADE900_PERIOD))
 	python3 scripts/enable_duty.py $(DUTY_DIR)/simulation.log
 
 # SRAM CLOCK EDGES
@@ -194,11 +199,11 @@ grade900-check-sram-clocks: $(SRAM_CLOCKS_DIR)/cells.v
 	$(call require_files,$@,$(sram_clocks_rtl) $(sram_clocks_bench) $(SRAM_CLOCKS_NETLIST))
 	@echo "$@: RTL in $(SRAM_CLOCKS_RTL_DIR)"
 	$(call simulate,$(SRAM_CLOCKS_DIR)/rtl.log,BENCH PASS,--top moberly_rmc_tb $(sram_clocks_rtl) tb/models/*.sv \
-		$(sram_clocks_bench) $(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=1.111)
+		$(sram_clocks_bench) $(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=$(GRADE900_PERIOD))
 	@echo "$@: $(SRAM_CLOCKS_NETLIST)"
 	$(call simulate,$(SRAM_CLOCKS_DIR)/netlist.log,BENCH PASS,--top moberly_rmc_tb -nospecify \
 		$(SRAM_CLOCKS_DIR)/cells.v $(SRAM_MODEL) $(SRAM_CLOCKS_NETLIST) $(sram_clocks_bench) \
-		$(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=1.111)
+		$(SRAM_CLOCKS_MONITOR) +test=workload +period_ns=$(GRADE900_PERIOD))
 	@for log in $(SRAM_CLOCKS_DIR)/rtl.log $(SRAM_CLOCKS_DIR)/netlist.log; do \
 		count=$$(grep -c '^SRAM CLOCK PASS ' $$log); \
 		if [ "$$count" -ne $(SRAM_COUNT) ]; then \

@@ -8,6 +8,8 @@ ECO2_LAYOUT := $(ECO2_DIR)/layout
 ECO2_BASE := $(SPARES_LAYOUT)
 ECO2_HANDOFF := $(BUILD_DIR)/handoff-1.5
 ECO2_CONFIG := signoff/moberly_rmc_900lp_eco2.toml
+# The bench's clk period in ns in the saturated run.
+ECO2_PERIOD := 1.111
 ECO2_PATCHES := eco/rtl.patch eco/sram_clock_gating.patch eco/bench.patch eco/stall_restart.patch \
 	eco/stall_restart_bench.patch
 eco2_make = $(MAKE) --no-print-directory GRADE900_DIR=$(ECO2_DIR) GRADE900_PATCHES="$(ECO2_PATCHES)" \
@@ -204,7 +206,7 @@ eco2_saturated_bench = $(addprefix $(ECO2_DIR)/tb/,rmc_ref_model.sv rmc_stimulus
 eco2-check-saturated:
 	$(eco2_make) grade900-sources
 	$(call simulate,$(ECO2_SATURATED_LOG),BENCH PASS,--top moberly_rmc_tb $(ECO2_RTL) tb/models/*.sv \
-		$(eco2_saturated_bench) $(ECO2_DIR)/tb/stall_deposit.sv +test=stall_edges +stall_deposit +period_ns=1.111)
+		$(eco2_saturated_bench) $(ECO2_DIR)/tb/stall_deposit.sv +test=stall_edges +stall_deposit +period_ns=$(ECO2_PERIOD))
 	@grep '^saturated counter cases run on a deposit' $(ECO2_SATURATED_LOG) \
 		|| { echo "$@: the saturated cases did not run, see $(ECO2_SATURATED_LOG)" >&2; exit 1; }
 
@@ -267,7 +269,7 @@ eco2-checks-broken:
 		echo "eco2: the splice stops: $$line"; \
 	else echo "eco2: the splice failed without its message, see $(ECO2_BROKEN)/splice.log"; failed=1; fi; \
 	if $(poppy_sim) --top moberly_rmc_tb $(ECO2_RTL) tb/models/*.sv $(eco2_saturated_bench) \
-			+test=stall_edges +stall_deposit +period_ns=1.111 > $(ECO2_BROKEN)/saturated.log 2>&1 \
+			+test=stall_edges +stall_deposit +period_ns=$(ECO2_PERIOD) > $(ECO2_BROKEN)/saturated.log 2>&1 \
 			&& grep -q '^BENCH PASS$$' $(ECO2_BROKEN)/saturated.log; then \
 		echo "eco2: the saturated cases passed without the deposit"; failed=1; \
 	elif line=$$(grep -m 1 'saturated counter read with the cause clear' $(ECO2_BROKEN)/saturated.log); then \
