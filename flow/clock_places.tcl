@@ -137,13 +137,27 @@ set sink_centroid [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llen
 
 # PLACES
 # The root goes nearest the clock pin, or, where the grade says so, nearest
-# the register centroid beside the trunk.
+# the register centroid beside the trunk. A grade may instead give both
+# centres in um, taken from an earlier layout, and each buffer goes to the
+# fed site nearest its point.
+proc database_point {point} {
+    global dbu
+    return [list [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]]
+}
 if {$clock_root_target eq "pin"} {
     set root_target [list $pin_point "clock pin"]
-} else {
+} elseif {$clock_root_target eq "registers"} {
     set root_target [list $sink_centroid "register centroid"]
+} elseif {$clock_root_target eq "fixed"} {
+    set root_target [list [database_point $clock_root_place] "given root place"]
+} else {
+    error "clock places: clock_root_target is $clock_root_target, not pin, registers or fixed"
 }
-foreach {buffer target name} [list $trunk_buffer $sink_centroid "register centroid" $root_buffer {*}$root_target] {
+set trunk_target [list $sink_centroid "register centroid"]
+if {$clock_root_target eq "fixed"} {
+    set trunk_target [list [database_point $clock_trunk_place] "given trunk place"]
+}
+foreach {buffer target name} [list $trunk_buffer {*}$trunk_target $root_buffer {*}$root_target] {
     set from [center_of [$buffer getBBox]]
     set width [[$buffer getMaster] getWidth]
     lassign [nearest_fed_site $target $width] distance x y orient row_name

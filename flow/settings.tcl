@@ -140,7 +140,9 @@ set clock_rule clock_trunk
 set clock_rule_layers M5:M7
 set clock_rule_spacing *2                 ;# the layers' own width, since cuts limit it
 set clock_buffer_rule 0                   ;# 1 places the root and trunk on fed rails
-set clock_root_target pin                 ;# pin or registers, with the rule
+set clock_root_target pin                 ;# pin, registers or fixed, with the rule
+set clock_root_place {}                   ;# um, centre of the root buffer, when fixed
+set clock_trunk_place {}                  ;# um, centre of the trunk buffer, when fixed
 
 # SRAM CLOCK BRANCH
 # The macros need 50 ps of hold on every input, so their clock pins take an

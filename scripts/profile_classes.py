@@ -10,6 +10,7 @@ from pathlib import Path
 CLASSES = [
     ("port paths", r"^[^/]*$", r".*"),
     ("port paths", r".*", r"^[^/]*$"),
+    ("SRAM gate enables at the gates' clock pins", r".*", r"u_clock_gates\.u_(read|write)_gate\.u_cell/(ENA|SE)$"),
     ("SRAM reads and writes", r"ram.*/(QN|Q|dout|rd_out)", r".*"),
     ("SRAM reads and writes", r".*", r"ram.*/(din|w0_wd_in|addr|we|ce|wd_in|r0_addr_in|w0_addr_in|w0_we_in|r0_ce_in|w0_ce_in)"),
     ("stall and broadcast fan-out", r"(stall|init_copy|init_word|u_ingress)", r".*"),
@@ -62,6 +63,20 @@ for slack, *_ in endpoints:
 for index in sorted(bins):
     low = index * arguments.bin
     print(f"{low:8.0f} to {low + arguments.bin:5.0f} {bins[index]:10d}")
+
+# WORST SLACK BY CLASS
+# Every endpoint in the profile, failing or not.
+worst_by_class = defaultdict(lambda: [0, None])
+for slack, start, end, _ in endpoints:
+    entry = worst_by_class[path_class(start, end)]
+    entry[0] += 1
+    entry[1] = slack if entry[1] is None else min(entry[1], slack)
+print()
+print(f"{'class':48} {'endpoints':>9} {'worst ps':>9}")
+for name in dict.fromkeys([c[0] for c in CLASSES] + [OTHER]):
+    if name in worst_by_class:
+        count, worst_slack = worst_by_class[name]
+        print(f"{name:48} {count:9d} {worst_slack:9.1f}")
 
 # FAILING ENDPOINTS BY CLASS
 failing = [entry for entry in endpoints if entry[0] < 0]

@@ -29,9 +29,13 @@ if {$routed} {
 }
 
 # CONSTRAINTS
-set clock_tree_built 1
+# A database from before the clock tree is timed with ideal clocks.
+set profile_clocks [env_or_default PROFILE_CLOCKS propagated]
+set clock_tree_built [expr {$profile_clocks eq "propagated"}]
 read_sdc $profile_sdc
-set_propagated_clock [all_clocks]
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # ENDPOINTS
 # One line for each endpoint within the window: slack, start and end pins,
@@ -48,6 +52,19 @@ puts $out "# logic cells $logic_cells"
 puts $out "slack_ps\tstartpoint\tendpoint\tcells"
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $profile_window -sort_by_slack]
+# The SRAM gates' enables are timed at the gates' clock pins, ahead of the
+# registers by the lead, and are listed whatever their slack.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_gates*] {
+    set gate_paths [find_timing_paths -path_delay max -to [get_pins -of_objects $gate -filter "direction == input"] \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $gate_paths] == 0} {
+        error "profile: no timed path into [get_full_name $gate]"
+    }
+    set endpoint [get_full_name [get_property [lindex $gate_paths 0] endpoint]]
+    if {[lsearch -exact [lmap path $paths {get_full_name [get_property $path endpoint]}] $endpoint] < 0} {
+        lappend paths [lindex $gate_paths 0]
+    }
+}
 foreach path $paths {
     set cells {}
     foreach point [get_property $path points] {

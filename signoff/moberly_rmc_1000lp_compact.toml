@@ -1,0 +1,88 @@
+include = "signoff/moberly_rmc_1000lp_compact.limits.toml"
+name = "moberly_rmc_1000lp_compact"
+design = "grade1000lp_compact/design.json"
+
+[files]
+synth = "build/grade1000lp_compact/synth/moberly_rmc.v"
+def = "build/grade1000lp_compact/layout/final.def"
+gds = "build/grade1000lp_compact/layout/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade1000/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade1000/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout flow; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, taken into each clock by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_cfg", "u_config.ack_core"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.held_write", "u_config.held_address", "u_config.held_wdata"]
+reason = "held in cfg_clk registers for the whole handshake and taken on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data_core"]
+reason = "held in a clk register while the acknowledge is high and taken on cfg_clk only after the synchronized acknowledge"
+
+# The 1 GHz grade is a drop-in for release 2.0: a new layout from its own
+# synthesis on 2.0's die, pins and pin order.
+[frozen]
+start = "build/grade900lp_compact/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in for release 2.0 at 1 GHz: the neighbours keep 2.0's outline, pins and abstract"
+
+[[rebuilt]]
+committed = "views/2.1/moberly_rmc.lef"
+built = "build/grade1000lp_compact/views/moberly_rmc.lef"
+
+[[rebuilt]]
+committed = "views/2.1/moberly_rmc_ss.lib"
+built = "build/grade1000lp_compact/views/moberly_rmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/2.1/moberly_rmc_ff.lib"
+built = "build/grade1000lp_compact/views/moberly_rmc_ff.lib"
+
+# The restart faults of release 1.5, planted in this configuration's own
+# source copy: each locked patch is applied with its folder changed to ours.
+[[fault]]
+name = "stall_restart_late"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_late.patch build/grade900lp_eco2 build/grade900lp_compact"
+fails = "bench"
+
+[[fault]]
+name = "stall_restart_bit0_cleared"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_bit0_cleared.patch build/grade900lp_eco2 build/grade900lp_compact"
+fails = "bench"
+
+[[fault]]
+name = "stall_restart_writes_only"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_writes_only.patch build/grade900lp_eco2 build/grade900lp_compact"
+fails = "bench"
+
+[[fault]]
+name = "stall_restart_wrong_counter"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_wrong_counter.patch build/grade900lp_eco2 build/grade900lp_compact"
+fails = "bench"
