@@ -11,15 +11,17 @@ CLASSES = [
     ("port paths", r"^[^/]*$", r".*"),
     ("port paths", r".*", r"^[^/]*$"),
     ("SRAM gate enables at the gates' clock pins", r".*", r"u_clock_gates\.u_(read|write)_gate\.u_cell/(ENA|SE)$"),
-    ("SRAM reads and writes", r"ram.*/(QN|Q|dout|rd_out)", r".*"),
-    ("SRAM reads and writes", r".*", r"ram.*/(din|w0_wd_in|addr|we|ce|wd_in|r0_addr_in|w0_addr_in|w0_we_in|r0_ce_in|w0_ce_in)"),
+    ("SRAM reads and writes", r"u_macro/rdata_out", r".*"),
+    ("SRAM reads and writes", r".*", r"u_macro/(raddr_in|ren_in|waddr_in|wdata_in|wen_in|wmask_in)"),
     ("stall and broadcast fan-out", r"(stall|init_copy|init_word|u_ingress)", r".*"),
-    ("lane range-update loop", r"u_lane\.l5_", r"u_lane\.l[56]_"),
+    ("lane range-update loop", r"u_lane\.(l5_|range\[)", r"u_lane\.(l[56]_|range\[|element_bits|l5_count)"),
     ("lane context read and forwarding", r"u_lane\.l[34]_", r"u_lane\.l[345]_"),
     ("lane staging select", r"u_lane\.l6_", r"u_lane\.u_staging\."),
+    ("lane staging drain", r"(u_staging\.|u_merge_queue\.)", r"u_staging\."),
     ("accumulate forwarding into the sums write data", r"u_accumulate\.a3_", r"u_accumulate\.write_data"),
     ("accumulate products and sums", r"u_accumulate\.", r"u_accumulate\."),
     ("refit", r".*", r"u_refit\."),
+    ("refit", r"u_refit\.", r"u_egress\."),
 ]
 OTHER = "other"
 
