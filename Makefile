@@ -20,6 +20,7 @@ include tools/grade900lp_spares.mk
 include tools/grade900lp_eco2.mk
 include tools/grade900lp_compact.mk
 include tools/compact_checks.mk
+include tools/spares_checks.mk
 include tools/grade1000lp_compact.mk
 
 # SIGN-OFF

@@ -86,6 +86,28 @@ if {$gaps != [llength $spine_boxes] / 2 + 1} {
 if {$joint == 0} {
     error "no gap in the spine's stack holds an island"
 }
+
+# A spine point with no row under it means that the tap stage has cut its
+# gap's rows away. Stop here, since the nearest free span would then run on
+# past the end of a row beside the spine and the island would be put off it.
+foreach point $points {
+    lassign $point island x y
+    if {![string match *_spine $island]} {
+        continue
+    }
+    set held 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[microns [$box xMin]] <= $x && $x <= [microns [$box xMax]]
+            && [microns [$box yMin]] <= $y && $y <= [microns [$box yMax]]} {
+            set held 1
+            break
+        }
+    }
+    if {!$held} {
+        error [format "spare island %s: no row holds its point %.3f %.3f um in the spine gap" $island $x $y]
+    }
+}
 puts "spine gaps: $joint of $gaps hold an island"
 
 # ISLAND CONTENTS
@@ -241,6 +263,24 @@ foreach point $points {
     set orient [$row getOrient]
     set row_y [[$row getBBox] yMin]
     set left_dbu [expr {round($left * $dbu)}]
+
+    # The free spans of one height run across every row piece at that height,
+    # so the island may stand on another piece than the row found. It must
+    # still lie wholly on one of them.
+    set right_dbu [expr {$left_dbu + round($island_width * $dbu)}]
+    set held 0
+    foreach other [$block getRows] {
+        set box [$other getBBox]
+        if {[$box yMin] == $row_y && [$box xMin] <= $left_dbu && $right_dbu <= [$box xMax]} {
+            set held 1
+            break
+        }
+    }
+    if {!$held} {
+        error [format "spare island %s: no row holds its box %.3f to %.3f um at %.3f um" \
+            $island $left [microns $right_dbu] [microns $row_y]]
+    }
+
     set tie_net [odb::dbNet_create $block spare_${island}_tie_low]
     lappend tie_nets $tie_net
     set position $left_dbu
