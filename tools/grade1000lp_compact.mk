@@ -37,9 +37,12 @@ fast-goal:
 # Setup endpoints at SS by path class at 1.000 ns, on a layout given by
 # PROFILE_LAYOUT and PROFILE_DB (a placed database is timed on placement
 # estimates), named PROFILE_NAME in the grade's profile folder.
-.PHONY: fast-profile
+.PHONY: fast-profile fast-hold-paths
 fast-profile:
 	$(fast_make) grade900-profile PROFILE_SDC=constraints/grade1000/func.sdc
+
+fast-hold-paths:
+	$(fast_make) grade900-hold-paths
 
 # CENSUS
 # The spare census of release 1.4 on the grade's placed, tree and final

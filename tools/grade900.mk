@@ -209,3 +209,21 @@ grade900-check-sram-clocks: $(SRAM_CLOCKS_DIR)/cells.v
 		if [ "$$count" -ne $(SRAM_COUNT) ]; then \
 			echo "$@: $$count of $(SRAM_COUNT) SRAMs passed the edge monitor in $$log" >&2; exit 1; fi; \
 	done
+
+# HOLD PATHS
+# The worst hold paths of a routed layout at SS and FF, from and to the cells
+# that HOLD_FROM and HOLD_TO match, with their clock arrivals (run 40:
+# HOLD_FROM='g_lane[1].u_lane.u_ram_*.u_macro').
+HOLD_LAYOUT ?= $(GRADE900_LAYOUT)
+HOLD_SDC ?= $(GRADE900_CONSTRAINTS)/func.sdc
+HOLD_FROM ?=
+HOLD_TO ?=
+HOLD_NAME ?= hold_paths
+.PHONY: grade900-hold-paths
+grade900-hold-paths:
+	@mkdir -p $(PROFILE_DIR)
+	env RESULTS_DIR=$(HOLD_LAYOUT) HOLD_SDC=$(HOLD_SDC) HOLD_FROM='$(HOLD_FROM)' HOLD_TO='$(HOLD_TO)' \
+		HOLD_FILE=$(PROFILE_DIR)/$(HOLD_NAME).txt FLOW_GRADE=$(GRADE900_SETTINGS) NUM_CORES=4 \
+		$(LAYPNR) -exit scripts/hold_paths.tcl > $(PROFILE_DIR)/$(HOLD_NAME).log 2>&1 \
+		|| { tail -n 20 $(PROFILE_DIR)/$(HOLD_NAME).log; exit 1; }
+	cat $(PROFILE_DIR)/$(HOLD_NAME).txt
