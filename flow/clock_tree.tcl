@@ -154,8 +154,20 @@ foreach sram $srams {
             place_beside_pin $gate $sram $pin_name
         }
     }
+    set fixed 0
+    foreach {pattern net_name} $sram_clock_nets {
+        if {[string match $pattern [sta_name $sram]]} {
+            set net [dict get [list root $root_net trunk $trunk_net] $net_name]
+            set tap_index [lsearch -exact [lmap step $path {lindex $step 0}] $net]
+            if {$tap_index < 0} {
+                error "[sta_name $sram]: [$net getName] is not on the clock path of its earliest flop"
+            }
+            set fixed 1
+            break
+        }
+    }
     hang_on $cells [lindex $path $tap_index 0]
-    lappend branches [list $sram $cells $path $tap_index]
+    lappend branches [list $sram $cells $path $tap_index $fixed]
 }
 
 # Each macro loads the nets that the others hang on, so every lead is
@@ -165,8 +177,8 @@ while {$moved} {
     set moved 0
     set checked {}
     foreach branch $branches {
-        lassign $branch sram cells path tap_index
-        if {[sram_lead $sram ff] < $sram_lead_ff} {
+        lassign $branch sram cells path tap_index fixed
+        if {!$fixed && [sram_lead $sram ff] < $sram_lead_ff} {
             incr tap_index
             if {$tap_index > [llength $path] - 2} {
                 error "[sta_name $sram] leads its flops by [sram_lead $sram ff] ps at FF even from the clock root"
@@ -174,12 +186,12 @@ while {$moved} {
             hang_on $cells [lindex $path $tap_index 0]
             set moved 1
         }
-        lappend checked [list $sram $cells $path $tap_index]
+        lappend checked [list $sram $cells $path $tap_index $fixed]
     }
     set branches $checked
 }
 foreach branch $branches {
-    lassign $branch sram cells path tap_index
+    lassign $branch sram cells path tap_index fixed
     foreach cell $cells {
         set_dont_touch [get_cells [sta_name $cell]]
     }

@@ -153,6 +153,10 @@ set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_lead_ff 60                       ;# ps, least at FF, taken midway between early and late
 
+# A grade may hang each macro's branch on the root or trunk net by name
+# (pattern and net, root or trunk) instead of by the lead search.
+set sram_clock_nets {}
+
 # A grade whose RTL gates each macro port's clock names the strong gate that
 # takes the branch buffer's place. Empty: one ungated buffer a macro.
 set sram_clock_gate ""
