@@ -31,14 +31,38 @@ set compact_die {101.52 153.36}
 set compact_die_area 15598.0              ;# um2, most
 set compact_stack_pitch 36.72             ;# lane pairs stacked from the south
 
+# The 1 GHz grade (release 2.1) is a drop-in for 2.0. FLOORPLAN_TARGETS=fast
+# holds it to the compact targets and to 2.0's core, rows, halos and macro
+# places, which are those of 2.0's final layout. Only its starting
+# utilization is its own, since it comes from 2.1's synthesis at 1.000 ns.
+set fast_utilization 0.585                  ;# synthesized netlist and macros over the core
+set fast_core {0.864 2.16 100.656 151.2}    ;# um, x0 y0 x1 y1
+set fast_rows {1076 761895}                 ;# rows and sites after the tap stage
+set fast_halo {3.456 0.81}                  ;# um, x and y
+set fast_macros {
+    g_lane[0].u_lane.u_ram_low.u_macro   27.496 114.48 R0
+    g_lane[0].u_lane.u_ram_high.u_macro  35.856 114.48 MY
+    g_lane[1].u_lane.u_ram_low.u_macro   27.496 77.76  R0
+    g_lane[1].u_lane.u_ram_high.u_macro  35.856 77.76  MY
+    g_lane[2].u_lane.u_ram_low.u_macro   27.496 41.04  R0
+    g_lane[2].u_lane.u_ram_high.u_macro  35.856 41.04  MY
+    g_lane[3].u_lane.u_ram_low.u_macro   27.496 4.32   R0
+    g_lane[3].u_lane.u_ram_high.u_macro  35.856 4.32   MY
+    u_accumulate.u_sums.u_macro          92.296 86.4   R0
+}
+
 set target_set [env_or_default FLOORPLAN_TARGETS full]
-if {$target_set ni {full compact}} {
-    puts "FAIL  floorplan targets $target_set, expected full or compact"
+if {$target_set ni {full compact fast}} {
+    puts "FAIL  floorplan targets $target_set, expected full, compact or fast"
     exit 1
 }
-set compact [expr {$target_set eq "compact"}]
+set compact [expr {$target_set in {compact fast}}]
+set fast [expr {$target_set eq "fast"}]
 if {$compact} {
     set target_utilization $compact_utilization
+}
+if {$fast} {
+    set target_utilization $fast_utilization
 }
 set pin_reference [env_or_default PIN_ORDER_REFERENCE ""]
 
@@ -153,6 +177,33 @@ if {$compact} {
         {*}$margins $margin_x $margin_y]
 }
 
+# 2.1's core, rows and halos are held to 2.0's figures, not to the grade's
+# settings, so that a changed setting cannot move the drop-in.
+if {$fast} {
+    set core_faults 0
+    foreach value [list $core_x0 $core_y0 $core_x1 $core_y1] target $fast_core {
+        if {abs($value - $target) >= 0.0005} {
+            incr core_faults
+        }
+    }
+    check {$core_faults == 0} [format "core from %.3f, %.3f to %.3f, %.3f um, 2.0's from %.3f, %.3f to %.3f, %.3f um" \
+        $core_x0 $core_y0 $core_x1 $core_y1 {*}$fast_core]
+
+    set row_count 0
+    set site_count 0
+    foreach row [$block getRows] {
+        incr row_count
+        incr site_count [$row getSiteCount]
+    }
+    lassign $fast_rows target_rows target_sites
+    check {$row_count == $target_rows && $site_count == $target_sites} \
+        "$row_count rows with $site_count sites, 2.0 has $target_rows with $target_sites"
+
+    lassign $fast_halo target_halo_x target_halo_y
+    check {$macro_halo_x == $target_halo_x && $macro_halo_y == $target_halo_y} \
+        "flow macro halos $macro_halo_x and $macro_halo_y um, 2.0's $target_halo_x and $target_halo_y um"
+}
+
 # The outline was sized from the synthesized netlist, before taps, scan
 # twins and repair buffers, so that netlist's cell area is counted here.
 set synthesized_area 0.0
@@ -181,7 +232,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($synthesized_area + $macro_area) / $core_area}]
 check {abs($utilization - $target_utilization) <= $utilization_band} \
-    [format "utilization of the synthesized netlist %.2f %%, band %.0f to %.0f %%" [expr {100 * $utilization}] \
+    [format "utilization of the synthesized netlist %.2f %%, band %g to %g %%" [expr {100 * $utilization}] \
         [expr {100 * ($target_utilization - $utilization_band)}] [expr {100 * ($target_utilization + $utilization_band)}]]
 puts [format "info  placed utilization %.2f %%" [expr {100 * ($placed_area + $macro_area) / $core_area}]]
 
@@ -262,6 +313,36 @@ foreach inst $shared_rams {
     check {[$inst getOrient] eq "R0" && [pin_side $inst] eq "west"} "sums SRAM R0 with pins west"
     check {[microns [$box xMin]] - $core_x0 > 0.7 * $core_width} "sums SRAM in the east strip"
     check {[microns [$box yMin]] >= $core_y0 + $core_height / 2} "sums SRAM above mid height"
+}
+
+# 2.0's macro places, by the lower left corner of each macro
+if {$fast} {
+    set macro_faults {}
+    set placed_macros 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr placed_macros
+        }
+    }
+    foreach {name x y orient} $fast_macros {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            lappend macro_faults "$name missing"
+            continue
+        }
+        set box [$inst getBBox]
+        set here [format "%.3f %.3f %s" [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+        if {$here ne [format "%.3f %.3f %s" $x $y $orient]} {
+            lappend macro_faults "$name at $here"
+        }
+    }
+    set expected_macros [expr {[llength $fast_macros] / 4}]
+    set matched_macros [expr {$expected_macros - [llength $macro_faults]}]
+    check {$matched_macros == $expected_macros && $placed_macros == $expected_macros} \
+        "$placed_macros macros, $matched_macros of $expected_macros at 2.0's places and orientations [lrange $macro_faults 0 4]"
 }
 
 # KEEP-OUTS
@@ -685,6 +766,8 @@ close $def
 check {$high_wires == 0} "no signal wire above $top_signal_layer ($high_wires)"
 
 # SCAN CHAINS
+# Repair can put the kit's clock inverters (CKINVDC) on the scan-enable
+# tree, as it did at 1.000 ns, so they are followed like any inverter.
 proc reached_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -692,7 +775,7 @@ proc reached_pins {net} {
             continue
         }
         set master_name [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master_name]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
             set output [[$iterm getInst] getFirstOutput]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 set pins [concat $pins [reached_pins [$output getNet]]]

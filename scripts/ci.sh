@@ -49,6 +49,12 @@ eco2_function() {
         && signoff_only moberly_rmc_900lp_eco2 lock,design,bench,coverage,mutants build/signoff/ci_eco2_function
 }
 
+# Release 2.1's function: 2.0's patched RTL and bench at 1.000 ns. The RTL
+# is release 1.5's, so its coverage and mutants run in the eco2 lane.
+fast_function() {
+    make fast-sources && signoff_only moberly_rmc_1000lp_compact lock,design,bench build/signoff/ci_fast_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -115,6 +121,19 @@ lane_compact() {
     step compact_census make compact-census-placed
 }
 
+# Release 2.1, the 1 GHz grade of 2.0: its lock, design and bench checks,
+# then its own flow to detailed placement with equivalence, the early
+# sign-off, the floorplan check with 2.1's targets and the census.
+lane_fast() {
+    step fast_function fast_function
+    step fast_flow make fast-place || return
+    step fast_equivalence make fast-equivalence
+    step fast_early signoff run signoff/moberly_rmc_1000lp_compact.toml --early \
+        build/grade1000lp_compact/layout/place.def --out build/signoff/ci_fast_early
+    step fast_floorplan make fast-check-floorplan
+    step fast_census make fast-census-placed
+}
+
 started=$SECONDS
 lane_function &
 lane_eco1 &
@@ -124,6 +143,7 @@ lane_grade grade900lp moberly_rmc_900lp grade900lp &
 lane_spares &
 lane_eco2 &
 lane_compact &
+lane_fast &
 wait
 
 # RESULTS
@@ -132,7 +152,8 @@ steps="function eco1_function flow equivalence early floorplan
        grade900lp_function grade900lp_flow grade900lp_equivalence grade900lp_early grade900lp_floorplan
        spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census
        eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census
-       compact_lock compact_flow compact_equivalence compact_early compact_floorplan compact_census"
+       compact_lock compact_flow compact_equivalence compact_early compact_floorplan compact_census
+       fast_function fast_flow fast_equivalence fast_early fast_floorplan fast_census"
 passed=0
 failed=0
 failures=()

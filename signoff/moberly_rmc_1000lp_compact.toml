@@ -69,20 +69,20 @@ built = "build/grade1000lp_compact/views/moberly_rmc_ff.lib"
 # source copy: each locked patch is applied with its folder changed to ours.
 [[fault]]
 name = "stall_restart_late"
-build = "sh scripts/plant_fault.sh tests/faults/stall_restart_late.patch build/grade900lp_eco2 build/grade900lp_compact"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_late.patch build/grade900lp_eco2 build/grade1000lp_compact"
 fails = "bench"
 
 [[fault]]
 name = "stall_restart_bit0_cleared"
-build = "sh scripts/plant_fault.sh tests/faults/stall_restart_bit0_cleared.patch build/grade900lp_eco2 build/grade900lp_compact"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_bit0_cleared.patch build/grade900lp_eco2 build/grade1000lp_compact"
 fails = "bench"
 
 [[fault]]
 name = "stall_restart_writes_only"
-build = "sh scripts/plant_fault.sh tests/faults/stall_restart_writes_only.patch build/grade900lp_eco2 build/grade900lp_compact"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_writes_only.patch build/grade900lp_eco2 build/grade1000lp_compact"
 fails = "bench"
 
 [[fault]]
 name = "stall_restart_wrong_counter"
-build = "sh scripts/plant_fault.sh tests/faults/stall_restart_wrong_counter.patch build/grade900lp_eco2 build/grade900lp_compact"
+build = "sh scripts/plant_fault.sh tests/faults/stall_restart_wrong_counter.patch build/grade900lp_eco2 build/grade1000lp_compact"
 fails = "bench"
