@@ -21,6 +21,28 @@ moberly_rmc,setup_slack_ns,0.074715
 moberly_rmc,synth_cells,35454
 moberly_rmc,timed_endpoints,48984
 moberly_rmc,wire_length_um,287951
+moberly_rmc_1000lp_compact,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_1000lp_compact,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_1000lp_compact,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_1000lp_compact,bench_cycles,73699
+moberly_rmc_1000lp_compact,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_1000lp_compact,bench_marker_to_last_scale_max,173
+moberly_rmc_1000lp_compact,bench_stall_egress_cycles,0
+moberly_rmc_1000lp_compact,bench_stall_queue_cycles,2
+moberly_rmc_1000lp_compact,bench_stall_refit_cycles,335
+moberly_rmc_1000lp_compact,cell_area_um2,7830.67
+moberly_rmc_1000lp_compact,core_area_um2,14873
+moberly_rmc_1000lp_compact,die_area_um2,15569.1
+moberly_rmc_1000lp_compact,excepted_endpoints,948
+moberly_rmc_1000lp_compact,exceptions,15
+moberly_rmc_1000lp_compact,hold_slack_ns,0.007223
+moberly_rmc_1000lp_compact,max_delays_ns,11
+moberly_rmc_1000lp_compact,period_ns,1
+moberly_rmc_1000lp_compact,power_mw,82.842
+moberly_rmc_1000lp_compact,setup_slack_ns,0.017053
+moberly_rmc_1000lp_compact,synth_cells,36105
+moberly_rmc_1000lp_compact,timed_endpoints,49006
+moberly_rmc_1000lp_compact,wire_length_um,297947
 moberly_rmc_900,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_900,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_900,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
