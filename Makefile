@@ -29,9 +29,9 @@ include tools/fast_checks.mk
 # its low-power grade, the spare-cell base, the restart ECO on it, the
 # compact derivative and its 1 GHz grade from the committed files, then runs
 # the sign-off command on the eight configurations, at most three side by
-# side, the project's own checks on the eight layouts with the census of the spares,
-# the digest check of the released layouts and the drop-in check of the four
-# grades' LEFs. Every part always runs, and the target fails if any does.
+# side, the project's own checks on the eight layouts with the census of the
+# spares, the digest check of the released layouts and the drop-in check of
+# the four grades' LEFs. Every part always runs, and the target fails if any does.
 # Each sign-off run's output is kept in build/signoff/NAME.log.
 SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
 SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
