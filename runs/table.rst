@@ -15,7 +15,9 @@ that period. Runs 23 on are the low-power grade, the same with the SRAM
 clock gating patch, runs 27 on its spare-cell base, which adds 675
 spare cells, and runs 31 on the restart ECO on that base, which reconnects
 19 of them and adds no cell. Runs 34 on are the compact derivative, 1.5's
-RTL synthesized afresh and laid out on a core of 99.792 x 149.04 um. The
+RTL synthesized afresh and laid out on a core of 99.792 x 149.04 um, and
+runs 39 on its 1 GHz grade, the same RTL synthesized at 1.000 ns on the same
+floorplan, with WNS at that period. The
 WNS of runs 24, 27 and 31 is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
@@ -429,3 +431,57 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,639
+   * - 39 profile at 1.000 ns
+     - d76a89a
+     - 2.0's layout timed at 1.000 ns by path class, 2.0's RTL synthesized
+       at 1.000 ns and placed on 2.0's floorplan
+     - -101.1 (2.0 at 1.000 ns, flow); +37.2 (2.1 placed, ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,873.0
+     - n/a
+   * - 40 hold at SS of 2.0
+     - 4466260
+     - trace of 2.0's +9.9 ps hold at SS to the SRAM lead search on 2.0's
+       and 1.5's routed layouts
+     - n/a
+     - n/a
+     - +9.7 at SS (flow)
+     - n/a
+     - n/a
+     - 14,873.0
+     - 42,639
+   * - 41 tap and spares
+     - e9f6bb9
+     - spine rows in the floorplan log, spare stage stopped on islands off
+       rows, 1.0, 1.4 and 2.0 floorplan and spare databases byte-equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,873.0
+     - n/a
+   * - 42 layout 2.1
+     - 783cf04
+     - clock places and SRAM gate split judged at global route, routed
+       layout at 1.000 ns
+     - +10.5 (flow)
+     - 0
+     - +7.7 (flow)
+     - 1
+     - 0
+     - 14,873.0
+     - 42,910
+   * - 43 sign-off 2.1
+     - 783cf04
+     - whole sign-off with --record, SIGNOFF PASS
+     - +17.1
+     - 0
+     - +7.2
+     - 1
+     - 0
+     - 14,873.0
+     - 42,910
