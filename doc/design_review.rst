@@ -728,3 +728,106 @@ shortened the wires by 2.5% but more than doubled the hold repair (run 36).
      - minor
      - The locked goal is 15,598 um2.
      - sign-off goal ``die_area_um2`` (15,569 um2, run 37)
+
+Review of the 1 GHz grade (release 2.1)
+---------------------------------------
+
+Release 2.1 closes release 2.0's function at 1.000 ns as a drop-in for 2.0.
+Its plan was reviewed by one reader who had the requirements, the plan,
+2.0's limits and the released design's documents, run records, constraints
+and flow settings, and who recomputed the power window and goals, the port
+budgets, the IR estimate and the timing budget. F1 to F5 are the cases that
+the review raised.
+
+The rest of the plan stood. The power estimate was about 67.8 mW for the
+SRAMs and 83 mW in all, with about 0.2 mW of SLVT leakage at TT even at the
+28% share, and sign-off measured 67.69 and 82.84 mW (run 43). The port
+budgets of 400 and 500 ps stood, and so did the IR estimate of about 0.9%
+(0.80% on VDD and 0.88% on VSS in run 43). The review did not compute the
+memory and time of a 2.1 sign-off, the CI time with another lane, the
+equivalence time or implant DRC with many SLVT cells, and left them to the
+runs. Run 43 took 31 minutes with a peak of 16.7 GB, and the whole CI with
+the 2.1 lane passed in 567 s. Only nine SLVT cells remain, so implant DRC
+with many SLVT cells was not exercised, and no run record gives the
+equivalence time.
+
+One fix goes beyond the plan as reviewed. The plan kept 2.0's split of three
+SRAM clock gates on the root net and six on the trunk net, but on 2.1's
+placement the lead search put five on the root net. The grade now names
+2.0's split in its settings, which keeps the root-net reads, the class with
+the least hold at SS in 2.0 (run 40), to 2.0's three macros (run 42).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The planned CI lane ran the flow to detailed placement with
+       equivalence, the early sign-off, the floorplan check and the census,
+       but no testbench at 1.000 ns. A 2.1 RTL patch with a next-cycle term
+       off by one cycle, such as an enable registered a cycle early, would
+       be proven equal to its own synthesis, pass every step and first fail
+       in ``make signoff``. No lane ran coverage, mutants or the restart
+       faults on 2.1's copy.
+     - serious
+     - The lane runs sign-off's lock, design and bench checks of
+       ``moberly_rmc_1000lp_compact`` with the testbench at 1.000 ns.
+       Coverage, mutants and the four faults on 2.1's own copy join the
+       lane once 2.1 has an RTL patch of its own. It has none, and its RTL
+       is 1.5's, whose coverage and mutants run in the 1.5 lane.
+     - CI step fast_function (whole CI 39 steps in 567 s at 4d6d77c);
+       coverage, mutants and faults on 2.1's copy in sign-off run 43 (4 of
+       4 faults caught). The first layout's sign-off failed its faults
+       check while they were planted in 2.0's copy.
+   * - F2
+     - The budget started from 2.0's +63.6 ps before power recovery, which
+       counts the SLVT cells that repair had chosen as already spent. 2.0's
+       final LVT layout reads +9.9 ps on the flow's extraction, so about
+       -101 ps at 1.000 ns, and with the flow's 10 ps margin 111 ps (11% of
+       the period) must be found, more than the 7 to 8% that 1.2 closed.
+     - minor
+     - The plan gives both figures, takes the 11% from the LVT layout as the
+       task and decides any RTL change from a profile by path class. 2.0's
+       layout read -101.1 ps in LVT and -47.4 ps with repair's SLVT cells,
+       and 2.1's synthesis placed on 2.0's floorplan met every class on
+       ideal clocks (+37.2 ps), so the RTL was not changed.
+     - profiles of 2.0's layout at 1.000 ns and of 2.1's placement by class
+       (run 39) and of 2.1's final layout (run 42); sign-off setup +17.1 ps
+       (run 43)
+   * - F3
+     - The floorplan check held utilization to 58% within one point (2.0:
+       58.27%). A synthesis at 1.000 ns with about 108 um2 more cell area
+       would fail CI on every landing with nothing wrong in the layout.
+     - minor
+     - 2.1 is held to 2.0's die, core, margins, rows, halos, macro places,
+       pin sides, pin order and layers, and to a starting utilization of
+       its own, derived in the specification from its synthesis (58.48%,
+       held within one point of 58.5%).
+     - floorplan check with 2.1's targets, CI step fast_floorplan and
+       ``make fast-checks`` on the routed DEF (run 42)
+   * - F4
+     - The testbench runs the 900 MHz grades at 1.112 ns, so their window of
+       1,000 to 23,000 ns is cycles 899 to 20,684. The plan's 900 to
+       20,700 ns ended 16 cycles late.
+     - minor
+     - The locked window is 899 to 20,684 ns.
+     - sign-off power check and goals (82.84 and 67.69 mW, run 43)
+   * - F5
+     - 2.0's rule puts the root and trunk at the fed site nearest the
+       register centroid of the placement, so a new synthesis moves them,
+       while the plan said they stay. 2.0 had only 11.2 ps of insertion to
+       the cap, and run 36 measured 352.8 ps at SS at global route for a
+       root beside the trunk.
+     - minor
+     - The rule's places on 2.1's placement and 2.0's fixed places were both
+       timed at global route for lead and insertion. They lie within
+       0.3 um of each other and timed the same to 0.1 ps, and the grade
+       fixes 2.0's places before the tree.
+     - run 42 (four variants at global route); the project's clock check on
+       the routed layout at SS and FF in both modes (insertion 335.1 ps at
+       SS, lead 61.8 ps at FF)

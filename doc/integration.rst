@@ -765,3 +765,173 @@ on VDD and 0.80% on VSS (run 37, worst at the sums SRAM and at one of lane
 to each SRAM, and the figures are estimates on the SRAM's typical-only
 model. The core's grid must stay within the rest of whatever share of the
 chip's drop the block is given.
+
+Release 2.1: the 1 GHz grade of 2.0
+-----------------------------------
+
+Release 2.1 is release 2.0's function closed at 1.000 ns for encoder cores
+that run at 1 GHz (specification, section 1 GHz grade of the compact
+derivative (release 2.1)). It is a drop-in for 2.0, so a chip floorplan
+built around 2.0 takes 2.1 unchanged. Like 2.0, it is not a drop-in for 1.0
+to 1.5. ``make handoff-2.1`` builds its set into build/handoff-2.1, and
+``views/2.1`` holds its committed LEF and Liberty views.
+doc/layout_2_1.png shows the routed layout of run 42 (``make
+fast-picture``). The figures below are those of sign-off run 43, of the
+project's checks on the same layout (``make fast-checks``, run 42) and of the
+set.
+
+What stays 2.0's:
+
+- The abstract. The die, the signal pins with their positions, order and
+  shapes, the M9 supply pins and the obstructions are those of section
+  Release 2.0. The own LEF check finds the same 354 pins, 370 pin shapes and
+  13 obstruction shapes as in views/2.0, and the committed 2.1 LEF is byte
+  for byte 2.0's.
+- The registers, the function at the ports, every latency in cycles and the
+  reset lengths. Firmware and testbenches of 2.0 serve unchanged.
+- The register port budget of 4 ns and the driver and load that the ports
+  are timed with.
+- The power grid inside the block, with the row-end pair beside the east
+  SRAM column.
+
+What moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - ``clk`` period
+     - 1,111 ps
+     - 1,000 ps
+   * - Budget outside, ``bin_*``, ``init_*`` and core scan ports
+     - 445 ps
+     - 400 ps
+   * - Budget outside, ``scale_*``
+     - 556 ps
+     - 500 ps
+   * - Setup at SS inside, sign-off
+     - +23.6 ps
+     - +17.1 ps
+   * - Hold at FF and SS inside, sign-off
+     - +4.8, +9.9 ps
+     - +7.2, +24.9 ps
+   * - Clock insertion, SS and FF
+     - 338.8, 207.1 ps
+     - 335.1, 204.4 ps
+   * - Least SRAM lead at FF
+     - 66.8 ps
+     - 61.8 ps
+   * - Port register skew at SS, sign-off
+     - 16.4 ps
+     - 18.0 ps
+   * - Power at TT, traffic window (estimate)
+     - 74.67 mW
+     - 82.84 mW
+   * - SRAM power at TT, traffic window (estimate)
+     - 61.01 mW
+     - 67.69 mW
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.72%, 0.80%
+     - 0.80%, 0.88%
+   * - SLVT cells
+     - 3
+     - 9
+
+The grade's budgets are 40% and 50% of the period for neighbours of the same
+grade. The IR analysis takes each SRAM at 5.0 mW on top of its Liberty
+power, the 4 mW of 1.0 scaled to the access rate. The power window holds
+the cycles of 2.0's window at the shorter period, so 2.1's power is 10.9%
+over 2.0's for 0.8% more energy per cycle (run 43).
+
+Abstract and SLVT
+~~~~~~~~~~~~~~~~~
+
+The final netlist keeps nine SLVT cells, 0.02% of the 42,910 placed cells,
+against the 28% of the specification (run 42). Flops, clock gates and clock
+buffers are all LVT. The 2.0 abstract already carries SLVTN and SLVTP
+obstructions over the whole die, so the SLVT cells need no change to the
+LEF. A chip flow that takes the implant layers of an abstract as its Vt use
+sees 2.1 as an SLVT block, as it sees 2.0.
+
+Hand-off set
+~~~~~~~~~~~~
+
+The set has the eleven files of 2.0. The scan chains have 2.0's lengths
+(chains 0 to 10 hold 714 flops, chains 11 to 15 hold 713 and chain 16 on
+``cfg_clk`` holds 78), but the flop order is new. The netlist is new as
+well, so every instance name in the set belongs to 2.1. 2.1's own
+``moberly_rmc_scan_chains.txt`` and ``moberly_rmc_spare_cells.txt`` in
+build/handoff-2.1 must be used for test and for any later ECO. The spare
+list holds 1.4's 45 islands (675 spares and ties), and every logic cell is
+within 14.96 um of an island (census, run 42). In the sets built by ``make
+handoff-2.0`` and ``make handoff-2.1`` the two spare lists are equal.
+
+The hand-off SDC takes its port budgets from new reference pins,
+``g_lane[2].u_lane.l3_word[41]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_config.held_address[2]$_DFFE_PP_/CLK`` for ``cfg_clk``.
+
+In a fresh timer session (``make handoff-2.1``), on the router's
+extraction:
+
+======  ======  ==========  =======  ==========================
+Mode    Corner  Setup ps    Hold ps  Unconstrained endpoints
+======  ======  ==========  =======  ==========================
+func    SS      +10.6       +25.0    3
+func    FF      +247.6      +7.7     3
+shift   SS      +9,090.8    +28.0    15,119
+shift   FF      +9,495.2    +9.8     15,119
+======  ======  ==========  =======  ==========================
+
+Sign-off reads +17.1 ps of setup at SS and +7.2 ps of hold at FF on its own
+extraction (run 43). As in 2.0, the shift mode leaves the sinks of every
+clock gate untimed in a fresh session, and sign-off times them.
+
+The Liberty views are written again from the 2.1 layout, in a session for
+each corner. Against flat timing of the routed netlist (``make
+handoff-2.1`` compares them port by port), no view is optimistic beyond its
+port's flat margin, and four ports have no check on either side, as in 2.0:
+
+- Input hold constraints are between 0.17 and 3.68 ps larger in the views at
+  FF, against a least flat hold margin of 7.1 ps at an input
+  (``bin_slot[63]``).
+- Input setup constraints are up to 1.06 ps smaller, against a least flat
+  setup margin of 66.6 ps at SS (``scan_en``).
+- The latest clock-to-output is up to 1.48 ps later in the views.
+- The earliest clock-to-output is up to 0.77 ps later in the views at FF,
+  against a least flat hold margin of 41.3 ps at an output
+  (``cfg_rdata[3]``).
+
+Clocks
+~~~~~~
+
+The root and register trunk buffers stand at 2.0's places, with 2.0's split
+of three SRAM clock gates on the root net and six on the trunk net. The
+project's clock check on the routed layout gives these insertion delays,
+the same in both modes (run 42):
+
+==========================  ==========  ==========
+Sinks                       SS, ps      FF, ps
+==========================  ==========  ==========
+``clk``, 11,505 flops       335.1       204.4
+``clk``, 18 SRAM pins       196.1       122.2
+``cfg_clk``, 82 flops       96.4        56.2
+==========================  ==========  ==========
+
+The latest flop is 14.9 ps under the 350 ps limit at SS, and the SRAM pins
+lead their flops by at least 61.8 ps at FF. The 291 ``clk`` port registers
+have a mean arrival of 279.3 ps at SS and 167.9 ps at FF, and the 74
+``cfg_clk`` port registers 86.1 and 50.8 ps. Sign-off's port skew is
+18.0 ps at SS (run 43). For balancing with the binarizer and the search
+lanes, use the mean arrival at the port registers, 279 ps at SS and 168 ps
+at FF, against 2.0's 294 and 178 ps.
+
+Power grid
+~~~~~~~~~~
+
+The supply pins and the grid are 2.0's. With ideal supplies at its M9 pins
+the block drops 0.80% on VDD (at the sums SRAM) and 0.88% on VSS (at lane
+0's high SRAM) in run 43. The analysis adds 5.0 mW to each SRAM, and the
+figures are estimates on the SRAM's typical-only model.

@@ -5,12 +5,13 @@ Moberly-RMC is one flat hard macro on ASAP7. Releases 1.0 to 1.5 keep the
 die, signal pins, pin order and power grid of release 1.0, so a chip built
 around one of them takes any later one of them as a drop-in. Release 2.0
 is a derivative on a smaller die that keeps the pin sides and order but
-not the positions, and needs a new abstract at the top. Each release
-is built by ``make release`` from a fresh clone. The target refuses a
-changed working tree, removes every result, rebuilds every layout and
-hand-off set, times the sets and compares their views with flat timing, and
-runs the whole sign-off of every configuration with ``--release`` beside
-the project's checks.
+not the positions, and needs a new abstract at the top. Release 2.1 is
+2.0's function at 1 GHz and a drop-in for 2.0. Each release is built by
+``make release`` from a fresh clone. The target refuses a changed working
+tree, removes every result, rebuilds every layout and hand-off set, times
+the sets and compares their views with flat timing, and runs the whole
+sign-off of every configuration with ``--release`` beside the project's
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,201 @@ the project's checks.
      - e905a7a
      - 15
      - first release, 800 MHz
+
+Release 2.1: the 1 GHz grade of 2.0
+-----------------------------------
+
+The encoder core's next speed grade runs at 1 GHz. Release 2.1 is release
+2.0's function closed at 1.000 ns and a drop-in for 2.0, with 2.0's die,
+core, margins, rows, macro places, halos, power grid and row-end straps, and
+2.0's signal and supply pins, pin order and abstract (specification, section
+1 GHz grade of the compact derivative (release 2.1)). Its limits are 2.0's
+with the clock at 1.000 ns, the port budgets at 400 and 500 ps, 5.0 mW per
+SRAM for IR, and the power window and goals of the shorter period, 899 to
+20,684 ns with ``power_mw`` at most 88.9 and ``macro_power_mw`` at most
+71.1. The die must be at most 15,598 um2 and equal to 2.0's.
+
+- The source copy in build/grade1000lp_compact is 2.0's: rtl/ with
+  eco/rtl.patch, eco/sram_clock_gating.patch and eco/stall_restart.patch,
+  and the bench with eco/bench.patch and eco/stall_restart_bench.patch.
+  2.1 has no RTL patch of its own. The profile of run 39 found no path class
+  that the RTL must change, so every class was left to synthesis at
+  1.000 ns, SLVT by repair and sizing, and the range-update loop stays one
+  cycle.
+- constraints/grade1000 sets the period, and the port budgets and crossing
+  bounds follow it. Synthesis at 1.000 ns gives 36,114 cells.
+- flow/grade1000lp_compact.tcl builds on 2.0's settings. It fixes the root
+  and trunk buffers at 2.0's places (``clock_root_target fixed``) and names
+  2.0's SRAM gate split (``sram_clock_nets``), three on the root net and six
+  on the trunk net, where the lead search would put five on the root net
+  (run 42).
+- signoff/moberly_rmc_1000lp_compact.toml signs it off against its own
+  locked limits, with the views of views/2.1 held equal to the rebuilt ones
+  and 1.5's four restart faults planted in 2.1's own source copy. The
+  floorplan check holds 2.1 to 2.0's outline, rows, halos, macro places,
+  pin sides and pin order, and to its own starting utilization of 58.48%
+  within one point of 58.5% (``make fast-check-floorplan``).
+- ``make fast-checks`` runs the project's checks on 2.1: the floorplan
+  check, the meeting and saturated-counter runs at 1.000 ns, the SRAM clock
+  edges on the RTL and the routed netlist, the census, the register, reset
+  and meeting cases at 1.002 ns, the LEF against views/2.0, the scan shift,
+  the four-state reset run, the SLVT share and the clock check.
+- CI has a lane for 2.1: sign-off's lock, design and bench checks of
+  ``moberly_rmc_1000lp_compact`` at 1.000 ns, the flow to detailed
+  placement, equivalence of the placed netlist with 2.1's RTL, the early
+  sign-off on the placed DEF, the floorplan check with 2.1's targets and the
+  census. The whole CI, 39 steps, passed in 567 s on a clean clone of
+  4d6d77c.
+- The spare stage now stops on an island that no row holds, and the
+  floorplan stage logs the rows that each spine gap keeps. The floorplans of
+  1.0, 1.4 and 2.0 and the spare databases of 1.4 and 2.0 are unchanged by
+  this (run 41).
+
+Run 39 profiled 2.0's layout and a synthesis at 1.000 ns, run 40 traced
+2.0's hold at SS, run 41 made the spare and floorplan stages report cut
+spine channels, run 42 chose the clock places and SRAM gate split and laid
+2.1 out, and run 43 is its whole sign-off with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+     - Runs
+   * - Clock period
+     - 1.111 ns
+     - 1.000 ns
+     -
+   * - Die (goal at most 15,598 um2, equal to 2.0's)
+     - 101.52 x 153.36 um, 15,569.1 um2
+     - 101.52 x 153.36 um, 15,569.1 um2
+     - 37; 43
+   * - Utilization of the synthesized netlist
+     - 58.3%
+     - 58.48%
+     - 34; 39, 42
+   * - Standard cells at sign-off, density over the keep-outs
+     - 7,779.7 um2, 71.1%
+     - 7,830.7 um2, 71.6%
+     - 36, 37; 42, 43
+   * - Hold buffers
+     - 2,602
+     - 2,740
+     - 36; 42
+   * - Setup at SS, worst mode
+     - +23.6 ps
+     - +17.1 ps
+     - 37; 43
+   * - Hold at FF and SS
+     - +4.8, +9.9 ps
+     - +7.2, +24.9 ps
+     - 37; 43
+   * - Clock insertion at SS and FF, both modes
+     - 338.8, 207.1 ps
+     - 335.1, 204.4 ps
+     - own checks; 42
+   * - SRAM lead at FF
+     - 66.8 ps
+     - 61.8 ps
+     - own checks; 42
+   * - Power at TT, traffic window (goal at most 80.0 and 88.9 mW, estimate)
+     - 74.67 mW
+     - 82.84 mW
+     - 37; 43
+   * - SRAM power at TT, traffic window (goal at most 64.0 and 71.1 mW,
+       estimate)
+     - 61.01 mW
+     - 67.69 mW
+     - 37; 43
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.72%, 0.80%
+     - 0.80%, 0.88%
+     - 37; 43
+   * - SLVT share
+     - 0.01% (3 cells)
+     - 0.02% (9 cells)
+     - 37; 42
+   * - Synthesized cells, sign-off's placed cells
+     - 35,925, 42,639
+     - 36,105, 42,910
+     - 37; 43
+   * - Wire length
+     - 291,462 um
+     - 297,947 um
+     - 37; 43
+   * - Throughput, marker to last scale
+     - 0.9706, 173
+     - 0.9706, 173
+     - 37; 43
+   * - Coverage, mutants
+     - 99.7% / 99.7%, 90%
+     - 99.7% / 99.7%, 90%
+     - 37; 43
+   * - Restart faults caught
+     - 4 of 4
+     - 4 of 4
+     - 37; 43
+   * - DRC, LVS
+     - pass, no marker beyond a stock block's on 36 of 176 windows
+     - pass, no marker judged on 36 of 176 windows
+     - 37; 43
+   * - Hand-off set in a fresh timer, setup at SS and hold at FF
+     - +12.3, +6.2 ps
+     - +10.6, +7.7 ps
+     - the two sets
+
+The insertion delay and SRAM lead of 2.1 come from the project's clock
+check on the routed layout that run 43 signs off. The power in the window
+is 10.9% over 2.0's, for the same cycles at a 10% shorter period, so the
+energy per cycle rose by 0.8%. Setup at SS fell by 6.5 ps, because power
+recovery returned 208 of repair's 217 SLVT cells to LVT down to its 10 ps
+margin in the flow's timing (run 42). Hold at SS rose from +9.9 to +24.9 ps,
+and its worst path is now a scan input. The worst SRAM read at SS keeps
++25.9 ps on the flow's extraction (run 42). The hold buffers grew by 5%,
+since the faster data cells shorten the short paths.
+
+Run 43 ran the whole sign-off of 2.1 on the layout of 783cf04 with
+``--record`` and gave SIGNOFF PASS (31 passed, with antenna, levels and
+record not applicable). The gate-level simulations passed 24 of 24, and the
+mutant check killed 90% of its mutants and every control mutant. The first
+layout, with the lead search's SRAM gate split, passed every timing, clock
+and power check (setup +26.5 ps, hold +6.9 ps, 82.89 mW) but failed the
+faults check, because the configuration then planted the four faults in
+2.0's source copy and no fault reached 2.1's bench. The configuration was
+corrected before the final run. The release run is run 44.
+
+The grade's targets are in build/grade1000lp_compact (``make fast-layout``,
+``fast-checks``, ``fast-census``, ``fast-handoff`` or ``handoff-2.1``,
+``fast-update-views`` into views/2.1, ``fast-picture``, ``fast-profile``,
+``fast-hold-paths`` and the rest).
+
+The limits of 2.0 stay. For 2.1 these hold:
+
+- The SRAM model is typical only, so every SRAM timing figure, the power
+  and the IR drop are estimates. DRC ran on the command's sample of 36 of
+  176 windows.
+- Setup at SS keeps +17.1 ps at sign-off. Power recovery returns cells to LVT
+  down to the flow's 10 ps margin, and the staging select and the
+  accumulate products stand at that margin in the flow's timing (run 42).
+- The insertion delay at SS is 335.1 ps, 14.9 ps under the 350 ps cap.
+- The hand-off SPEF is the router's extraction. A fresh timer session on it
+  reads setup at SS 6.5 ps worse than sign-off.
+- Hold at SS on the reads of the three SRAMs on the root net is structural
+  (run 40). It is +25.9 ps in 2.1, and every later layout must check it
+  (``make fast-hold-paths``).
+- The leakage by Vt is the flow's estimate at TT (1.23 mW before and after
+  recovery). Sign-off's power check gives no split by Vt.
+- The sign-off testbench sees ``cfg_clk`` at one phase of ``clk`` at
+  1.000 ns. The other phases are covered by the register, reset and meeting
+  cases at 1.002 ns, which run on the RTL only.
+- Coverage, mutants and the restart faults run on 2.1's copy in the whole
+  sign-off, not in CI. They join the CI lane only once 2.1 has an RTL patch
+  of its own. Its RTL is 1.5's, whose coverage and mutants run in the 1.5
+  lane.
+- The clock variants of run 42 were judged at global route on the placement
+  estimate. Only the chosen one and the first layout were routed, and no
+  second trunk buffer was tried.
 
 Release 2.0: the compact derivative
 -----------------------------------

@@ -922,13 +922,27 @@ Lane   Band (um from the    SRAM pair (um from
 =====  ===================  =====================
 
 Stacked pairs are 3.12 um apart, and the end strips are 2.16 um at the south
-and 3.12 um at the north. With the 1.08 um y halos of 1.x the gaps between
-halos would be 1.08, 0.96, 0.96, 0.96 and 2.04 um from the south, which
-leaves three whole rows between stacked pairs, and the tap stage removes rows
-that short. The halo in y is therefore 0.81 um (three rows), since the pins
-are on the x side. That leaves five rows between stacked pairs, five at the
-south end and eight at the north end for taps, spares and the buffers of
-nets that cross the spine.
+and 3.12 um at the north. The kit's rows are 0.27 um high (site asap7sc7p5t)
+and start at the core's south edge. Each pair's bottom lies on the 2.16 um
+step, which is eight rows, but an SRAM is 33.6 um (124.44 rows) tall, so
+every gap above a pair begins 0.12 um into a row.
+
+With the 1.08 um (four-row) y halos of 1.x, the spaces left between the
+halos and the core edges would be 1.08, 0.96, 0.96, 0.96 and 2.04 um from
+the south, and each 0.96 um channel holds three whole rows. The tap stage
+cuts away, across the spine, every space between two halos that is narrower
+than 1.08 um, so those three channels would be lost whole. A sweep of the
+halo on 2.0's outline kept a space of 1.080 um and removed one of 1.076 um
+(run 41).
+
+The halo in y is therefore 0.81 um (three rows). It leaves 3.12 - 1.62 =
+1.50 um between stacked pairs, 0.42 um above that limit. That gives five
+whole rows between stacked pairs, five at the south end (1.35 um) and eight
+at the north end (2.31 um), for taps, spares and the buffers of nets that
+cross the spine. Because every SRAM pin is on an x side, the smaller y halo
+only brings cells closer to the SRAMs' ends. The floorplan stage logs the
+rows that each spine gap keeps, and the spare stage stops on an island whose
+point no row holds (run 41).
 
 The spine's joint stays at 35% of the core width, 34.992 um from the core's
 west edge on the x step. With two 8.36 um columns and a 3.456 um pin channel
@@ -1043,6 +1057,117 @@ came to 391.3 ps at SS and 269.2 ps at FF, against 352.8 and 224.5 ps with
 the root beside the trunk, which leaves the least SRAM lead at FF 4.6 ps
 over its 50 ps limit (run 36). The port's driver then carries the 52 um
 from the pin.
+
+1 GHz grade of the compact derivative (release 2.1)
+---------------------------------------------------
+
+Release 2.1 is release 2.0's function closed at 1.000 ns for encoder cores
+that run at 1 GHz. It is a drop-in for 2.0. The die (101.52 x 153.36 um),
+core, margins, rows, macro places, halos, power grid with its row-end
+straps, signal and supply pins, pin order and abstract are those of 2.0, and
+the grade's settings read them from 2.0's settings instead of deriving them
+again. The RTL is 2.0's patched RTL, unchanged, since 2.1 has no RTL patch
+of its own. It is synthesized afresh at 1.000 ns and laid out anew. The
+function, registers, latencies in cycles, reset lengths and throughput per
+cycle are those of 2.0, and the range-update loop stays a one-cycle loop.
+
+Only the clock and what follows from it differ:
+
+========================================  ==================  ==================
+Item                                      2.0                 2.1
+========================================  ==================  ==================
+``clk`` period at SS                      1,111 ps            1,000 ps
+Bin, init and core scan port budget       445 ps              400 ps
+Scale port budget                         556 ps              500 ps
+``cfg_clk`` to ``clk`` crossing bound     1,111 ps            1,000 ps
+SRAM supply current basis                 4.5 mW each         5.0 mW each
+Power window of the workload run          1,000 to 23,000 ns  899 to 20,684 ns
+``power_mw`` at TT in the window          at most 80.0 mW     at most 88.9 mW
+``macro_power_mw`` at TT in the window    at most 64.0 mW     at most 71.1 mW
+========================================  ==================  ==================
+
+Setup is timed at SS and hold at FF and SS, with 5% OCV and 40 ps and 8 ps
+of uncertainty. The port budgets stay 40% and 50% of the period, and the
+register port keeps 4 ns. ``cfg_clk`` and scan shift stay at 100 MHz. The
+insertion bound of 350 ps at SS and FF in both modes does not move with the
+period, because it balances the block with its neighbours. The SRAM clock
+pins must still lead the flops that drive them by at least 50 ps at FF. The
+SRAM basis is 4 mW at 800 MHz scaled to the access rate.
+
+The power window holds the same cycles as 2.0's, where the testbench's
+``clk`` runs at 1.112 ns. At 1.000 ns the traffic itself runs from 420.5 to
+21,024.5 ns. The goals keep the energy per cycle of the low-power 900 MHz
+goals, 80.0 and 64.0 mW times 1.111. The die must equal 2.0's, within the
+15,598 um2 of section Compact derivative (release 2.0).
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of 2.0's sources at 1.000 ns gives 36,114 cells and 6,169.8 um2 of
+standard cells, 31.0 um2 more than at 1.111 ns (run 39). By the measure of
+section Area and outline, the starting utilization on 2.0's core is
+(6,169.8 + 2,528.1) / 14,873.0 = 58.48%. The floorplan check holds 2.1
+within one point of 58.5% (57.5 to 59.5%). It also holds 2.1 to 2.0's core
+box, rows, halos and macro places, and its pin sides and order to 2.0's
+committed abstract. The band is 2.1's own because a synthesis at 1.000 ns
+can grow past 2.0's band of 58% within one point with nothing wrong in the
+layout.
+
+Clock places and SRAM gate split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The root and register trunk buffers take 2.0's places, the root at (52.650,
+76.815) um and the trunk at (52.650, 76.545) um, and are fixed before the
+SRAM branches are hung. 2.0's rule from the register centroid put both
+within 0.3 um of these places on 2.1's placement, and the two pairs timed
+the same at global route to 0.1 ps (run 42). Fixed places do not move with
+a later netlist.
+
+On 2.1's placement the lead search would hang five SRAMs on the root net.
+The grade names 2.0's split in its settings (``sram_clock_nets``) instead,
+with lane 0's two SRAMs and lane 1's high SRAM on the root net and the other
+six on the trunk net. With this split every macro leads its earliest flop
+by 61.3 ps or more at FF at the tree stage. Against the search's split it
+costs 4.7 ps of insertion at SS and about 140 hold buffers, and it keeps the
+root-net macros to 2.0's three.
+
+Note that the reads from the root-net macros are the SRAM paths with the
+least hold at SS. Lane 1's high SRAM, which 1.5 hangs on the trunk net and
+2.0 on the root net, launches its read 52.7 ps earlier at SS in 2.0, with
+13.6 ps less clock pessimism removed, and the read delay of the typical-only
+SRAM model does not grow at SS (run 40). The cause is structural and stays
+in 2.1, so read hold at SS from the three root-net macros must be checked on
+every layout. In run 42 the worst SRAM read keeps +25.9 ps at SS, on lane
+0's low SRAM.
+
+Vt
+~~
+
+Synthesis maps to LVT only. Setup repair at the tree stage and at global
+route may take SLVT data cells on paths that fail. After the routed repair,
+power recovery returns cells to LVT down to the flow's 10 ps setup margin.
+Flops, clock gates and clock buffers stay LVT. At most 28% of the cells may
+be SLVT, counted by the project's own check on the routed netlist. 2.0's
+abstract already carries the SLVT implant obstruction, so SLVT cells do not
+change the LEF.
+
+In run 42 repair took 217 SLVT cells and recovery returned 208 of them, so
+9 remain (0.02% of 42,910 cells).
+
+Crossings at a moving phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns the ``cfg_clk`` period is exactly ten ``clk`` periods, and the
+testbench's ``clk`` half period is whole in picoseconds. The sign-off
+testbench therefore sees ``cfg_clk`` at one phase of ``clk`` only, while the
+two clocks are asynchronous in the chip. The crossings are those of section
+Crossings.
+
+To cover the other phases, the register, reset and meeting cases also run on
+the RTL with ``clk`` at 1.002 ns. Its half period is whole under the
+testbench's 1 ps precision, and it does not divide 10 ns, so the ``cfg_clk``
+phase steps back 20 ps on every ``cfg_clk`` cycle and takes 501 values. The
+run refuses a period that gives fewer than 100 phases.
 
 Verification
 ------------
