@@ -73,6 +73,21 @@ The power in the window is 10.9% over 2.0's, in a window that holds the
 same cycles at a 10% shorter period, so the energy per cycle is 0.8% higher.
 The three mutant survivors are 2.0's (draw numbers 5, 13 and 26).
 
+Power over the whole workload run
+---------------------------------
+
+``make fast-power-whole-run`` ran sign-off's power and IR checks on the
+same layout at commit 7b0ffcd, with the window taken out of a copy of the
+limits (build/grade1000lp_compact/profile/whole_run_2_1, 4 jobs)::
+
+    power total 62.35 mW on the run test=workload, mode func, corner TT
+    drop/VDD 0.64929 % (at most 2), 4.54 mV at clock_register_trunk (52.65, 76.41)
+    drop/VSS 0.773 % (at most 2), 5.41 mV at clkbuf_0_clk (52.65, 76.68)
+
+2.0 drew 56.83 mW over its run at 1.111 ns (run 37). As in 2.0, the clock
+current sets the worst points over the whole run, at the trunk and root
+buffers, which stand on rails fed from both sides.
+
 Sign-off's peak memory
 ----------------------
 
