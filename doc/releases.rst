@@ -20,6 +20,10 @@ checks.
      - Commit
      - Release run
      - Change
+   * - 2.1
+     - 7b0ffcd, release run incomplete
+     - 44
+     - 2.0's function at 1 GHz, a drop-in for 2.0
    * - 2.0
      - 2d4f23f
      - 38
@@ -210,7 +214,12 @@ layout, with the lead search's SRAM gate split, passed every timing, clock
 and power check (setup +26.5 ps, hold +6.9 ps, 82.89 mW) but failed the
 faults check, because the configuration then planted the four faults in
 2.0's source copy and no fault reached 2.1's bench. The configuration was
-corrected before the final run. The release run is run 44.
+corrected before the final run. The release run is run 44. It rebuilt
+2.1's layout byte for byte and passed its own checks, but 2.0's and 2.1's
+sign-offs in it failed when the restart faults check filled the disk with
+copies of the project. A second pass of both on the same build gave SIGNOFF
+PASS with ``--release``, and a release run that passes all eight
+configurations at once is still owed.
 
 The grade's targets are in build/grade1000lp_compact (``make fast-layout``,
 ``fast-checks``, ``fast-census``, ``fast-handoff`` or ``handoff-2.1``,

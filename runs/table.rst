@@ -485,3 +485,15 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,910
+   * - 44 release 2.1
+     - 7b0ffcd
+     - make release: eight layouts rebuilt, SIGNOFF PASS with --release for
+       1.0 to 1.5, 2.0 and 2.1 failed on a full disk, both passed in a
+       second pass on the same build
+     - +17.1
+     - 0
+     - +7.2
+     - 1
+     - 0
+     - 14,873.0
+     - 42,910

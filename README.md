@@ -27,10 +27,16 @@ one is a drop-in for the one before:
 with 1.5's pin sides and pin order. Its abstract and pin positions change,
 so it is not a drop-in.
 
+2.1 is 2.0's function synthesized at 1.000 ns and laid out anew on 2.0's
+die, pins and grid, so it is a drop-in for 2.0 in encoder cores that run at
+1 GHz (runs 39 to 43).
+
 The release notes in [doc/releases.rst](doc/releases.rst) tell how each
 release was built and list the known limits.
 
-![Routed layout of 2.0, with the lane bands north to south, the context SRAM pairs stacked from the south at a third of the width and the sums SRAM on the east edge](doc/layout_2_0.png)
+| 2.0 at 900 MHz | 2.1 at 1 GHz |
+|---|---|
+| ![Routed layout of 2.0, with the lane bands north to south, the context SRAM pairs stacked from the south at a third of the width and the sums SRAM on the east edge](doc/layout_2_0.png) | ![Routed layout of 2.1 on 2.0's floorplan](doc/layout_2_1.png) |
 
 The routed layout of 1.4, the base of 1.5, is
 [doc/layout_1_4.png](doc/layout_1_4.png). The 1.5 ECO's nets and the
@@ -43,49 +49,58 @@ and the islands of 1.4 in
 Each cell gives the figure, then the run in runs/ that made it and the
 commit of that run.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 2.0 |
-|---|---|---|---|---|---|---|---|---|
-| Core clock period at SS, 5% OCV | 1.25 ns, 1.111 ns from 1.2 | 1.25 ns (run 14, 548a5c4) | 1.25 ns (run 17, 6c190de) | 1.111 ns (run 21, 5ac2f83) | 1.111 ns (run 25, 8060817) | 1.111 ns (run 28, 25ac64f) | 1.111 ns (run 32, 9ca69a2) | 1.111 ns (run 37, 649746e) |
-| Setup slack at SS, worst mode, 40 ps uncertainty | >= 0 | +74.7 ps (run 14, 548a5c4) | +56.1 ps (run 17, 6c190de) | +52.9 ps (run 21, 5ac2f83) | +41.3 ps (run 25, 8060817) | +54.3 ps (run 28, 25ac64f) | +54.3 ps (run 32, 9ca69a2) | +23.6 ps (run 37, 649746e) |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +7.1 ps, +25.2 ps at SS (run 14, 548a5c4) | +7.1 ps, +25.5 ps at SS (run 17, 6c190de) | +7.1 ps (run 21, 5ac2f83) | +7.1 ps, +22.6 ps at SS (run 25, 8060817) | +6.8 ps, +24.3 ps at SS (run 28, 25ac64f) | +6.8 ps, +24.3 ps at SS (run 32, 9ca69a2) | +4.8 ps, +9.9 ps at SS (run 37, 649746e) |
-| Clock insertion at SS, FF, both modes | <= 350 ps | 294.7, 173.9 ps (run 14, 548a5c4) | 294.8, 174.0 ps (run 17, 6c190de) | 277.1, 166.1 ps (run 21, 5ac2f83) | 331.8, 206.4 ps (run 25, 8060817) | 334.8, 204.9 ps (run 27, f2671a1) | 334.8, 204.9 ps (run 31, b1e4f95) | 338.8, 207.1 ps (run 37, 649746e) |
-| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps (run 14, 548a5c4) | 57.3 ps (run 17, 6c190de) | 63.3 ps (run 21, 5ac2f83) | 63.9 ps (run 25, 8060817) | 62.3 ps (run 27, f2671a1) | 62.3 ps (run 31, b1e4f95) | 66.8 ps (run 37, 649746e) |
-| Port budgets, drivers, loads, port register skew | as specified | pass, skew 11.1 ps (run 14, 548a5c4) | pass (run 17, 6c190de) | pass, skew 6.5 ps (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) | pass (run 32, 9ca69a2) | pass, skew 16.4 ps (run 37, 649746e) |
-| Static IR drop, VDD, VSS | <= 2% per rail | 1.02%, 1.10% (run 14, 548a5c4) | 1.02%, 1.10% (run 17, 6c190de) | 1.15%, 1.23% (run 21, 5ac2f83) | 0.87%, 0.87% (run 25, 8060817) | 1.60%, 1.53% (run 28, 25ac64f) | 1.60%, 1.53% (run 32, 9ca69a2) | 0.72%, 0.80% (run 37, 649746e) |
-| SLVT share | <= 28% of cells | 0% (run 14, 548a5c4) | 0% (run 17, 6c190de) | 0% (run 21, 5ac2f83) | 0% (run 25, 8060817) | 0% (run 28, 25ac64f) | 0% (run 32, 9ca69a2) | 0.01%, 3 cells (run 37, 649746e) |
-| Power at TT, traffic window | <= 80.0 mW from 1.3 | n/a | n/a | 99.23 mW (run 23, cd9d408) | 74.26 mW (run 25, 8060817) | 74.59 mW (run 28, 25ac64f) | 74.59 mW (run 32, 9ca69a2) | 74.67 mW (run 37, 649746e) |
-| SRAM power at TT, traffic window | <= 64.0 mW from 1.3 | n/a | n/a | 85.31 mW (run 23, cd9d408) | 61.02 mW (run 25, 8060817) | 61.03 mW (run 28, 25ac64f) | 61.03 mW (run 32, 9ca69a2) | 61.01 mW (run 37, 649746e) |
-| Power at TT, whole workload run | none | 84.03 mW (run 14, 548a5c4) | 84.05 mW (run 17, 6c190de) | 94.93 mW (run 21, 5ac2f83) | 56.40 mW (run 25, 8060817) | 56.64 mW (run 30, 50dedfd) | 56.64 mW (run 32, 9ca69a2) | 56.83 mW (run 37, c4bbf48) |
-| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 (run 14, 548a5c4) | 0.9706 (run 17, 6c190de) | 0.9706 (run 21, 5ac2f83) | 0.9706 (run 25, 8060817) | 0.9706 (run 28, 25ac64f) | 0.9706 (run 32, 9ca69a2) | 0.9706 (run 37, 649746e) |
-| Marker to last scale | <= 1,200 cycles | 173 (run 14, 548a5c4) | 173 (run 17, 6c190de) | 173 (run 21, 5ac2f83) | 173 (run 25, 8060817) | 173 (run 28, 25ac64f) | 173 (run 32, 9ca69a2) | 173 (run 37, 649746e) |
-| Bit-exact scales and sums, RTL and every netlist | all agree | pass, gatesim 22 of 22 (run 14, 548a5c4) | pass, gatesim 24 of 24 (run 17, 6c190de) | pass, gatesim 24 of 24 (run 21, 5ac2f83) | pass, gatesim 24 of 24 (run 25, 8060817) | pass, gatesim 24 of 24 (run 28, 25ac64f) | pass, gatesim 24 of 24 (run 32, 9ca69a2) | pass, gatesim 24 of 24 (run 37, 649746e) |
-| Die, 3:2 with long west and east edges | <= 17,332 um2 | 17,331.8 um2 (run 14, 548a5c4) | 17,331.8 um2 (run 17, 6c190de) | 17,331.8 um2 (run 21, 5ac2f83) | 17,331.8 um2 (run 25, 8060817) | 17,331.8 um2 (run 28, 25ac64f) | 17,331.8 um2 (run 32, 9ca69a2) | 15,569.1 um2, 101.52 x 153.36 um, goal <= 15,598 um2 (run 37, 649746e) |
-| Routing layers | signal M1 to M7, M8 and M9 power | held (run 14, 548a5c4) | held (run 17, 6c190de) | held (run 21, 5ac2f83) | held (run 25, 8060817) | held (run 28, 25ac64f) | held, only M1 to M4 and V1 to V3 changed (run 32, 9ca69a2) | held (run 37, 649746e) |
-| DRC, LVS | nothing beyond a stock block's | pass (run 14, 548a5c4) | pass (run 17, 6c190de) | pass (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) | pass (run 32, 9ca69a2) | pass (run 37, 649746e) |
-| Synthesized cells | <= 100,000 | 35,454 (run 14, 548a5c4) | 35,432 (run 17, 6c190de) | 35,644 (run 21, 5ac2f83) | 35,777 (run 25, 8060817) | 35,777 (run 28, 25ac64f) | 35,925 (run 32, 9ca69a2) | 35,925 (run 37, 649746e) |
-| Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | 42,890 (run 28, 25ac64f) | 42,890 (run 32, 9ca69a2) | 42,639 (run 37, 649746e) |
-| Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | 99.7%, 99.7% (run 28, 25ac64f) | 99.7%, 99.7% (run 32, 9ca69a2) | 99.7%, 99.7% (run 37, 649746e) |
-| Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | 90%, 100% (run 28, 25ac64f) | 90%, 100% (run 32, 9ca69a2) | 90%, 100% (run 37, 649746e) |
-| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 33, 5860240) | pass (run 38, 2d4f23f) |
-| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 33, 5860240) | +12.3 ps (run 38, 2d4f23f) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 2.0 | 2.1 |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock period at SS, 5% OCV | 1.25 ns, 1.111 ns from 1.2, 1.000 ns for 2.1 | 1.25 ns (run 14, 548a5c4) | 1.25 ns (run 17, 6c190de) | 1.111 ns (run 21, 5ac2f83) | 1.111 ns (run 25, 8060817) | 1.111 ns (run 28, 25ac64f) | 1.111 ns (run 32, 9ca69a2) | 1.111 ns (run 37, 649746e) | 1.000 ns (run 43, 783cf04) |
+| Setup slack at SS, worst mode, 40 ps uncertainty | >= 0 | +74.7 ps (run 14, 548a5c4) | +56.1 ps (run 17, 6c190de) | +52.9 ps (run 21, 5ac2f83) | +41.3 ps (run 25, 8060817) | +54.3 ps (run 28, 25ac64f) | +54.3 ps (run 32, 9ca69a2) | +23.6 ps (run 37, 649746e) | +17.1 ps (run 43, 783cf04) |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +7.1 ps, +25.2 ps at SS (run 14, 548a5c4) | +7.1 ps, +25.5 ps at SS (run 17, 6c190de) | +7.1 ps (run 21, 5ac2f83) | +7.1 ps, +22.6 ps at SS (run 25, 8060817) | +6.8 ps, +24.3 ps at SS (run 28, 25ac64f) | +6.8 ps, +24.3 ps at SS (run 32, 9ca69a2) | +4.8 ps, +9.9 ps at SS (run 37, 649746e) | +7.2 ps, +24.9 ps at SS (run 43, 783cf04) |
+| Clock insertion at SS, FF, both modes | <= 350 ps | 294.7, 173.9 ps (run 14, 548a5c4) | 294.8, 174.0 ps (run 17, 6c190de) | 277.1, 166.1 ps (run 21, 5ac2f83) | 331.8, 206.4 ps (run 25, 8060817) | 334.8, 204.9 ps (run 27, f2671a1) | 334.8, 204.9 ps (run 31, b1e4f95) | 338.8, 207.1 ps (run 37, 649746e) | 335.1, 204.4 ps (run 42, 783cf04) |
+| SRAM clock lead over their registers at FF | >= 50 ps | 57.3 ps (run 14, 548a5c4) | 57.3 ps (run 17, 6c190de) | 63.3 ps (run 21, 5ac2f83) | 63.9 ps (run 25, 8060817) | 62.3 ps (run 27, f2671a1) | 62.3 ps (run 31, b1e4f95) | 66.8 ps (run 37, 649746e) | 61.8 ps (run 42, 783cf04) |
+| Port budgets, drivers, loads, port register skew | as specified | pass, skew 11.1 ps (run 14, 548a5c4) | pass (run 17, 6c190de) | pass, skew 6.5 ps (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) | pass (run 32, 9ca69a2) | pass, skew 16.4 ps (run 37, 649746e) | pass, skew 18.0 ps (run 43, 783cf04) |
+| Static IR drop, VDD, VSS | <= 2% per rail | 1.02%, 1.10% (run 14, 548a5c4) | 1.02%, 1.10% (run 17, 6c190de) | 1.15%, 1.23% (run 21, 5ac2f83) | 0.87%, 0.87% (run 25, 8060817) | 1.60%, 1.53% (run 28, 25ac64f) | 1.60%, 1.53% (run 32, 9ca69a2) | 0.72%, 0.80% (run 37, 649746e) | 0.80%, 0.88% (run 43, 783cf04) |
+| SLVT share | <= 28% of cells | 0% (run 14, 548a5c4) | 0% (run 17, 6c190de) | 0% (run 21, 5ac2f83) | 0% (run 25, 8060817) | 0% (run 28, 25ac64f) | 0% (run 32, 9ca69a2) | 0.01%, 3 cells (run 37, 649746e) | 0.02%, 9 cells (run 42, 783cf04) |
+| Power at TT, traffic window | <= 80.0 mW from 1.3, 88.9 mW for 2.1 | n/a | n/a | 99.23 mW (run 23, cd9d408) | 74.26 mW (run 25, 8060817) | 74.59 mW (run 28, 25ac64f) | 74.59 mW (run 32, 9ca69a2) | 74.67 mW (run 37, 649746e) | 82.84 mW (run 43, 783cf04) |
+| SRAM power at TT, traffic window | <= 64.0 mW from 1.3, 71.1 mW for 2.1 | n/a | n/a | 85.31 mW (run 23, cd9d408) | 61.02 mW (run 25, 8060817) | 61.03 mW (run 28, 25ac64f) | 61.03 mW (run 32, 9ca69a2) | 61.01 mW (run 37, 649746e) | 67.69 mW (run 43, 783cf04) |
+| Power at TT, whole workload run | none | 84.03 mW (run 14, 548a5c4) | 84.05 mW (run 17, 6c190de) | 94.93 mW (run 21, 5ac2f83) | 56.40 mW (run 25, 8060817) | 56.64 mW (run 30, 50dedfd) | 56.64 mW (run 32, 9ca69a2) | 56.83 mW (run 37, c4bbf48) | 62.35 mW (run 43, 783cf04) |
+| Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 (run 14, 548a5c4) | 0.9706 (run 17, 6c190de) | 0.9706 (run 21, 5ac2f83) | 0.9706 (run 25, 8060817) | 0.9706 (run 28, 25ac64f) | 0.9706 (run 32, 9ca69a2) | 0.9706 (run 37, 649746e) | 0.9706 (run 43, 783cf04) |
+| Marker to last scale | <= 1,200 cycles | 173 (run 14, 548a5c4) | 173 (run 17, 6c190de) | 173 (run 21, 5ac2f83) | 173 (run 25, 8060817) | 173 (run 28, 25ac64f) | 173 (run 32, 9ca69a2) | 173 (run 37, 649746e) | 173 (run 43, 783cf04) |
+| Bit-exact scales and sums, RTL and every netlist | all agree | pass, gatesim 22 of 22 (run 14, 548a5c4) | pass, gatesim 24 of 24 (run 17, 6c190de) | pass, gatesim 24 of 24 (run 21, 5ac2f83) | pass, gatesim 24 of 24 (run 25, 8060817) | pass, gatesim 24 of 24 (run 28, 25ac64f) | pass, gatesim 24 of 24 (run 32, 9ca69a2) | pass, gatesim 24 of 24 (run 37, 649746e) | pass, gatesim 24 of 24 (run 43, 783cf04) |
+| Die, 3:2 with long west and east edges | <= 17,332 um2 | 17,331.8 um2 (run 14, 548a5c4) | 17,331.8 um2 (run 17, 6c190de) | 17,331.8 um2 (run 21, 5ac2f83) | 17,331.8 um2 (run 25, 8060817) | 17,331.8 um2 (run 28, 25ac64f) | 17,331.8 um2 (run 32, 9ca69a2) | 15,569.1 um2, 101.52 x 153.36 um, goal <= 15,598 um2 (run 37, 649746e) | 15,569.1 um2, 2.0's die (run 43, 783cf04) |
+| Routing layers | signal M1 to M7, M8 and M9 power | held (run 14, 548a5c4) | held (run 17, 6c190de) | held (run 21, 5ac2f83) | held (run 25, 8060817) | held (run 28, 25ac64f) | held, only M1 to M4 and V1 to V3 changed (run 32, 9ca69a2) | held (run 37, 649746e) | held (run 43, 783cf04) |
+| DRC, LVS | nothing beyond a stock block's | pass (run 14, 548a5c4) | pass (run 17, 6c190de) | pass (run 21, 5ac2f83) | pass (run 25, 8060817) | pass (run 28, 25ac64f) | pass (run 32, 9ca69a2) | pass (run 37, 649746e) | pass (run 43, 783cf04) |
+| Synthesized cells | <= 100,000 | 35,454 (run 14, 548a5c4) | 35,432 (run 17, 6c190de) | 35,644 (run 21, 5ac2f83) | 35,777 (run 25, 8060817) | 35,777 (run 28, 25ac64f) | 35,925 (run 32, 9ca69a2) | 35,925 (run 37, 649746e) | 36,105 (run 43, 783cf04) |
+| Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | 42,890 (run 28, 25ac64f) | 42,890 (run 32, 9ca69a2) | 42,639 (run 37, 649746e) | 42,910 (run 43, 783cf04) |
+| Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | 99.7%, 99.7% (run 28, 25ac64f) | 99.7%, 99.7% (run 32, 9ca69a2) | 99.7%, 99.7% (run 37, 649746e) | 99.7%, 99.7% (run 43, 783cf04) |
+| Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | 90%, 100% (run 28, 25ac64f) | 90%, 100% (run 32, 9ca69a2) | 90%, 100% (run 37, 649746e) | 90%, 100% (run 43, 783cf04) |
+| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 33, 5860240) | pass (run 38, 2d4f23f) | pass (run 44, 7b0ffcd) |
+| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 33, 5860240) | +12.3 ps (run 38, 2d4f23f) | +10.6 ps (run 44, 7b0ffcd) |
 
 The traffic window runs from 1,000 to 23,000 ns of the workload run, and
-the IR analysis adds 4 mW for each SRAM up to 1.1 and 4.5 mW from 1.2.
+from 899 to 20,684 ns for 2.1, the same cycles at 1.000 ns. The IR analysis
+adds 4 mW for each SRAM up to 1.1, 4.5 mW from 1.2 and 5.0 mW for 2.1.
 Every SRAM timing figure, power figure and IR drop is an estimate on the
 SRAM's typical-only model. The die limit is 17,332 um2 up to 1.5 and
-15,598 um2 for 2.0. The 1.1 cell count is that of its reference
+15,598 um2 for 2.0 and 2.1. The 1.1 cell count is that of its reference
 synthesis, since the ECO adds 268 cells to the 1.0 netlist. The release runs
 rebuilt these layouts and held every recorded figure to within 2%.
 
 ## Status
 
-Releases 1.0 to 2.0 are signed off and released. Run 38, the release of
-commit 2d4f23f, gave SIGNOFF PASS on the seven configurations with
-`--release`, and the project's checks passed on the seven layouts, with the
-census of the 1.4 and 2.0 spares and of the spares that 1.5 uses, the digest
-check of 1.0 to 1.5 with their GDS and the LEF check of the four grades.
-signoff/pending is empty, and no check fails. The commits after 2d4f23f add
-the record of run 38, 2.0's digests and these notes, and change no result.
+Releases 1.0 to 2.0 are signed off and released (run 38, commit 2d4f23f).
+
+Release 2.1 is signed off: the whole sign-off of its layout gave SIGNOFF
+PASS (run 43, 31 passed), and its own checks pass (run 42). Its release is
+not complete. Run 44, `make release` on a fresh clone of 7b0ffcd, gave
+SIGNOFF PASS with `--release` for 1.0 to 1.5, the project's checks passed on
+all eight layouts, the digest check held 1.0 to 2.0 to their release
+digests (35 of 35) and the LEF checks passed. The sign-offs of 2.0 and 2.1
+in that run failed because the disk filled while the restart faults check
+copied the project, with its 23 GB build folder, once per fault. A second
+pass of those two sign-offs with `--release` on the same build folder is
+recorded in run 44 and gave SIGNOFF PASS for both (2.0: 31 passed, 2.1:
+32 passed). A release run that passes all eight
+configurations at once is still open. signoff/pending is empty, since no
+check of the design fails.
 
 | Release | Commit | Release run | Figures from |
 |---|---|---|---|
@@ -96,6 +111,7 @@ the record of run 38, 2.0's digests and these notes, and change no result.
 | 1.4 | 6c87f55 | 29 | runs 27 and 28, f2671a1 and 25ac64f |
 | 1.5 | 5860240 | 33 | runs 31 and 32, b1e4f95 and 9ca69a2 |
 | 2.0 | 2d4f23f | 38 | runs 36 and 37, e21ee4f and 649746e |
+| 2.1 | not released (7b0ffcd, run 44) | 44 | runs 42 and 43, 783cf04 |
 
 Closed for each release: specification, reference model, RTL with four
 lanes, testbench, constraints for both modes, synthesis, floorplan, power
@@ -111,14 +127,20 @@ measured layout (run 34), its own floorplan, grid, clock places and spare
 stage (run 36), the floorplan check with its own targets and 1.5's pin
 order, its hand-off set and integration notes, and a GDS stream that gives
 the same bytes for the same layout, now held by the release digests
-(run 35).
+(run 35). Closed for 2.1: the profile by path class of 2.0 at 1.000 ns and
+the synthesis at 1.000 ns (run 39), its layout on 2.0's floorplan with 2.0's
+clock places and SRAM gate split (run 42), its sign-off (run 43), its own
+checks with the crossings at a moving phase and the LEF check against 2.0,
+its CI lane, hand-off set, views and documents, the trace of 2.0's hold at
+SS (run 40), and the spare and floorplan stages' reports of cut spine
+channels (run 41).
 
-Nothing is open. The known limits of what was checked are listed in the
-release notes.
+Open: one `make release` run that passes all eight configurations (run 44).
+The known limits of what was checked are listed in the release notes.
 
 ## Building and testing
 
-The test command is `bash scripts/ci.sh`, which the CI calls. It runs eight
+The test command is `bash scripts/ci.sh`, which the CI calls. It runs nine
 lanes side by side:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks on
@@ -139,9 +161,13 @@ lanes side by side:
   equivalence of the placed netlist with the patched RTL, the early
   sign-off on the placed DEF, the floorplan check with 2.0's targets and the
   census of its spares
+- 2.1's lock, design and bench checks with the testbench at 1.000 ns, and
+  its flow through detailed placement with equivalence of the placed
+  netlist, the early sign-off, the floorplan check with 2.1's targets and
+  the census
 
-On a clean clone with an empty HOME, `.ci/run` passed its 33 steps in
-9 minutes 21 seconds at commit 649746e (15 cores, with a sign-off run
+On a clean clone with an empty HOME, `.ci/run` passed its 39 steps in
+9 minutes 27 seconds at commit 4d6d77c (15 cores, with a sign-off run
 beside it).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
@@ -154,15 +180,17 @@ steps that each runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make signoff` | rebuilds every release from the checkout and runs the whole sign-off, the project's checks, the digest check and the LEF check (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make release` | from a clean tree, rebuilds every layout and hand-off set and signs them off with `--release` |
-| `make handoff-1.0` to `make handoff-1.5`, `make handoff-2.0` | the hand-off set of a release, timed in fresh sessions |
+| `make handoff-1.0` to `make handoff-1.5`, `make handoff-2.0`, `make handoff-2.1` | the hand-off set of a release, timed in fresh sessions |
 | `make synth`, `make place`, `make layout` | synthesis, placement and the routed 1.0 layout in build/, which can be a link to a scratch folder |
 | `make checks` | the project's checks on the routed layout |
 | `make equivalence NETLIST=...` | equivalence of a netlist with the RTL |
 | `make update-views` | copies fresh LEF and Liberty views into views/ |
-| `eco1-*`, `grade900-*`, `grade900lp-*`, `spares-*`, `eco2-*`, `compact-*` | the same steps for 1.1, 1.2, 1.3, 1.4, 1.5 and 2.0 |
+| `eco1-*`, `grade900-*`, `grade900lp-*`, `spares-*`, `eco2-*`, `compact-*`, `fast-*` | the same steps for 1.1, 1.2, 1.3, 1.4, 1.5, 2.0 and 2.1 |
 | `make spares-census` | the census of the 1.4 spares after detailed placement, after the tree and on the final layout |
 | `make eco2-layout`, `make eco2-checks` | the 1.5 ECO on 1.4's final database, and its own checks with the census of its used spares |
 | `make compact-layout`, `make compact-checks` | the 2.0 layout, and its own checks with its floorplan check and census |
+| `make fast-layout`, `make fast-checks` | the 2.1 layout, and its own checks with its floorplan check, census, crossings at a moving phase and LEF check against 2.0 |
+| `make fast-profile`, `make fast-hold-paths` | setup endpoints by path class and the worst hold paths of a layout at 1.000 ns |
 | `bash scripts/run_bench.sh` | every testbench run on RTL in Verilator |
 
 ## Documents
