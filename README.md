@@ -167,8 +167,7 @@ lanes side by side:
   the census
 
 On a clean clone with an empty HOME, `.ci/run` passed its 39 steps in
-9 minutes 27 seconds at commit 4d6d77c (15 cores, with a sign-off run
-beside it).
+8 minutes 8 seconds at commit 0766cc0 (15 cores).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
 OpenSTA, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
