@@ -32,15 +32,17 @@ include tools/fast_checks.mk
 # side, the project's own checks on the eight layouts with the census of the
 # spares, the digest check of the released layouts and the drop-in check of
 # the four grades' LEFs. Every part always runs, and the target fails if any does.
-# Each sign-off run's output is kept in build/signoff/NAME.log.
-SIGNOFF_DIR := $(BUILD_DIR)/signoff/moberly_rmc
-SIGNOFF_ECO1_DIR := $(BUILD_DIR)/signoff/moberly_rmc_eco1
-SIGNOFF_900_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900
-SIGNOFF_900LP_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp
-SIGNOFF_SPARES_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_spares
-SIGNOFF_ECO2_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_eco2
-SIGNOFF_COMPACT_DIR := $(BUILD_DIR)/signoff/moberly_rmc_900lp_compact
-SIGNOFF_FAST_DIR := $(BUILD_DIR)/signoff/moberly_rmc_1000lp_compact
+# Each sign-off run's output is kept in build/signoff/NAME.log and its
+# reports in SIGNOFF_OUT/NAME.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+SIGNOFF_DIR := $(SIGNOFF_OUT)/moberly_rmc
+SIGNOFF_ECO1_DIR := $(SIGNOFF_OUT)/moberly_rmc_eco1
+SIGNOFF_900_DIR := $(SIGNOFF_OUT)/moberly_rmc_900
+SIGNOFF_900LP_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp
+SIGNOFF_SPARES_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_spares
+SIGNOFF_ECO2_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_eco2
+SIGNOFF_COMPACT_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_compact
+SIGNOFF_FAST_DIR := $(SIGNOFF_OUT)/moberly_rmc_1000lp_compact
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -102,7 +104,11 @@ check-lef:
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
 # 1.0 to 2.1 are gathered and timed, and the whole sign-off runs with its
-# release bars beside the own checks.
+# release bars beside the own checks. The faults check copies the project
+# with its build folder once for each fault, four at a time, so the release
+# keeps the sign-off reports (about 14 GB for the eight configurations) out of
+# the checkout, in RELEASE_SIGNOFF_OUT.
+RELEASE_SIGNOFF_OUT ?= $(abspath ..)/$(notdir $(CURDIR))-signoff
 .PHONY: release
 release:
 	@if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then \
@@ -117,7 +123,7 @@ release:
 	$(MAKE) eco2-handoff
 	$(MAKE) compact-handoff
 	$(MAKE) fast-handoff
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT)
 
 # HAND-OFF SETS
 # One target for each release: 1.0 in build/handoff, 1.1 in

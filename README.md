@@ -178,7 +178,7 @@ steps that each runs are listed in [tools/README.rst](tools/README.rst).
 | Target | Result |
 |---|---|
 | `make signoff` | rebuilds every release from the checkout and runs the whole sign-off, the project's checks, the digest check and the LEF check (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make release` | from a clean tree, rebuilds every layout and hand-off set and signs them off with `--release` |
+| `make release` | from a clean tree, rebuilds every layout and hand-off set and signs them off with `--release`, with the sign-off reports in `RELEASE_SIGNOFF_OUT` (by default a folder beside the checkout), since the faults check copies the checkout with its build folder |
 | `make handoff-1.0` to `make handoff-1.5`, `make handoff-2.0`, `make handoff-2.1` | the hand-off set of a release, timed in fresh sessions |
 | `make synth`, `make place`, `make layout` | synthesis, placement and the routed 1.0 layout in build/, which can be a link to a scratch folder |
 | `make checks` | the project's checks on the routed layout |
