@@ -11,7 +11,9 @@ not the positions, and needs a new abstract at the top. Release 2.1 is
 tree, removes every result, rebuilds every layout and hand-off set, times
 the sets and compares their views with flat timing, and runs the whole
 sign-off of every configuration with ``--release`` beside the project's
-checks.
+checks. Its sign-off reports go to ``RELEASE_SIGNOFF_OUT``, a folder
+outside the checkout, because the faults check copies the checkout with its
+build folder for each fault.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +23,8 @@ checks.
      - Release run
      - Change
    * - 2.1
-     - 7b0ffcd, release run incomplete
-     - 44
+     - 5101f67
+     - 45
      - 2.0's function at 1 GHz, a drop-in for 2.0
    * - 2.0
      - 2d4f23f
@@ -214,12 +216,15 @@ layout, with the lead search's SRAM gate split, passed every timing, clock
 and power check (setup +26.5 ps, hold +6.9 ps, 82.89 mW) but failed the
 faults check, because the configuration then planted the four faults in
 2.0's source copy and no fault reached 2.1's bench. The configuration was
-corrected before the final run. The release run is run 44. It rebuilt
+corrected before the final run. The first release run (run 44) rebuilt
 2.1's layout byte for byte and passed its own checks, but 2.0's and 2.1's
 sign-offs in it failed when the restart faults check filled the disk with
-copies of the project. A second pass of both on the same build gave SIGNOFF
-PASS with ``--release``, and a release run that passes all eight
-configurations at once is still owed.
+copies of the project, whose build folder then held the release's own
+sign-off reports. ``make release`` now keeps those reports outside the
+checkout. The release run is run 45 at 5101f67. It rebuilt the eight
+layouts with their release digests, gave SIGNOFF PASS with ``--release``
+for all eight configurations, and passed the project's checks, the digest
+check and the LEF checks.
 
 The grade's targets are in build/grade1000lp_compact (``make fast-layout``,
 ``fast-checks``, ``fast-census``, ``fast-handoff`` or ``handoff-2.1``,

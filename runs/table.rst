@@ -497,3 +497,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,910
+   * - 45 release 2.1
+     - 5101f67
+     - make release: eight layouts rebuilt, SIGNOFF PASS with --release for
+       1.0 to 2.1, own checks, digests and LEF checks pass
+     - +17.1
+     - 0
+     - +7.2
+     - 1
+     - 0
+     - 14,873.0
+     - 42,910

@@ -72,8 +72,8 @@ commit of that run.
 | Placed cells, sign-off's count | none | 40,455 (run 14, 548a5c4) | 40,723 (run 17, 6c190de) | 40,958 (run 21, 5ac2f83) | 42,008 (run 25, 8060817) | 42,890 (run 28, 25ac64f) | 42,890 (run 32, 9ca69a2) | 42,639 (run 37, 649746e) | 42,910 (run 43, 783cf04) |
 | Coverage, lines and branches | >= 90% | 99.7%, 99.7% (run 14, 548a5c4) | 99.7%, 99.7% (run 17, 6c190de) | 99.7%, 99.7% (run 21, 5ac2f83) | 99.7%, 99.7% (run 25, 8060817) | 99.7%, 99.7% (run 28, 25ac64f) | 99.7%, 99.7% (run 32, 9ca69a2) | 99.7%, 99.7% (run 37, 649746e) | 99.7%, 99.7% (run 43, 783cf04) |
 | Mutants caught, control mutants | >= 85%, >= 70% | 90%, 100% (run 14, 548a5c4) | 90%, 100% (run 17, 6c190de) | 90%, 100% (run 21, 5ac2f83) | 90%, 100% (run 25, 8060817) | 90%, 100% (run 28, 25ac64f) | 90%, 100% (run 32, 9ca69a2) | 90%, 100% (run 37, 649746e) | 90%, 100% (run 43, 783cf04) |
-| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 33, 5860240) | pass (run 38, 2d4f23f) | pass (run 44, 7b0ffcd) |
-| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 33, 5860240) | +12.3 ps (run 38, 2d4f23f) | +10.6 ps (run 44, 7b0ffcd) |
+| Liberty views against flat timing | no view optimistic beyond its flat margin | pass (run 13, 70fff5f) | pass (run 18, ccf2997) | pass (run 22, 313fbe2) | pass (run 25, 8060817) | pass (run 29, 6c87f55) | pass (run 33, 5860240) | pass (run 38, 2d4f23f) | pass (run 45, 5101f67) |
+| Hand-off set in a fresh timer, setup at SS | none, read beside sign-off | +67.8 ps (run 12, 70fff5f) | +48.9 ps (run 18, ccf2997) | +41.1 ps (run 22, 313fbe2) | +31.5 ps (run 25, 8060817) | +46.9 ps (run 29, 6c87f55) | +46.9 ps (run 33, 5860240) | +12.3 ps (run 38, 2d4f23f) | +10.6 ps (run 45, 5101f67) |
 
 The traffic window runs from 1,000 to 23,000 ns of the workload run, and
 from 899 to 20,684 ns for 2.1, the same cycles at 1.000 ns. The IR analysis
@@ -86,21 +86,13 @@ rebuilt these layouts and held every recorded figure to within 2%.
 
 ## Status
 
-Releases 1.0 to 2.0 are signed off and released (run 38, commit 2d4f23f).
-
-Release 2.1 is signed off: the whole sign-off of its layout gave SIGNOFF
-PASS (run 43, 31 passed), and its own checks pass (run 42). Its release is
-not complete. Run 44, `make release` on a fresh clone of 7b0ffcd, gave
-SIGNOFF PASS with `--release` for 1.0 to 1.5, the project's checks passed on
-all eight layouts, the digest check held 1.0 to 2.0 to their release
-digests (35 of 35) and the LEF checks passed. The sign-offs of 2.0 and 2.1
-in that run failed because the disk filled while the restart faults check
-copied the project, with its 23 GB build folder, once per fault. A second
-pass of those two sign-offs with `--release` on the same build folder is
-recorded in run 44 and gave SIGNOFF PASS for both (2.0: 31 passed, 2.1:
-32 passed). A release run that passes all eight
-configurations at once is still open. signoff/pending is empty, since no
-check of the design fails.
+Releases 1.0 to 2.1 are signed off and released. Run 45, `make release`
+on a fresh clone of 5101f67, rebuilt the eight layouts, gave SIGNOFF PASS
+with `--release` for every configuration (2.1: 32 passed), passed the
+project's checks on all eight layouts, held the netlists, DEFs, GDS and
+SPEFs of 1.0 to 2.1 to their release digests (40 of 40) and passed the LEF
+checks. 2.1's layout is byte-equal to the one that run 43 signed off, and
+1.0 to 2.0 are byte-equal to their releases. signoff/pending is empty.
 
 | Release | Commit | Release run | Figures from |
 |---|---|---|---|
@@ -111,7 +103,7 @@ check of the design fails.
 | 1.4 | 6c87f55 | 29 | runs 27 and 28, f2671a1 and 25ac64f |
 | 1.5 | 5860240 | 33 | runs 31 and 32, b1e4f95 and 9ca69a2 |
 | 2.0 | 2d4f23f | 38 | runs 36 and 37, e21ee4f and 649746e |
-| 2.1 | not released (7b0ffcd, run 44) | 44 | runs 42 and 43, 783cf04 |
+| 2.1 | 5101f67 | 45 | runs 42 and 43, 783cf04 |
 
 Closed for each release: specification, reference model, RTL with four
 lanes, testbench, constraints for both modes, synthesis, floorplan, power
@@ -132,11 +124,11 @@ the synthesis at 1.000 ns (run 39), its layout on 2.0's floorplan with 2.0's
 clock places and SRAM gate split (run 42), its sign-off (run 43), its own
 checks with the crossings at a moving phase and the LEF check against 2.0,
 its CI lane, hand-off set, views and documents, the trace of 2.0's hold at
-SS (run 40), and the spare and floorplan stages' reports of cut spine
-channels (run 41).
+SS (run 40), the spare and floorplan stages' reports of cut spine
+channels (run 41), and its release run (run 45).
 
-Open: one `make release` run that passes all eight configurations (run 44).
-The known limits of what was checked are listed in the release notes.
+Nothing is open. The known limits of what was checked are listed in the
+release notes.
 
 ## Building and testing
 
