@@ -159,7 +159,7 @@ lanes side by side:
   the census
 
 On a clean clone with an empty HOME, `.ci/run` passed its 39 steps in
-8 minutes 8 seconds at commit 0766cc0 (15 cores).
+7 minutes 46 seconds at commit 03ba78e (15 cores).
 
 The project needs the machine's sign-off command `signoff`, OpenROAD with
 OpenSTA, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts.
