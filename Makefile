@@ -35,19 +35,11 @@ include tools/fast_checks.mk
 # Each sign-off run's output is kept in build/signoff/NAME.log and its
 # reports in SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
-SIGNOFF_DIR := $(SIGNOFF_OUT)/moberly_rmc
-SIGNOFF_ECO1_DIR := $(SIGNOFF_OUT)/moberly_rmc_eco1
-SIGNOFF_900_DIR := $(SIGNOFF_OUT)/moberly_rmc_900
-SIGNOFF_900LP_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp
-SIGNOFF_SPARES_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_spares
-SIGNOFF_ECO2_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_eco2
-SIGNOFF_COMPACT_DIR := $(SIGNOFF_OUT)/moberly_rmc_900lp_compact
-SIGNOFF_FAST_DIR := $(SIGNOFF_OUT)/moberly_rmc_1000lp_compact
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
-# $(call signoff_run,CONFIGURATION NAME,OUTPUT FOLDER)
-signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) \
+# $(call signoff_run,CONFIGURATION NAME)
+signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(BUILD_DIR)/signoff/$(1).log 2>&1 || touch $(BUILD_DIR)/signoff/$(1).failed; \
 	tail -n 1 $(BUILD_DIR)/signoff/$(1).log; }
 
@@ -55,12 +47,12 @@ signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS
 signoff: layout eco1-views grade900-views grade900lp-views spares-views eco2-views eco2-synth compact-views fast-views
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(BUILD_DIR)/signoff/*.failed
-	{ $(call signoff_run,moberly_rmc,$(SIGNOFF_DIR)); $(call signoff_run,moberly_rmc_eco1,$(SIGNOFF_ECO1_DIR)); \
-	  $(call signoff_run,moberly_rmc_900lp_compact,$(SIGNOFF_COMPACT_DIR)); } & \
-	{ $(call signoff_run,moberly_rmc_900,$(SIGNOFF_900_DIR)); $(call signoff_run,moberly_rmc_900lp,$(SIGNOFF_900LP_DIR)); } & \
-	{ $(call signoff_run,moberly_rmc_900lp_spares,$(SIGNOFF_SPARES_DIR)); \
-	  $(call signoff_run,moberly_rmc_900lp_eco2,$(SIGNOFF_ECO2_DIR)); \
-	  $(call signoff_run,moberly_rmc_1000lp_compact,$(SIGNOFF_FAST_DIR)); } & \
+	{ $(call signoff_run,moberly_rmc); $(call signoff_run,moberly_rmc_eco1); \
+	  $(call signoff_run,moberly_rmc_900lp_compact); } & \
+	{ $(call signoff_run,moberly_rmc_900); $(call signoff_run,moberly_rmc_900lp); } & \
+	{ $(call signoff_run,moberly_rmc_900lp_spares); \
+	  $(call signoff_run,moberly_rmc_900lp_eco2); \
+	  $(call signoff_run,moberly_rmc_1000lp_compact); } & \
 	wait
 	status=0; \
 	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares \
