@@ -98,7 +98,7 @@ check-lef:
 # 1.0 to 2.1 are gathered and timed, and the whole sign-off runs with its
 # release bars beside the own checks. The faults check copies the project
 # with its build folder once for each fault, four at a time, so the release
-# keeps the sign-off reports (about 14 GB for the eight configurations) out of
+# keeps the sign-off reports (15 GB for the eight configurations in run 45) out of
 # the checkout, in RELEASE_SIGNOFF_OUT.
 RELEASE_SIGNOFF_OUT ?= $(abspath ..)/$(notdir $(CURDIR))-signoff
 .PHONY: release
