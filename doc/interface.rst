@@ -160,10 +160,11 @@ Bin vectors
 A vector is transferred at a rising edge of ``clk`` at which ``bin_valid`` and
 ``bin_ready`` are both high. Once ``bin_valid`` is raised, the producer holds
 it and the whole payload (``bin_lane_valid``, ``bin_slot``,
-``bin_picture_end``) unchanged until the transfer. ``bin_ready`` does not
-depend on ``bin_valid`` and can be low for any number of cycles: during a
-reset and the clear pass after it, in init mode, and while the block stalls
-(the specification, section Stall). A slot whose ``bin_lane_valid`` bit is low is
+``bin_picture_end``) unchanged until the transfer. ``bin_ready`` is a
+register, so it never depends on ``bin_valid`` in the same cycle. It can be
+low for any number of cycles: during a reset and the clear pass after it, in
+init mode, while the block stalls (the specification, section Stall) and,
+from release 2.2, after a marker vector (section Picture end and scales). A slot whose ``bin_lane_valid`` bit is low is
 ignored, flags included. A vector with no lane valid is legal and carries only
 its marker, if any.
 
@@ -227,6 +228,21 @@ picture with no bins still runs the refit on the decayed sums.
 The last scale of a picture leaves within 1,200 ``clk`` cycles of the
 transfer of the marker vector, provided ``scale_ready`` stays high. Every
 scale of one picture leaves before any scale of the next.
+
+From release 2.2, the transfer of a marker vector at edge T lowers
+``bin_ready`` after edge T, and it stays low until that picture's refit
+pass has ended. The pass ends at the earliest at the edge that transfers
+the picture's last scale, and ``bin_ready`` rises two edges after the pass
+ends. With ``scale_ready`` held high, the next vector is therefore
+transferred three edges after the last scale of the picture at the
+earliest, and marker vectors may follow each other at any spacing. Releases 1.0 to 2.1 keep ``bin_ready`` high after a marker until
+its refit stall acts, about seven cycles later, so they take up to eight
+marker vectors at consecutive edges. Each of those then waits for the refit
+of every picture ahead of it. In run 46 the last scale of a marker taken so
+left up to 1,205 cycles after its marker, and 1,341 when the picture before
+the run of markers ended with every staging bank full. With those releases
+the bound holds when at least seven other vectors are transferred between
+two marker vectors.
 
 A scale is transferred at a rising edge with ``scale_valid`` and
 ``scale_ready`` both high. ``scale_bucket`` and ``scale_value`` hold while

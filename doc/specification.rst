@@ -270,6 +270,22 @@ so both lane causes look ahead:
   always passes, and the vector behind it never does. STALL_REFIT therefore
   starts counting up to two cycles before the marker passes L6.
 
+From release 2.2 the ingress admits a marker only into empty lanes. The
+transfer of a marker lowers ``bin_ready`` at the next edge, and it stays low
+while the marker is in L0 to L6, after which the refit cause holds it until
+the pass is done::
+
+    marker_ahead   = (bin_accept & bin_picture_end) | marker at L0 | marker at L1 to L6
+    bin_ready_next = clear_done & ~stall_next & ~init_valid & ~marker_ahead
+
+The refit cause is set at least one edge before the marker leaves L6, so
+there is no cycle between the two in which ``bin_ready`` can rise. A marker
+is therefore taken only with no other marker in the lanes and no refit
+cause set, and no vector follows it into the lanes before its window ends.
+Releases 1.0 to 2.1 lack the ``marker_ahead`` term. There the ingress keeps
+taking vectors until the refit stall acts, about seven cycles after the
+marker's transfer, so up to eight markers can enter L0 to L6 together.
+
 The refit pass starts only when the marker has passed L6 in every lane and
 every closed bank, the merge queue and the accumulate pipeline are empty. The
 merge queue issues nothing while a pass runs. The draining banks, merge queue,
@@ -484,10 +500,21 @@ Scale latency
 ~~~~~~~~~~~~~
 
 From the marker's transfer to the last scale, one window takes at most the
-lane pipeline (7 cycles), the drain (128), the accumulate (5), the pass (145)
-and the egress (2), about 290 cycles. A marker that must wait for the
-previous picture's window waits at most one more window, about 580 cycles in
-all, within the 1,200 allowed.
+lane pipeline (7 cycles), the wait for a free bank when every bank is full at
+the marker (64), the drain of two closed banks in each lane (128), the
+accumulate (5), the pass (145) and the egress (2), about 350 cycles. From
+release 2.2 that is the bound at any spacing of markers, since a marker is
+taken only when no earlier window is open or pending (section Stall). Run 46
+measured 170 cycles for marker-only vectors in a row after ordinary traffic
+and 320 after a picture that ends with every bank full.
+
+In releases 1.0 to 2.1 a marker taken while earlier markers are still in L0
+to L6 waits for each of their windows, so eight marker vectors in a row put
+about eight windows ahead of the last one, beyond the 1,200 cycles allowed
+(1,205 and 1,341 cycles in the two cases of run 46).
+When at least seven other vectors are transferred between two markers, the
+earlier marker has passed L6 and its refit stall closes the ingress before
+the later one is taken, so no marker waits for another's window.
 
 Floorplan
 ---------
@@ -1168,6 +1195,31 @@ the RTL with ``clk`` at 1.002 ns. Its half period is whole under the
 testbench's 1 ps precision, and it does not divide 10 ns, so the ``cfg_clk``
 phase steps back 20 ps on every ``cfg_clk`` cycle and takes 501 values. The
 run refuses a period that gives fewer than 100 phases.
+
+Marker admission (release 2.2)
+------------------------------
+
+Release 2.2 is release 2.1 with the marker admission of section Stall, made
+as an ECO on 2.1's routed layout. It is a drop-in for 2.1. The die, pins,
+pin order, abstract, registers, reset lengths and every target are those of
+2.1, and ``bin_ready`` stays a plain register with no path from an input to
+an output. The one change at the pins is the one given in the interface
+specification, section Picture end and scales: after the transfer of a
+marker vector, ``bin_ready`` stays low until that picture's refit pass has
+ended, so every picture's last scale leaves within the bound of section
+Scale latency at any spacing of markers.
+
+- RTL. One term, ``marker_ahead``, in the ready logic of ``rmc_ingress``,
+  from the marker's transfer and the marker bits of L0 to L6 that the
+  ingress already keeps. It is a patch applied after the three RTL patches
+  of 1.5, so rtl/ and the sources of 1.0 to 2.1 stay as released.
+- Cost. Without the term the ingress takes up to seven more vectors behind
+  a marker, which then wait in L0 to L6 through the window. With it, they
+  wait at the producer instead, so the sustained workload loses nothing.
+- Layout. The term is four cells beside the ``bin_ready`` register, placed
+  into fill, with the nets that they join routed again. Every cell of 2.1
+  keeps its master and its place, no flop is added, so the scan chains and
+  the clock tree are 2.1's, and every spare cell is left as it was.
 
 Verification
 ------------
