@@ -41,7 +41,7 @@ eco1_env = RESULTS_DIR=$(ECO1_LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
 	START_DB=$(LAYOUT_DIR)/final.odb START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt
 eco1_patch_inputs = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt flow/eco1_saturation.tcl \
 	flow/eco_placement.tcl $(layout_common)
-eco1_repair_inputs = $(ECO1_LAYOUT)/1_patch.odb $(ECO1_LAYOUT)/reports/eco1_patch.rpt flow/eco1_repair.tcl \
+eco1_repair_inputs = $(ECO1_LAYOUT)/1_patch.odb $(ECO1_LAYOUT)/reports/eco1_patch.rpt flow/eco_repair.tcl \
 	flow/eco_placement.tcl flow/extraction.tcl $(layout_timing) $(layout_common)
 
 # The inner make of the views and checks below takes the ECO's layout as its
@@ -56,7 +56,7 @@ $(ECO1_LAYOUT)/scan_chains.txt $(ECO1_LAYOUT)/reports/eco1_patch.rpt: $(ECO1_LAY
 
 $(ECO1_LAYOUT)/final.odb: $(eco1_repair_inputs)
 	scripts/stage.sh -o $@ $(addprefix -i ,$(eco1_repair_inputs)) -s "$(eco1_env)" \
-		-l $(ECO1_LAYOUT)/logs/final.log -- env $(eco1_env) $(LAYPNR) -exit flow/eco1_repair.tcl
+		-l $(ECO1_LAYOUT)/logs/final.log -- env $(eco1_env) $(LAYPNR) -exit flow/eco_repair.tcl
 	@if grep -E '$(layout_unmatched)' $(ECO1_LAYOUT)/logs/final.log; then \
 		echo "eco1: a constraint matches nothing" >&2; exit 1; fi
 	@grep -v '^changed' $(ECO1_LAYOUT)/reports/eco1_repair.rpt
