@@ -909,7 +909,7 @@ filled 1.0 database:
   of 1.0, and ``make`` still rebuilds and signs off 1.0.
 - flow/eco1_saturation.tcl adds 268 cells (4 of them scan flops) and
   rewires 336 nets of 1.0. It takes out fill only under the new cells, and
-  no 1.0 cell moves. flow/eco1_repair.tcl then runs the timing repair with
+  no 1.0 cell moves. flow/eco_repair.tcl then runs the timing repair with
   every 1.0 cell untouchable, and found nothing to repair.
 - signoff/moberly_rmc_eco1.toml signs it off with the same limits, a frozen
   table against the 1.0 layout and its own goals, which run 16 derives.
