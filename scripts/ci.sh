@@ -55,6 +55,13 @@ fast_function() {
     make fast-sources && signoff_only moberly_rmc_1000lp_compact lock,design,bench build/signoff/ci_fast_function
 }
 
+# Release 2.2, the marker admission ECO on 2.1: its own RTL patch and bench
+# case, with coverage, mutants and the faults of the patch.
+eco3_function() {
+    make eco3-sources \
+        && signoff_only moberly_rmc_1000lp_eco3 lock,design,bench,coverage,mutants build/signoff/ci_eco3_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -123,7 +130,9 @@ lane_compact() {
 
 # Release 2.1, the 1 GHz grade of 2.0: its lock, design and bench checks,
 # then its own flow to detailed placement with equivalence, the early
-# sign-off, the floorplan check with 2.1's targets and the census.
+# sign-off, the floorplan check with 2.1's targets and the census. Release
+# 2.2's netlist change then runs on that placed database, with equivalence
+# of the changed netlist with 2.2's RTL, the early sign-off and the census.
 lane_fast() {
     step fast_function fast_function
     step fast_flow make fast-place || return
@@ -132,6 +141,15 @@ lane_fast() {
         build/grade1000lp_compact/layout/place.def --out build/signoff/ci_fast_early
     step fast_floorplan make fast-check-floorplan
     step fast_census make fast-census-placed
+    step eco3_patch make eco3-patch-placed || return
+    step eco3_equivalence make eco3-equivalence-placed
+    step eco3_early signoff run signoff/moberly_rmc_1000lp_eco3.toml --early \
+        build/grade1000lp_eco3/placed_patch/1_patch.def --out build/signoff/ci_eco3_early
+    step eco3_census make eco3-census-placed
+}
+
+lane_eco3() {
+    step eco3_function eco3_function
 }
 
 started=$SECONDS
@@ -144,6 +162,7 @@ lane_spares &
 lane_eco2 &
 lane_compact &
 lane_fast &
+lane_eco3 &
 wait
 
 # RESULTS
@@ -153,7 +172,8 @@ steps="function eco1_function flow equivalence early floorplan
        spares_function spares_flow spares_equivalence spares_early spares_floorplan spares_census
        eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census
        compact_lock compact_flow compact_equivalence compact_early compact_floorplan compact_census
-       fast_function fast_flow fast_equivalence fast_early fast_floorplan fast_census"
+       fast_function fast_flow fast_equivalence fast_early fast_floorplan fast_census
+       eco3_function eco3_patch eco3_equivalence eco3_early eco3_census"
 passed=0
 failed=0
 failures=()
