@@ -183,8 +183,9 @@ Producer rules
   stream from its end.
 - A slot that ends a CU also ends an element, and the last bin of each lane
   before a picture-end marker ends an element.
+- A lane in an init word's mask has ended its last element.
 
-A producer that breaks either rule gets wrong scales, never a hang.
+A producer that breaks one of these rules gets wrong scales, never a hang.
 
 Scan
 ----

@@ -247,8 +247,9 @@ two marker vectors.
 A scale is transferred at a rising edge with ``scale_valid`` and
 ``scale_ready`` both high. ``scale_bucket`` and ``scale_value`` hold while
 ``scale_valid`` is high and ``scale_ready`` is low. ``scale_ready`` may be
-held low for any time. While a scale waits, the block stalls its lanes, so
-``bin_ready`` goes low within a few cycles and bins are held, not lost.
+held low for any time. While a scale waits, the block stalls its lanes: a
+scale that waits in the cycle that ends at edge E holds ``bin_ready`` low
+after edge E + 1, and bins are held, not lost.
 
 Context init
 ------------
@@ -289,6 +290,9 @@ and ``init_lane_mask`` until the transfer.
 
 Each lane of the mask stores both contexts of the word and starts a slice:
 its coder range returns to 510. A mask of zero is accepted and has no effect.
+A lane in an init word's mask must have ended its last element, as it has at
+slice start, since a slice holds whole CTUs. Otherwise the actual bits of
+that open element are not specified, and the block does not lock up.
 Contexts are undefined after power-up, so every context that a lane will use
 is written before its first bin.
 
@@ -332,9 +336,12 @@ A transfer follows the four-phase handshake on ``cfg_clk``:
 4. The block lowers ``cfg_ack``. The next request may be raised after
    ``cfg_ack`` is seen low.
 
-The acknowledge takes several ``cfg_clk`` cycles because the request crosses
-into the core and back. A write of SUM_INDEX is acknowledged only after its
-snapshot has been taken (see below).
+The request crosses into the core and back, so ``cfg_ack`` rises at the
+fourth ``cfg_clk`` edge after the edge that first samples ``cfg_req`` high,
+and falls at the third edge after the one that first samples it low. Two
+transfers take longer: a write of SUM_INDEX is acknowledged only after its
+snapshot has been taken (see below), and a request made during a core reset
+waits for its release (section Resets).
 
 All registers are in the core domain and are reset by ``rst_n``. Unused bits
 read 0 and ignore writes. Addresses 11 to 15 read 0 and ignore writes, and
@@ -420,7 +427,7 @@ every address is acknowledged. SATURATION is new in release 1.1. In release
 
 The stall counters count ``clk`` cycles with their cause set and saturate at
 0xFFFFFFFF. What a read or a write does to a counter is given by the edge
-table below, for releases 1.0 to 1.4 and for release 1.5; no access-type
+table below, for releases 1.0 to 1.4 and from release 1.5; no access-type
 label stands for it. Writes to SUM_SQUARE and SUM_CROSS are ignored.
 
 The snapshot of a SUM_INDEX write is taken when the accumulate pipeline is
@@ -465,7 +472,7 @@ core at edge T.
 
    * - Event
      - Releases 1.0 to 1.4
-     - Release 1.5
+     - From release 1.5
    * - cause set at edge E, no transfer of the counter at E (and, up to
        1.4, no clear at E)
      - the counter adds 1 at edge E, unless it holds 0xFFFFFFFF
@@ -529,9 +536,12 @@ while the logic behind it is in reset.
        sums are cleared by a pass of 128 cycles after the release; every
        lane's range returns to 510; context contents are undefined
      - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low. The readies
-       stay low until the clear pass has ended. The register port takes no
-       new request until the release; a transfer taken before the reset
-       completes with its data, and a register it wrote is then reset
+       stay low until the clear pass has ended. The ready of the offered
+       port (``bin_ready``, or ``init_ready`` with ``init_valid`` high)
+       rises at the 133rd ``clk`` edge after ``rst_n`` rises, or at the
+       134th when its synchronizer takes a third edge. The register port
+       takes no new request until the release; a transfer taken before the
+       reset completes with its data, and a register it wrote is then reset
    * - ``cfg_rst_n`` alone
      - the register port on both sides of the crossing: its state, request
        synchronizer, acknowledge and read data
@@ -543,8 +553,12 @@ while the logic behind it is in reset.
      - as both rows; the register port takes requests after both releases
 
 After ``rst_n`` the producer sends a complete init stream before the first
-vector, because the contexts are undefined. ``bin_valid``, ``init_valid`` and
-``cfg_req`` may be held high through either reset and across its release.
+vector, because the contexts are undefined. ``init_valid`` and ``cfg_req``
+may be held high through either reset and across its release, and
+``bin_valid`` through ``cfg_rst_n``. ``bin_valid`` may be held high through
+``rst_n`` only with a vector whose bins need no context (bypass bins, or the
+marker alone), because it is taken at the first ``bin_ready`` after the
+clear pass, before any init word.
 
 A master treats a transfer that was in flight at ``cfg_rst_n`` as lost and
 repeats it. A write may already have taken effect, and repeating it gives the
@@ -597,11 +611,16 @@ Requests that meet
    * - FLOOR, DECAY or clamp write against a refit
      - a refit uses the values held when its pass starts; a write
        acknowledged before the marker vector's transfer applies to that
-       picture, a write acknowledged after the first scale of the picture
-       (or after the pass, when no scale is sent) applies to the next, and
-       one in between is free
-   * - stall counter write against a counted cycle
-     - the clear wins; counting goes on from 0 in the next cycle
+       picture, a write whose ``cfg_req`` rises after the picture's first
+       scale has appeared on the port (or after its pass has ended, when no
+       scale is sent) applies to the next, and one in between is free
+   * - stall counter read or write against a counted cycle
+     - releases 1.0 to 1.4: a read leaves the count, which adds the cycle;
+       a write's clear at edge T + 1 wins, and counting goes on from 0
+       after it. From release 1.5 a read or write taken at edge T restarts
+       the counter with the cause of the cycle that ends at T, which wins
+       over the count: it holds 1 after T if that cause is set, else 0
+       (edge table in section Registers)
    * - core reset against a register transfer
      - a transfer taken before the reset completes, and its write is then
        reset; a request raised during the reset is taken after it; a

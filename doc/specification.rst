@@ -251,7 +251,9 @@ and write enable, init writes included. Its causes are registered flags:
        two edges until the refit pass is done: bucket 127's decayed sums
        written and the divider empty, whether or not any scale was sent
    * - egress
-     - the egress FIFO holds a scale while ``scale_ready`` is low
+     - in the cycle after each cycle in which a scale waits at the port
+       (``scale_valid`` high, ``scale_ready`` low); STALL_EGRESS counts
+       these cycles
 
 The stall acts two edges after its cause (cause flag, then the stall copies),
 so both lane causes look ahead:
@@ -309,9 +311,12 @@ Init mode
 Init words and bin vectors are processed in the order they are accepted. The
 block enters init mode at the edge where it sees ``init_valid`` high and
 lowers ``bin_ready``. ``init_ready`` rises only when L0 to L5 and the ingress
-registers hold no bin and no stall is coming, because an older vector's
-write-back to the context SRAM or the range would otherwise overwrite the
-init. Init mode ends after a cycle with ``init_valid`` low. The producer rule
+registers hold no bin and the stall copies are low for the next cycle,
+because an older vector's write-back to the context SRAM or the range would
+otherwise overwrite the init. A word taken as a stall begins waits in the
+ingress register until the stall ends. This happens when an init stream
+follows a marker at once: one word is taken as the marker's refit stall
+begins, and the rest of the stream follows the window. Init mode ends after a cycle with ``init_valid`` low. The producer rule
 that makes this safe, and the outcome when it is broken, are in the interface
 specification, section Context init.
 
