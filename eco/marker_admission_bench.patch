@@ -56,15 +56,16 @@ diff -ruN a/tb/moberly_rmc_tb.sv b/tb/moberly_rmc_tb.sv
                  if (latency > last_scale_latency_max) begin
                      last_scale_latency_max = latency;
                  end
-@@ -457,6 +477,28 @@
+@@ -457,6 +477,29 @@
          end
      endfunction
  
 +    // MARKER ADMISSION
 +    // From release 2.2 no vector is taken after a marker until the refit pass
-+    // of its picture has ended, which is after its last scale. The next vector
-+    // and the last scale are seen by different processes, in either order at
-+    // one edge, so the picture is judged by whichever of them comes second.
++    // of its picture has ended, which with scale_ready high is after its last
++    // scale. The next vector and the last scale are seen by different
++    // processes, in either order at one edge, so the picture is judged by
++    // whichever of them comes second.
 +    function automatic void check_admission(int picture);
 +        longint distance;
 +        if (!admission_vector.exists(picture) || !admission_last_scale.exists(picture)) begin
@@ -85,7 +86,7 @@ diff -ruN a/tb/moberly_rmc_tb.sv b/tb/moberly_rmc_tb.sv
      // RESET AND PORT CHECKS
      logic init_offered;
  
-@@ -824,12 +866,28 @@
+@@ -824,12 +867,28 @@
      endfunction
  
      // TEST: WORKLOAD
@@ -114,7 +115,7 @@ diff -ruN a/tb/moberly_rmc_tb.sv b/tb/moberly_rmc_tb.sv
          stream.scramble_unread = 1'b0;
          for (int picture = 0; picture < 2; picture++) begin
              stream.push_init_stream('1, 0);
-@@ -839,7 +897,6 @@
+@@ -839,7 +898,6 @@
  
          lane_bins_per_cycle = real'(bins_accepted) / (LANES * real'(last_scale_cycle - first_vector_cycle + 1));
          $display("FIGURE lane_bins_per_cycle %0.4f", lane_bins_per_cycle);
@@ -122,7 +123,7 @@ diff -ruN a/tb/moberly_rmc_tb.sv b/tb/moberly_rmc_tb.sv
          read_register(ADDR_STALL_QUEUE, stall_queue);
          read_register(ADDR_STALL_REFIT, stall_refit);
          read_register(ADDR_STALL_EGRESS, stall_egress);
-@@ -849,6 +906,48 @@
+@@ -849,6 +907,48 @@
          if (stall_egress !== 0) begin
              fail($sformatf("STALL_EGRESS %0d with scale_ready held high", stall_egress));
          end
@@ -171,7 +172,7 @@ diff -ruN a/tb/moberly_rmc_tb.sv b/tb/moberly_rmc_tb.sv
          finish_run();
      endtask
  
-@@ -2876,6 +2975,10 @@
+@@ -2876,6 +2976,10 @@
          last_scale_cycle = 0;
          ready_low_cycles = 0;
          last_scale_latency_max = 0;
