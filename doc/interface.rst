@@ -230,13 +230,16 @@ transfer of the marker vector, provided ``scale_ready`` stays high. Every
 scale of one picture leaves before any scale of the next.
 
 From release 2.2, the transfer of a marker vector at edge T lowers
-``bin_ready`` after edge T, and it stays low until that picture's refit
-pass has ended. The pass ends at the earliest at the edge that transfers
-the picture's last scale, and ``bin_ready`` rises two edges after the pass
-ends. With ``scale_ready`` held high, the next vector is therefore
-transferred three edges after the last scale of the picture at the
-earliest, and marker vectors may follow each other at any spacing. Releases 1.0 to 2.1 keep ``bin_ready`` high after a marker until
-its refit stall acts, about seven cycles later, so they take up to eight
+``bin_ready`` after edge T. It stays low until that picture's refit pass has
+ended, which is once its last scale has entered the egress queue, and while
+a scale waits at the port. With ``scale_ready`` held high the pass ends at the
+earliest at the edge that transfers the last scale, so the next vector is
+transferred three edges after it at the earliest, and marker vectors may
+follow each other at any spacing. After a wait at the port, ``bin_ready``
+can rise while up to 19 scales of the picture are still queued.
+
+Releases 1.0 to 2.1 keep ``bin_ready`` high after a marker until its refit
+stall acts, about seven cycles later, so they take up to eight
 marker vectors at consecutive edges. Each of those then waits for the refit
 of every picture ahead of it. In run 46 the last scale of a marker taken so
 left up to 1,205 cycles after its marker, and 1,341 when the picture before

@@ -273,9 +273,9 @@ so both lane causes look ahead:
   starts counting up to two cycles before the marker passes L6.
 
 From release 2.2 the ingress admits a marker only into empty lanes. The
-transfer of a marker lowers ``bin_ready`` at the next edge, and it stays low
-while the marker is in L0 to L6, after which the refit cause holds it until
-the pass is done::
+transfer of a marker lowers ``bin_ready`` at the edge of the transfer, and it
+stays low while the marker is in L0 to L6, after which the refit cause holds
+it until the pass is done::
 
     marker_ahead   = (bin_accept & bin_picture_end) | marker at L0 | marker at L1 to L6
     bin_ready_next = clear_done & ~stall_next & ~init_valid & ~marker_ahead
@@ -505,9 +505,10 @@ Scale latency
 ~~~~~~~~~~~~~
 
 From the marker's transfer to the last scale, one window takes at most the
-lane pipeline (7 cycles), the wait for a free bank when every bank is full at
-the marker (64), the drain of two closed banks in each lane (128), the
-accumulate (5), the pass (145) and the egress (2), about 350 cycles. From
+lane pipeline (7 cycles), the drain of every observation staged or on its way
+at the marker (216: three full banks of 16 in each lane and one entry for each
+of up to six CU ends in L1 to L6, at one observation a cycle), the
+accumulate (5), the pass (145) and the egress (2), about 375 cycles. From
 release 2.2 that is the bound at any spacing of markers, since a marker is
 taken only when no earlier window is open or pending (section Stall). Run 46
 measured 170 cycles for marker-only vectors in a row after ordinary traffic
@@ -1219,8 +1220,12 @@ Scale latency at any spacing of markers.
   ingress already keeps. It is a patch applied after the three RTL patches
   of 1.5, so rtl/ and the sources of 1.0 to 2.1 stay as released.
 - Cost. Without the term the ingress takes up to seven more vectors behind
-  a marker, which then wait in L0 to L6 through the window. With it, they
-  wait at the producer instead, so the sustained workload loses nothing.
+  a marker, which wait in L0 to L6 through the window. With it they wait at
+  the producer, and after the window they need up to seven cycles to refill
+  L0 to L6, so traffic that follows a marker directly loses up to seven
+  cycles a picture. The sustained workload loses nothing, because an init
+  stream follows every marker and waits for empty lanes in both releases
+  (0.9706 bins per lane-cycle in run 46, as in 2.1).
 - Layout. The term is four cells beside the ``bin_ready`` register, placed
   into fill, with the nets that they join routed again. Every cell of 2.1
   keeps its master and its place, no flop is added, so the scan chains and
