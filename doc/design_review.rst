@@ -831,3 +831,91 @@ the least hold at SS in 2.0 (run 40), to 2.0's three macros (run 42).
      - run 42 (four variants at global route); the project's clock check on
        the routed layout at SS and FF in both modes (insertion 335.1 ps at
        SS, lead 61.8 ps at FF)
+
+Review of the marker admission (release 2.2)
+--------------------------------------------
+
+Release 2.2 closes the vector port from a marker's transfer until the
+marker's refit window ends. The change was reviewed by one reader who had
+the requirements, the specification and interface texts of the change and
+2.2's RTL, and who worked the rule through with simulations of the RTL of
+their own. The review came after the RTL patch was written, since the
+change is one term of the ready logic. M1 to M6 are the cases that it
+raised, all minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The interface said that the pass ends at the earliest at the edge of
+       the picture's last scale. The pass ends once the last scale is in the
+       egress queue. With 16 scales held by ``scale_ready`` low until edge
+       555, the pass ended at 501, the next vector was taken at 558 and the
+       last scale left at 571.
+     - minor
+     - The interface gives the pass end by the egress queue, says that
+       ``bin_ready`` can rise with up to 19 scales queued after a wait at
+       the port, and keeps the three edges for ``scale_ready`` held high.
+     - workload run's admission check, with ``scale_ready`` high (3 edges,
+       run 46)
+   * - M2
+     - The specification said that the vectors behind a marker lose
+       nothing by waiting at the producer. After the window they need up to
+       seven cycles to refill L0 to L6: a marker after 32 one-bin CUs sent
+       its last scale at 687 against 680 in 2.1.
+     - minor
+     - The cost is stated as up to seven cycles a picture for traffic that
+       follows a marker directly. The sustained workload loses nothing
+       because an init stream follows every marker.
+     - workload run (0.9706 in 2.1 and 2.2, run 46)
+   * - M3
+     - The latency bound summed to 351 cycles, but four full CUs a lane, five
+       one-bin CUs and then the marker gave 357. The sum left out the
+       one-entry banks of CU ends in L1 to L6.
+     - minor
+     - The drain counts three full banks and up to six CU ends a lane, 216
+       observations, so the bound is about 375 cycles.
+     - workload run, full-bank case (320 cycles, run 46); goal at most
+       1,200
+   * - M4
+     - The specification said that a marker lowers ``bin_ready`` at the next
+       edge. It is low from the edge of the transfer, as the interface says.
+     - minor
+     - Wording mended.
+     - workload run's admission check
+   * - M5
+     - The documents cited run 46 before its record was in runs/.
+     - minor
+     - The record and its row were added.
+     - runs/46_marker_admission.rst
+   * - M6
+     - In every release, ``bin_ready`` and ``init_ready`` can still be high
+       in the first cycle of a core reset, so a vector or init word
+       transferred at the first edge in reset is taken and then cleared. A
+       marker taken so at edge 576 ran no refit. The requirements say that
+       no port accepts a transfer while the logic behind it is in reset.
+       The testbench does not check the first edges after the reset pin.
+     - minor
+     - None in 2.2, which changes only the marker admission. Listed as a
+       known limit of every release. A later release can clear the readies
+       one edge before the domain enters reset.
+     - none
+
+The rest stood. A monitor on ``bin_ready`` never saw it high with a marker
+in L0 to L6 or a window open, over directed cases and about 4,000 random
+markers with random ``scale_ready`` and queue stalls, and it fired on 2.1
+as expected. A marker frozen in L5 or L6 by a queue or egress stall always
+left L6 with its refit cause set, with no deadlock. A marker on a vector
+with bins and CU ends closed one CU a lane. An init stream right after a
+marker took one word as the refit stall began and the rest after the
+window, and all 256 words landed. 2.1 and 2.2 gave the same scale streams
+on random traffic with regular bins. No input reaches an output through
+logic. The review did not look at the ECO layout, gate-level or four-state
+simulation, the project's bench patch, the register port reset, or register
+traffic during a window, and its latency search was a sweep.

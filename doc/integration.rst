@@ -936,3 +936,55 @@ The supply pins and the grid are 2.0's. With ideal supplies at its M9 pins
 the block drops 0.80% on VDD (at the sums SRAM) and 0.88% on VSS (at lane
 0's high SRAM) in run 43. The analysis adds 5.0 mW to each SRAM, and the
 figures are estimates on the SRAM's typical-only model.
+
+Release 2.2: marker admission
+-----------------------------
+
+Release 2.2 is release 2.1 with one change at the pins, made as an ECO on
+2.1's routed layout (specification, section Marker admission (release
+2.2)). It is a drop-in for 2.1, and so for 2.0: the die, the signal and
+supply pins with their positions, order and shapes, the obstructions, the
+power grid, the registers and the port budgets are 2.1's, and the own LEF
+check finds views/2.2's abstract equal to views/2.1's (354 pins, 370 pin
+shapes, 13 obstruction shapes). ``make handoff-2.2`` builds its set into
+build/handoff-2.2, and ``views/2.2`` holds its committed LEF and Liberty
+views. doc/layout_2_2_eco.png shows the four new cells (magenta) and the
+nets that they join (yellow) on the routed layout, at the west edge beside
+the ``bin_ready`` register (``make eco3-picture``).
+
+What changes at the pins:
+
+- After the transfer of a marker vector at edge T, ``bin_ready`` is low
+  after edge T and stays low until that picture's refit pass has ended.
+  With ``scale_ready`` held high the next vector is taken three edges after
+  the picture's last scale at the earliest. A producer now sees
+  ``bin_ready`` low from the marker's transfer, where 2.1 kept it high for
+  about seven more cycles.
+- Every picture's last scale then leaves within 1,200 cycles of its marker
+  at any spacing of markers: 170 cycles for marker-only vectors in a row
+  and 320 after a picture that ends with every staging bank full (run 46).
+- A producer that follows a marker with vectors at once waits up to seven
+  cycles longer for the picture after it, because those vectors now enter
+  the lanes after the window. The sustained workload, with an init stream
+  after every marker, keeps 0.9706 bins per lane-cycle.
+
+``bin_ready`` is still a register with no path from an input. Its next
+value now also depends on ``bin_valid`` and ``bin_picture_end`` at the
+marker's transfer, inside the existing input budget: the new path into the
+register has +99.0 ps of setup at SS on the flow's extraction (run 46).
+
+Known limit of 1.0 to 2.1: those releases take up to eight marker vectors
+at consecutive edges, and each waits for the windows of those ahead of it,
+so marker-only vectors offered back to back sent a last scale up to 1,205
+cycles after its marker, and 1,341 after a picture that ended with every
+staging bank full (run 46). A chip that keeps 1.0 to 2.1 keeps the 1,200
+cycles by transferring at least seven other vectors between two marker
+vectors, for example the init stream of the next slice.
+
+The hand-off set has 2.1's eleven files. The netlist is 2.1's with the four
+cells ``eco3_no_marker_l0_l3``, ``eco3_no_marker_l4_l6``,
+``eco3_no_marker_transfer`` and ``eco3_ready_next``, and the scan chains and
+spare list are 2.1's, since no flop was added and no spare used. The SDC,
+clock tree, insertion delays and port register arrivals are 2.1's: the
+clock check gives 335.1 and 204.4 ps at SS and FF and a least SRAM lead of
+61.8 ps at FF, and sign-off gives 18.0 ps of port skew (run 46).

@@ -1263,7 +1263,10 @@ prints::
     FIGURE lane_bins_per_cycle = bins accepted / (LANES x cycles from the first
                                  vector accepted to the last scale of the last picture)
 
-which must be at least 0.9. The same run gives the activity for power.
+which must be at least 0.9. The same run gives the activity for power. From
+release 2.2 the run goes on with the marker bursts of section Runs after the
+two pictures, whose figures and power window stay as they are, and its
+``FIGURE marker_to_last_scale_max`` covers the bursts too.
 
 Runs
 ~~~~
@@ -1275,7 +1278,11 @@ Runs
    * - Run
      - Content
    * - workload
-     - sustained workload, throughput figure, power activity
+     - sustained workload, throughput figure, power activity; from release
+       2.2 then twelve marker-only vectors in a row after a 600-vector
+       picture and seven more after a picture that ends with every staging
+       bank full, each picture's last scale within 1,200 cycles, and no
+       vector taken between a marker and its picture's last scale
    * - coder
      - directed coder cases: every shift index, states near 0 and the
        maxima, renormalization by 0 to 6, bypass runs, sibling contexts of

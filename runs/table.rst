@@ -17,7 +17,8 @@ spare cells, and runs 31 on the restart ECO on that base, which reconnects
 19 of them and adds no cell. Runs 34 on are the compact derivative, 1.5's
 RTL synthesized afresh and laid out on a core of 99.792 x 149.04 um, and
 runs 39 on its 1 GHz grade, the same RTL synthesized at 1.000 ns on the same
-floorplan, with WNS at that period. The
+floorplan, with WNS at that period. Runs 46 on are the marker admission ECO
+on that grade's routed layout, which adds four cells. The
 WNS of runs 24, 27 and 31 is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
@@ -508,3 +509,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,910
+   * - 46 marker admission ECO
+     - 79c93fc
+     - ECO on 2.1's routed layout, whole sign-off with --record: SIGNOFF
+       PASS, own checks pass; the bench case fails on 2.1's RTL
+     - +16.9
+     - 0
+     - +7.2
+     - n/a (incremental route of 13 nets)
+     - 0
+     - 14,873.0
+     - 42,914
