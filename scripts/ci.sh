@@ -56,7 +56,7 @@ fast_function() {
 }
 
 # Release 2.2, the marker admission ECO on 2.1: its own RTL patch and bench
-# case, with coverage, mutants and the faults of the patch.
+# case, with coverage and mutants. The faults run in the whole sign-off.
 eco3_function() {
     make eco3-sources \
         && signoff_only moberly_rmc_1000lp_eco3 lock,design,bench,coverage,mutants build/signoff/ci_eco3_function
