@@ -988,3 +988,21 @@ spare list are 2.1's, since no flop was added and no spare used. The SDC,
 clock tree, insertion delays and port register arrivals are 2.1's: the
 clock check gives 335.1 and 204.4 ps at SS and FF and a least SRAM lead of
 61.8 ps at FF, and sign-off gives 18.0 ps of port skew (run 46).
+
+In a fresh timer session (``make handoff-2.2``), on the router's extraction
+(run 47):
+
+======  ======  ==========  =======  ==========================
+Mode    Corner  Setup ps    Hold ps  Unconstrained endpoints
+======  ======  ==========  =======  ==========================
+func    SS      +10.6       +25.0    3
+func    FF      +245.4      +7.7     3
+shift   SS      +9,090.8    +28.0    15,119
+shift   FF      +9,495.2    +9.8     15,119
+======  ======  ==========  =======  ==========================
+
+The Liberty views are written again from the ECO's layout. Against flat
+timing of the routed netlist no view is optimistic beyond its port's flat
+margin. The least flat margins of the two inputs that the ECO joins are
+98.9 ps of setup at SS and 19.1 ps of hold at FF (``bin_valid``), where the
+views' constraints differ by at most 6.2 ps.
