@@ -6,7 +6,9 @@ die, signal pins, pin order and power grid of release 1.0, so a chip built
 around one of them takes any later one of them as a drop-in. Release 2.0
 is a derivative on a smaller die that keeps the pin sides and order but
 not the positions, and needs a new abstract at the top. Release 2.1 is
-2.0's function at 1 GHz and a drop-in for 2.0. Each release is built by
+2.0's function at 1 GHz and a drop-in for 2.0, and release 2.2 is 2.1 with
+the marker admission mended, as an ECO and a drop-in for 2.1. Each release
+is built by
 ``make release`` from a fresh clone. The target refuses a changed working
 tree, removes every result, rebuilds every layout and hand-off set, times
 the sets and compares their views with flat timing, and runs the whole
@@ -22,6 +24,10 @@ build folder for each fault.
      - Commit
      - Release run
      - Change
+   * - 2.2
+     - 948a13c
+     - 47
+     - marker admission, an ECO of 2.1 and a drop-in for it
    * - 2.1
      - 5101f67
      - 45
@@ -54,6 +60,110 @@ build folder for each fault.
      - e905a7a
      - 15
      - first release, 800 MHz
+
+Release 2.2: marker admission
+-----------------------------
+
+Releases 1.0 to 2.1 take up to eight marker vectors at consecutive edges,
+because ``bin_ready`` stays high after a marker until its refit stall acts,
+and each of those markers then waits for the refit windows of all the
+markers ahead of it. A run of marker-only vectors then sends a picture's
+last scale more than 1,200 cycles after its marker: 1,205 cycles after
+ordinary traffic and 1,341 when the picture before ends with every staging
+bank full (run 46). Release 2.2 closes the vector port from a marker's
+transfer until the marker's refit window ends (specification, sections Stall
+and Marker admission (release 2.2)), as an ECO on 2.1's routed layout. Its
+limits are 2.1's under its own name, and every target of 2.1 holds.
+
+What changes at the pins: after the transfer of a marker vector at edge T,
+``bin_ready`` is low after edge T and stays low until that picture's refit
+pass has ended. With ``scale_ready`` held high, the next vector is taken
+three edges after the picture's last scale at the earliest. Nothing else
+changes at the pins, and the die, pins, pin order, abstract, registers,
+latencies of a single picture, reset lengths and timing at the ports are
+2.1's.
+
+- The source copy in build/grade1000lp_eco3 is 2.1's with
+  eco/marker_admission.patch (one term in the ready logic of
+  ``rmc_ingress``) and the bench with eco/marker_admission_bench.patch (the
+  back-to-back marker cases in the workload run). rtl/ and every earlier
+  patch stay as they are, so 1.0 to 2.1 still build bit for bit.
+- flow/eco3_marker.tcl adds the term's four cells beside ``bin_ready`` on
+  2.1's final database and places them into fill, and flow/eco_repair.tcl,
+  1.1's repair under the ECO's name, found nothing to repair. No cell of 2.1
+  moved, no flop was added, so the chains and the tree are 2.1's, and no
+  spare was used.
+- signoff/moberly_rmc_1000lp_eco3.toml signs it off with a frozen table
+  against 2.1's final DEF (ports, pins, pin order, outline, placement,
+  clock tree), goals at twice the planned patch, views/2.2, and seven faults:
+  1.5's four restart faults and three of the admission.
+- ``make eco3-checks`` runs 2.1's own checks on the ECO, with the LEF check
+  against views/2.1. CI has a lane for 2.2: lock, design, bench, coverage
+  and mutants of ``moberly_rmc_1000lp_eco3``, and the ECO's change on 2.1's
+  placed database with equivalence, the early sign-off and the census. The
+  whole CI, 44 steps, passed in 700 s on a clean clone of 948a13c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+     - Runs
+   * - Marker to last scale, workload run (goal at most 1,200)
+     - 173; 1,341 with the bursts
+     - 320
+     - 43, 46; 46
+   * - Throughput, sustained workload
+     - 0.9706
+     - 0.9706
+     - 43; 46
+   * - Cells added, moved, removed; nets rerouted
+     -
+     - 4, 0, 0; 13
+     - 46
+   * - Setup at SS, worst mode
+     - +17.1 ps
+     - +16.9 ps
+     - 43; 46
+   * - Hold at FF and SS
+     - +7.2, +24.9 ps
+     - +7.2, +24.9 ps
+     - 43; 46
+   * - Clock insertion at SS and FF, SRAM lead at FF
+     - 335.1, 204.4 ps; 61.8 ps
+     - 335.1, 204.4 ps; 61.8 ps
+     - own checks; 46
+   * - Power and SRAM power at TT, traffic window (estimate)
+     - 82.84, 67.69 mW
+     - 82.84, 67.69 mW
+     - 43; 46
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.80%, 0.88%
+     - 0.80%, 0.88%
+     - 43; 46
+   * - Placed cells, sign-off's count
+     - 42,910
+     - 42,914
+     - 43; 46
+   * - Coverage, mutants, faults caught
+     - 99.7% / 99.7%, 90%, 4 of 4
+     - 99.7% / 99.7%, 90%, 7 of 7
+     - 43; 46
+
+The 1,341 cycles of 2.1 come from 2.1's RTL with 2.2's bench case, which
+fails there. The figure of 2.2's workload run rises from 173 to 320 because
+the run now holds the full-bank case. Run 46 is the ECO and its whole
+sign-off with ``--record``, and run 47 is the release run.
+
+The limits of 2.1 stay. For 2.2 these hold:
+
+- The worst case of the specification's section Scale latency, about 375
+  cycles, is a sum. The bench's worst is 320 cycles and the design
+  review's 357.
+- The admission check of the bench runs with ``scale_ready`` held high.
+  After a wait at the port, ``bin_ready`` can rise while scales of the
+  picture are still queued, which no check holds to a figure.
 
 Release 2.1: the 1 GHz grade of 2.0
 -----------------------------------
@@ -1116,6 +1226,21 @@ Known limits
 
 No check fails and signoff/pending is empty. These are the limits of what
 was checked:
+
+- Releases 1.0 to 2.1 take up to eight marker vectors at consecutive edges,
+  and a marker taken so waits for the refit windows of every picture ahead
+  of it. With marker-only vectors offered back to back, a picture's last
+  scale left up to 1,205 cycles after its marker, and 1,341 after a picture
+  that ended with every staging bank full (run 46), against the 1,200 of
+  the requirements. Those releases are not changed. With them the bound
+  holds when at least seven other vectors are transferred between two
+  marker vectors. Release 2.2 mends it.
+- In every release ``bin_ready`` and ``init_ready`` can still be high in the
+  first cycle of a core reset, so a vector or init word transferred at the
+  first edge in reset is taken and then cleared (design review M6). This
+  breaks the requirement that no port accepts a transfer while the logic
+  behind it is in reset. The testbench does not check the first edges after
+  the reset pin, and no release changes it.
 
 - The SRAM model is typical only, so every SRAM timing figure, the power and
   the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW,

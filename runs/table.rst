@@ -520,3 +520,14 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,914
+   * - 47 release 2.2
+     - 948a13c
+     - make release: nine layouts rebuilt, SIGNOFF PASS with --release for
+       1.0 to 2.2, own checks, digests and LEF checks pass
+     - +16.9
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 14,873.0
+     - 42,914
