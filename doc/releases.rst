@@ -96,7 +96,9 @@ latencies of a single picture, reset lengths and timing at the ports are
 - signoff/moberly_rmc_1000lp_eco3.toml signs it off with a frozen table
   against 2.1's final DEF (ports, pins, pin order, outline, placement,
   clock tree), goals at twice the planned patch, views/2.2, and seven faults:
-  1.5's four restart faults and three of the admission.
+  1.5's four restart faults and three that the admission cases catch (the
+  admission removed, the port closing an edge late, a pass ending before
+  its last scales).
 - ``make eco3-checks`` runs 2.1's own checks on the ECO, with the LEF check
   against views/2.1. CI has a lane for 2.2: lock, design, bench, coverage
   and mutants of ``moberly_rmc_1000lp_eco3``, and the ECO's change on 2.1's

@@ -3,8 +3,8 @@ Run 47: release 2.2
 
 ``make release`` ran on a fresh clone of commit 948a13c with its build
 folder empty and its sign-off reports outside the checkout, and took
-3 hours 46 minutes 11 seconds. It rebuilt the nine layouts and their hand-off sets, timed each
-set in fresh sessions, compared each set's views with flat timing, and ran
+3 hours 46 minutes 11 seconds. It rebuilt the nine layouts and their
+hand-off sets, timed each set in fresh sessions, compared each set's views with flat timing, and ran
 the whole sign-off of the nine configurations with ``--release`` in three
 chains of three, 2.2 after 1.2 and 1.3 in the second, then the project's
 checks, the digest check and the LEF checks. It ended with exit 0::
@@ -65,10 +65,12 @@ Least free disk                    63.1 GB             74.8 GB
 =================================  ==================  ==================
 
 A sampler read the used memory and the free disk every 10 s. Memory peaked
-at 17:19:10, in the second chain's sign-offs, and no process was killed.
+at 17:19:10, while the second sign-off of each chain ran, and no process
+was killed.
 The sign-off reports took 18 GB outside the checkout. The longer wall time
 comes from the ninth configuration in the second chain and from the
-hand-off phase before the sign-off, which took about 86 minutes.
+rebuild and hand-off phase before the sign-off, which took about 82
+minutes (14:59 to 16:21).
 
 Not checked
 -----------
