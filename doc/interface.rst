@@ -538,8 +538,8 @@ while the logic behind it is in reset.
        waiting, all registers (FLOOR to SATURATION back to reset values); the
        sums are cleared by a pass of 128 cycles after the release; every
        lane's range returns to 510; context contents are undefined
-     - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low. The readies
-       stay low until the clear pass has ended. The ready of the offered
+     - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low (below for
+       the edge). The readies stay low until the clear pass has ended. The ready of the offered
        port (``bin_ready``, or ``init_ready`` with ``init_valid`` high)
        rises at the 133rd ``clk`` edge after ``rst_n`` rises, or at the
        134th when its synchronizer takes a third edge. The register port
@@ -554,6 +554,18 @@ while the logic behind it is in reset.
    * - both
      - all of the above
      - as both rows; the register port takes requests after both releases
+
+Take ``rst_n`` falling between ``clk`` edges N and N + 1, so that the core
+enters reset at edge N + 2 and its registers clear at N + 3. From release 2.3
+``bin_ready``, ``init_ready`` and ``scale_valid`` are low after edge N + 2.
+A vector, init word or scale can be transferred at N + 2 or earlier, and it is
+then cleared with everything else in flight. None is transferred at N + 3 or
+later until the port's ready or ``scale_valid`` rises again, and an item held
+on offer through the reset is taken at the first ready after the clear pass.
+When the synchronizer takes a third edge, all of this happens one edge later.
+In releases 1.0 to 2.2 the three outputs fall one edge later, after N + 3, so a
+transfer at N + 3 is taken at the edge at which the core clears and is lost.
+That breaks the rule above.
 
 After ``rst_n`` the producer sends a complete init stream before the first
 vector, because the contexts are undefined. ``init_valid`` and ``cfg_req``

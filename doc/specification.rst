@@ -348,6 +348,29 @@ There are three synchronizers:
      - ``clk``
      - request synchronizer, core acknowledge and read-data registers
 
+The handshake outputs of the core domain (``bin_ready``, ``init_ready`` and
+``scale_valid``) must already be low in the first cycle in reset, otherwise
+the edge at which the core clears would take one more vector or init word, or
+hand out one more scale, that the reset then drops. They can only learn of the
+reset from a synchronizer stage one edge ahead of the core reset, and a
+synchronizer's first flop must feed its second flop alone. From release 2.3
+the ``rst_n`` synchronizer therefore takes its second stage on the falling
+edge of ``clk``:
+
+- The first flop samples the pin on the rising edge, as before, and feeds only
+  the falling-edge flop.
+- The core reset is a rising-edge flop behind the falling-edge flop, so the
+  core enters and leaves reset at the same edges as in release 2.2.
+- The three handshake registers clear from the falling-edge flop, so they fall
+  at the edge at which the core reset rises. Both sample the same settled
+  value, so they cannot disagree.
+
+The first flop has half a ``clk`` cycle to settle instead of a whole one. A
+reset pin changes at most a few times per second, so the loss of resolution
+time is acceptable there. The ``cfg_rst_n`` synchronizers keep two
+rising-edge flops, because the register port captures a request only outside
+reset and has no ready to close.
+
 The core side of the register handshake is reset by the ``clk`` copy of
 ``cfg_rst_n`` and not by ``rst_n``. A core reset then only stops a new request
 from being taken, and a transfer taken before it completes with its data.
