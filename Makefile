@@ -24,43 +24,48 @@ include tools/spares_checks.mk
 include tools/grade1000lp_compact.mk
 include tools/fast_checks.mk
 include tools/grade1000lp_eco3.mk
+include tools/grade1000lp_eco4.mk
 
 # SIGN-OFF
 # Rebuilds release 1.0, the saturation ECO on top of it, the 900 MHz grade,
 # its low-power grade, the spare-cell base, the restart ECO on it, the
-# compact derivative, its 1 GHz grade and the marker admission ECO on that
-# from the committed files, then runs the sign-off command on the nine
-# configurations, at most three side by side, the project's own checks on
-# the nine layouts with the census of the spares, the digest check of the
-# released layouts and the drop-in check of the four grades' LEFs. Every
-# part always runs, and the target fails if any does.
+# compact derivative, its 1 GHz grade and the marker admission and reset
+# entry ECOs on that from the committed files, then runs the sign-off command
+# on the ten configurations, at most three side by side, the project's own
+# checks on the ten layouts with the census of the spares, the digest check
+# of the released layouts and the drop-in check of the four grades' LEFs.
+# SIGNOFF_CONFIGS narrows the sign-off runs to some configurations; the own
+# checks always run in full. Every part always runs, and the target fails if
+# any does.
 # Each sign-off run's output is kept in build/signoff/NAME.log and its
 # reports in SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
+SIGNOFF_CHAIN_1 := moberly_rmc moberly_rmc_eco1 moberly_rmc_900lp_compact moberly_rmc_1000lp_eco4
+SIGNOFF_CHAIN_2 := moberly_rmc_900 moberly_rmc_900lp moberly_rmc_1000lp_eco3
+SIGNOFF_CHAIN_3 := moberly_rmc_900lp_spares moberly_rmc_900lp_eco2 moberly_rmc_1000lp_compact
+SIGNOFF_CONFIGS ?= $(SIGNOFF_CHAIN_1) $(SIGNOFF_CHAIN_2) $(SIGNOFF_CHAIN_3)
 
 # $(call signoff_run,CONFIGURATION NAME)
 signoff_run = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
 	> $(BUILD_DIR)/signoff/$(1).log 2>&1 || touch $(BUILD_DIR)/signoff/$(1).failed; \
 	tail -n 1 $(BUILD_DIR)/signoff/$(1).log; }
 
+# $(call signoff_chain,CONFIGURATION NAMES), the chosen ones one after another
+signoff_chain = { true; $(foreach name,$(filter $(SIGNOFF_CONFIGS),$(1)),$(call signoff_run,$(name));) }
+
 .PHONY: signoff
 signoff: layout eco1-views grade900-views grade900lp-views spares-views eco2-views eco2-synth compact-views fast-views \
-		eco3-views
+		eco3-views eco4-views
 	mkdir -p $(BUILD_DIR)/signoff
 	rm -f $(BUILD_DIR)/signoff/*.failed
-	{ $(call signoff_run,moberly_rmc); $(call signoff_run,moberly_rmc_eco1); \
-	  $(call signoff_run,moberly_rmc_900lp_compact); } & \
-	{ $(call signoff_run,moberly_rmc_900); $(call signoff_run,moberly_rmc_900lp); \
-	  $(call signoff_run,moberly_rmc_1000lp_eco3); } & \
-	{ $(call signoff_run,moberly_rmc_900lp_spares); \
-	  $(call signoff_run,moberly_rmc_900lp_eco2); \
-	  $(call signoff_run,moberly_rmc_1000lp_compact); } & \
+	$(call signoff_chain,$(SIGNOFF_CHAIN_1)) & \
+	$(call signoff_chain,$(SIGNOFF_CHAIN_2)) & \
+	$(call signoff_chain,$(SIGNOFF_CHAIN_3)) & \
 	wait
 	status=0; \
-	for name in moberly_rmc moberly_rmc_eco1 moberly_rmc_900 moberly_rmc_900lp moberly_rmc_900lp_spares \
-			moberly_rmc_900lp_eco2 moberly_rmc_900lp_compact moberly_rmc_1000lp_compact moberly_rmc_1000lp_eco3; do \
+	for name in $(SIGNOFF_CONFIGS); do \
 		grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff/$$name.log || status=1; \
 		if [ -e $(BUILD_DIR)/signoff/$$name.failed ]; then status=1; fi; \
 	done; \
@@ -74,6 +79,7 @@ signoff: layout eco1-views grade900-views grade900lp-views spares-views eco2-vie
 	$(MAKE) compact-checks || status=1; \
 	$(MAKE) fast-checks || status=1; \
 	$(MAKE) eco3-checks || status=1; \
+	$(MAKE) eco4-checks || status=1; \
 	$(MAKE) --no-print-directory check-digests || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	exit $$status
@@ -100,8 +106,8 @@ check-lef:
 # RELEASE
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
-# 1.0 to 2.2 are gathered and timed, and the whole sign-off runs with its
-# release bars beside the own checks. The faults check copies the project
+# 1.0 to 2.3 are gathered and timed, and the sign-off runs with its release
+# bars beside the own checks (SIGNOFF_CONFIGS as above). The faults check copies the project
 # with its build folder once for each fault, four at a time, so the release
 # keeps the sign-off reports (15 GB for the eight configurations in run 45) out of
 # the checkout, in RELEASE_SIGNOFF_OUT.
@@ -121,6 +127,7 @@ release:
 	$(MAKE) compact-handoff
 	$(MAKE) fast-handoff
 	$(MAKE) eco3-handoff
+	$(MAKE) eco4-handoff
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(RELEASE_SIGNOFF_OUT)
 
 # HAND-OFF SETS
@@ -129,8 +136,9 @@ release:
 # its low-power grade, in build/handoff-1.3, 1.4, the spare-cell base, in
 # build/handoff-1.4, 1.5, the restart ECO on it, in build/handoff-1.5, and
 # 2.0, the compact derivative, in build/handoff-2.0, 2.1, its 1 GHz grade,
-# in build/handoff-2.1, and 2.2, the marker admission ECO on 2.1, in
-# build/handoff-2.2 (the last three rules are with their grades').
+# in build/handoff-2.1, 2.2, the marker admission ECO on 2.1, in
+# build/handoff-2.2, and 2.3, the reset entry ECO on 2.2, in
+# build/handoff-2.3 (the last four rules are with their grades').
 # Each is gathered, timed in fresh sessions and its views compared with flat
 # timing.
 .PHONY: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
@@ -210,4 +218,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(EQUIVALENCE_ROOT) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) \
 		$(HANDOFF_DIR) $(HANDOFF_WORK) $(VIEW_TIMING_DIR) $(ECO1_DIR) $(ECO1_HANDOFF) $(GRADE900_DIR) $(GRADE900_HANDOFF) \
 		$(GRADE900LP_DIR) $(GRADE900LP_HANDOFF) $(SPARES_DIR) $(SPARES_HANDOFF) $(COMPACT_DIR) $(COMPACT_HANDOFF) \
-		$(FAST_DIR) $(FAST_HANDOFF) $(ECO3_DIR) $(ECO3_HANDOFF)
+		$(FAST_DIR) $(FAST_HANDOFF) $(ECO3_DIR) $(ECO3_HANDOFF) $(ECO4_DIR) $(ECO4_HANDOFF)

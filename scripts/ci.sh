@@ -62,6 +62,13 @@ eco3_function() {
         && signoff_only moberly_rmc_1000lp_eco3 lock,design,bench,coverage,mutants build/signoff/ci_eco3_function
 }
 
+# Release 2.3, the reset entry ECO on 2.2: its own RTL patch and bench case,
+# with coverage and mutants. The faults run in the whole sign-off.
+eco4_function() {
+    make eco4-sources \
+        && signoff_only moberly_rmc_1000lp_eco4 lock,design,bench,coverage,mutants build/signoff/ci_eco4_function
+}
+
 # LANES
 # Release 1.0's function, with coverage and mutants.
 lane_function() {
@@ -132,7 +139,8 @@ lane_compact() {
 # then its own flow to detailed placement with equivalence, the early
 # sign-off, the floorplan check with 2.1's targets and the census. Release
 # 2.2's netlist change then runs on that placed database, with equivalence
-# of the changed netlist with 2.2's RTL, the early sign-off and the census.
+# of the changed netlist with 2.2's RTL, the early sign-off and the census,
+# and release 2.3's change on 2.2's changed database with the same steps.
 lane_fast() {
     step fast_function fast_function
     step fast_flow make fast-place || return
@@ -146,10 +154,19 @@ lane_fast() {
     step eco3_early signoff run signoff/moberly_rmc_1000lp_eco3.toml --early \
         build/grade1000lp_eco3/placed_patch/1_patch.def --out build/signoff/ci_eco3_early
     step eco3_census make eco3-census-placed
+    step eco4_patch make eco4-patch-placed || return
+    step eco4_equivalence make eco4-equivalence-placed
+    step eco4_early signoff run signoff/moberly_rmc_1000lp_eco4.toml --early \
+        build/grade1000lp_eco4/placed_patch/1_patch.def --out build/signoff/ci_eco4_early
+    step eco4_census make eco4-census-placed
 }
 
 lane_eco3() {
     step eco3_function eco3_function
+}
+
+lane_eco4() {
+    step eco4_function eco4_function
 }
 
 started=$SECONDS
@@ -163,6 +180,7 @@ lane_eco2 &
 lane_compact &
 lane_fast &
 lane_eco3 &
+lane_eco4 &
 wait
 
 # RESULTS
@@ -173,7 +191,8 @@ steps="function eco1_function flow equivalence early floorplan
        eco2_function eco2_edit eco2_equivalence eco2_chains eco2_census
        compact_lock compact_flow compact_equivalence compact_early compact_floorplan compact_census
        fast_function fast_flow fast_equivalence fast_early fast_floorplan fast_census
-       eco3_function eco3_patch eco3_equivalence eco3_early eco3_census"
+       eco3_function eco3_patch eco3_equivalence eco3_early eco3_census
+       eco4_function eco4_patch eco4_equivalence eco4_early eco4_census"
 passed=0
 failed=0
 failures=()
