@@ -961,8 +961,7 @@ What changes at the pins:
   ``bin_ready`` low from the marker's transfer, where 2.1 kept it high for
   about seven more cycles.
 - Every picture's last scale then leaves within 1,200 cycles of its marker
-  at any spacing of markers: 170 cycles for marker-only vectors in a row
-  and 320 after a picture that ends with every staging bank full (run 46).
+  at any spacing of markers.
 - A producer that follows a marker with vectors at once waits up to seven
   cycles longer for the picture after it, because those vectors now enter
   the lanes after the window. The sustained workload, with an init stream
@@ -973,12 +972,9 @@ value now also depends on ``bin_valid`` and ``bin_picture_end`` at the
 marker's transfer, inside the existing input budget: the new path into the
 register has +99.0 ps of setup at SS on the flow's extraction (run 46).
 
-Known limit of 1.0 to 2.1: those releases take up to eight marker vectors
-at consecutive edges, and each waits for the windows of those ahead of it,
-so marker-only vectors offered back to back sent a last scale up to 1,205
-cycles after its marker, and 1,341 after a picture that ended with every
-staging bank full (run 46). A chip that keeps 1.0 to 2.1 keeps the 1,200
-cycles by transferring at least seven other vectors between two marker
+Releases 1.0 to 2.1 can miss the 1,200 cycles with marker vectors close
+together (release notes, Known limits). A chip that keeps them keeps the
+bound by transferring at least seven other vectors between two marker
 vectors, for example the init stream of the next slice.
 
 The hand-off set has 2.1's eleven files. The netlist is 2.1's with the four

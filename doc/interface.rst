@@ -241,11 +241,9 @@ can rise while up to 19 scales of the picture are still queued.
 Releases 1.0 to 2.1 keep ``bin_ready`` high after a marker until its refit
 stall acts, about seven cycles later, so they take up to eight
 marker vectors at consecutive edges. Each of those then waits for the refit
-of every picture ahead of it. In run 46 the last scale of a marker taken so
-left up to 1,205 cycles after its marker, and 1,341 when the picture before
-the run of markers ended with every staging bank full. With those releases
-the bound holds when at least seven other vectors are transferred between
-two marker vectors.
+of every picture ahead of it, and its last scale can leave more than 1,200
+cycles after its marker. With those releases the bound holds when at least
+seven other vectors are transferred between two marker vectors.
 
 A scale is transferred at a rising edge with ``scale_valid`` and
 ``scale_ready`` both high. ``scale_bucket`` and ``scale_value`` hold while

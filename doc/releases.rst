@@ -67,13 +67,12 @@ Release 2.2: marker admission
 Releases 1.0 to 2.1 take up to eight marker vectors at consecutive edges,
 because ``bin_ready`` stays high after a marker until its refit stall acts,
 and each of those markers then waits for the refit windows of all the
-markers ahead of it. A run of marker-only vectors then sends a picture's
-last scale more than 1,200 cycles after its marker: 1,205 cycles after
-ordinary traffic and 1,341 when the picture before ends with every staging
-bank full (run 46). Release 2.2 closes the vector port from a marker's
-transfer until the marker's refit window ends (specification, sections Stall
-and Marker admission (release 2.2)), as an ECO on 2.1's routed layout. Its
-limits are 2.1's under its own name, and every target of 2.1 holds.
+markers ahead of it, so a run of marker-only vectors sends a picture's last
+scale more than 1,200 cycles after its marker (Known limits). Release 2.2
+closes the vector port from a marker's transfer until the marker's refit
+window ends (specification, sections Stall and Marker admission (release
+2.2)), as an ECO on 2.1's routed layout. Its limits are 2.1's under its own
+name, and every target of 2.1 holds.
 
 What changes at the pins: after the transfer of a marker vector at edge T,
 ``bin_ready`` is low after edge T and stays low until that picture's refit
@@ -113,7 +112,7 @@ latencies of a single picture, reset lengths and timing at the ports are
      - 2.2
      - Runs
    * - Marker to last scale, workload run (goal at most 1,200)
-     - 173; 1,341 with the bursts
+     - 173
      - 320
      - 43, 46; 46
    * - Throughput, sustained workload
@@ -153,9 +152,8 @@ latencies of a single picture, reset lengths and timing at the ports are
      - 99.7% / 99.7%, 90%, 7 of 7
      - 43; 46
 
-The 1,341 cycles of 2.1 come from 2.1's RTL with 2.2's bench case, which
-fails there. The figure of 2.2's workload run rises from 173 to 320 because
-the run now holds the full-bank case. Run 46 is the ECO and its whole
+The figure of 2.2's workload run rises from 173 to 320 because the run now
+holds the burst cases, which 2.1 fails (Known limits). Run 46 is the ECO and its whole
 sign-off with ``--record``, and run 47 is the release run.
 
 The limits of 2.1 stay. For 2.2 these hold:

@@ -272,18 +272,18 @@ so both lane causes look ahead:
   always passes, and the vector behind it never does. STALL_REFIT therefore
   starts counting up to two cycles before the marker passes L6.
 
-From release 2.2 the ingress admits a marker only into empty lanes. The
-transfer of a marker lowers ``bin_ready`` at the edge of the transfer, and it
-stays low while the marker is in L0 to L6, after which the refit cause holds
-it until the pass is done::
+From release 2.2 the ingress takes a marker only when no other marker is in
+L0 to L6 and no refit window is open. The transfer of a marker lowers
+``bin_ready`` at the edge of the transfer, and it stays low while the marker
+is in L0 to L6, after which the refit cause holds it until the pass is
+done::
 
     marker_ahead   = (bin_accept & bin_picture_end) | marker at L0 | marker at L1 to L6
     bin_ready_next = clear_done & ~stall_next & ~init_valid & ~marker_ahead
 
 The refit cause is set at least one edge before the marker leaves L6, so
-there is no cycle between the two in which ``bin_ready`` can rise. A marker
-is therefore taken only with no other marker in the lanes and no refit
-cause set, and no vector follows it into the lanes before its window ends.
+there is no cycle between the two in which ``bin_ready`` can rise, and no
+vector follows a marker into the lanes before its window ends.
 Releases 1.0 to 2.1 lack the ``marker_ahead`` term. There the ingress keeps
 taking vectors until the refit stall acts, about seven cycles after the
 marker's transfer, so up to eight markers can enter L0 to L6 together.
@@ -533,14 +533,11 @@ at the marker (216: three full banks of 16 in each lane and one entry for each
 of up to six CU ends in L1 to L6, at one observation a cycle), the
 accumulate (5), the pass (145) and the egress (2), about 375 cycles. From
 release 2.2 that is the bound at any spacing of markers, since a marker is
-taken only when no earlier window is open or pending (section Stall). Run 46
-measured 170 cycles for marker-only vectors in a row after ordinary traffic
-and 320 after a picture that ends with every bank full.
+taken only when no earlier window is open or pending (section Stall).
 
 In releases 1.0 to 2.1 a marker taken while earlier markers are still in L0
 to L6 waits for each of their windows, so eight marker vectors in a row put
-about eight windows ahead of the last one, beyond the 1,200 cycles allowed
-(1,205 and 1,341 cycles in the two cases of run 46).
+about eight windows ahead of the last one, beyond the 1,200 cycles allowed.
 When at least seven other vectors are transferred between two markers, the
 earlier marker has passed L6 and its refit stall closes the ingress before
 the later one is taken, so no marker waits for another's window.

@@ -70,7 +70,7 @@ commit of that run.
 | SRAM power at TT, traffic window | <= 64.0 mW from 1.3, 71.1 mW for 2.1 and 2.2 | n/a | n/a | 85.31 mW (run 23, cd9d408) | 61.02 mW (run 25, 8060817) | 61.03 mW (run 28, 25ac64f) | 61.03 mW (run 32, 9ca69a2) | 61.01 mW (run 37, 649746e) | 67.69 mW (run 43, 783cf04) | 67.69 mW (run 46, 79c93fc) |
 | Power at TT, whole workload run | none | 84.03 mW (run 14, 548a5c4) | 84.05 mW (run 17, 6c190de) | 94.93 mW (run 21, 5ac2f83) | 56.40 mW (run 25, 8060817) | 56.64 mW (run 30, 50dedfd) | 56.64 mW (run 32, 9ca69a2) | 56.83 mW (run 37, c4bbf48) | 62.35 mW (run 43, 783cf04) | not measured |
 | Throughput, sustained workload | >= 0.9 bins per lane-cycle | 0.9706 (run 14, 548a5c4) | 0.9706 (run 17, 6c190de) | 0.9706 (run 21, 5ac2f83) | 0.9706 (run 25, 8060817) | 0.9706 (run 28, 25ac64f) | 0.9706 (run 32, 9ca69a2) | 0.9706 (run 37, 649746e) | 0.9706 (run 43, 783cf04) | 0.9706 (run 46, 79c93fc) |
-| Marker to last scale | <= 1,200 cycles | 173 (run 14, 548a5c4) | 173 (run 17, 6c190de) | 173 (run 21, 5ac2f83) | 173 (run 25, 8060817) | 173 (run 28, 25ac64f) | 173 (run 32, 9ca69a2) | 173 (run 37, 649746e) | 173 (run 43, 783cf04) | 320, with marker-only vectors in a row (run 46, 79c93fc) |
+| Marker to last scale | <= 1,200 cycles | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 1,341, miss, marker-only vectors in a row after a full-bank picture (run 46, 79c93fc) | 320, with marker-only vectors in a row (run 46, 79c93fc) |
 | Bit-exact scales and sums, RTL and every netlist | all agree | pass, gatesim 22 of 22 (run 14, 548a5c4) | pass, gatesim 24 of 24 (run 17, 6c190de) | pass, gatesim 24 of 24 (run 21, 5ac2f83) | pass, gatesim 24 of 24 (run 25, 8060817) | pass, gatesim 24 of 24 (run 28, 25ac64f) | pass, gatesim 24 of 24 (run 32, 9ca69a2) | pass, gatesim 24 of 24 (run 37, 649746e) | pass, gatesim 24 of 24 (run 43, 783cf04) | pass, gatesim 24 of 24 (run 46, 79c93fc) |
 | Die, 3:2 with long west and east edges | <= 17,332 um2 | 17,331.8 um2 (run 14, 548a5c4) | 17,331.8 um2 (run 17, 6c190de) | 17,331.8 um2 (run 21, 5ac2f83) | 17,331.8 um2 (run 25, 8060817) | 17,331.8 um2 (run 28, 25ac64f) | 17,331.8 um2 (run 32, 9ca69a2) | 15,569.1 um2, 101.52 x 153.36 um, goal <= 15,598 um2 (run 37, 649746e) | 15,569.1 um2, 2.0's die (run 43, 783cf04) | 15,569.1 um2, 2.1's die (run 46, 79c93fc) |
 | Routing layers | signal M1 to M7, M8 and M9 power | held (run 14, 548a5c4) | held (run 17, 6c190de) | held (run 21, 5ac2f83) | held (run 25, 8060817) | held (run 28, 25ac64f) | held, only M1 to M4 and V1 to V3 changed (run 32, 9ca69a2) | held (run 37, 649746e) | held (run 43, 783cf04) | held (run 46, 79c93fc) |
@@ -89,13 +89,15 @@ analysis adds 4 mW for each SRAM up to 1.1, 4.5 mW from 1.2 and 5.0 mW for
 estimate on the SRAM's typical-only model. The die limit is 17,332 um2 up
 to 1.5 and 15,598 um2 from 2.0. The 1.1 and 2.2 cell counts are those of
 their reference syntheses, since the ECOs add 268 cells to the 1.0 netlist
-and 4 to 2.1's. The marker figures of 1.0 to 2.1 come from their own
-workload run, which offers no marker-only vectors in a row. With 2.2's
-bench case, 2.1's RTL gives 1,341 cycles (run 46), a known limit of 1.0 to
-2.1 that the release notes give. 2.2's workload run holds that case, so
-its whole-run power is not comparable with 2.1's and was not measured. The
-release runs rebuilt these layouts and held every recorded figure to within
-2%.
+and 4 to 2.1's. The marker figures of 1.0 to 2.1 are those of 2.1's RTL
+under 2.2's burst cases (run 46). Their own workload runs, with no
+marker-only vectors in a row, gave 173 cycles. The patches of 1.1 to 1.5
+add a status register, SRAM clock gates and the counters' restart, and
+change nothing that moves a marker or a scale, so 1.0 to 2.0 are taken to
+miss the same way. The case was not run on their RTL. 2.2's workload run
+holds that case, so its whole-run power is not comparable with 2.1's and
+was not measured. The release runs rebuilt these layouts and held every
+recorded figure to within 2%.
 
 ## Status
 
@@ -146,8 +148,12 @@ four cells on 2.1's routed layout with its sign-off (run 46), its own
 checks, CI lane, hand-off set, views and documents, the design review of
 the change, and its release run (run 47).
 
-Nothing is open. The known limits of what was checked are listed in the
-release notes.
+Nothing is open in signoff/pending, but releases 1.0 to 2.1 do not meet
+the marker bound of the requirements: they can send a picture's last scale
+more than 1,200 cycles after its marker when fewer than seven other vectors
+separate two marker vectors (1,341 cycles in run 46). Release 2.2 mends it,
+and the earlier releases are not changed. The known limits of what was
+checked are listed in the release notes.
 
 ## Building and testing
 
