@@ -818,21 +818,28 @@ proc clock_root {iterm} {
 }
 
 # Spare flops stay off the chains with SI and SE tied low, so they are
-# counted apart from the scan flops.
+# counted apart from the scan flops. A falling-edge scan flop (SDFL) can sit
+# in a chain as a lock-up stage, taking the chain bit on its data input with
+# its scan pins tied low, so it adds no shift edge and is counted apart.
 set scan_flops 0
+set lockup_flops 0
 set spare_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {![string match SDF* $master_name]} {
         continue
     }
     if {[string match spare_* [$inst getName]]} {
         lappend spare_flops [$inst getName]
+    } elseif {[string match SDFL* $master_name]} {
+        incr lockup_flops
     } else {
         incr scan_flops
     }
 }
 
 set on_chain [dict create]
+set lockup_on_chain [dict create]
 set lengths {}
 set chain_faults {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -844,6 +851,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ended 0
     while {$net ne "NULL" && !$ended} {
         set next_flop ""
+        set lockup ""
         foreach pin [reached_pins $net] {
             if {[$pin getTypeName] eq "dbBTerm"} {
                 if {[$pin getName] eq "scan_out\[$chain\]"} {
@@ -851,7 +859,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 }
             } elseif {[[$pin getMTerm] getName] eq "SI"} {
                 set next_flop [$pin getInst]
+            } elseif {[[$pin getMTerm] getName] eq "D"
+                    && [string match SDFL* [[[$pin getInst] getMaster] getName]]} {
+                set lockup [$pin getInst]
             }
+        }
+        if {!$ended && $next_flop eq "" && $lockup ne ""} {
+            if {[dict exists $lockup_on_chain [$lockup getName]]} {
+                lappend chain_faults "chain $chain meets [$lockup getName] again"
+                break
+            }
+            dict set lockup_on_chain [$lockup getName] $chain
+            set net [[$lockup findITerm QN] getNet]
+            continue
         }
         if {$ended || $next_flop eq ""} {
             break
@@ -886,6 +906,8 @@ foreach name $spare_flops {
 }
 set chained_flops [expr {[dict size $on_chain] - [llength $chained_spares]}]
 check {$chained_flops == $scan_flops} "$chained_flops of $scan_flops scan flops on a chain"
+check {[dict size $lockup_on_chain] == $lockup_flops} \
+    "[dict size $lockup_on_chain] of $lockup_flops falling-edge flops in a chain as lock-up stages"
 check {[llength $chained_spares] == 0} \
     "[llength $spare_flops] spare flops counted apart, [llength $chained_spares] on a chain [lrange $chained_spares 0 4]"
 check {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1} "core chains balanced, lengths $lengths"
