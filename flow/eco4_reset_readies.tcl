@@ -54,8 +54,9 @@ set wanted [dict create]
 # FALLING-EDGE STAGE
 # The core reset synchronizer gets a second stage on the falling edge of
 # clk, between its two rising-edge flops, so the first flop still feeds one
-# flop alone. It takes the first flop's clock net. Its scan pins are tied
-# low, so it keeps its function in shift mode and joins no chain.
+# flop alone. It takes the first flop's clock net, and its scan pins are
+# tied low, since in shift mode its data input already carries the first
+# flop's chain bit.
 set first [register u_core_reset_sync.first_stage]
 set second [register u_core_reset_sync.second_stage]
 set first_value [pin_net $second D]
@@ -76,6 +77,28 @@ set middle [new_cell SDFLx1 {u_core_reset_sync.g_early.middle_stage$_DFF_N_}]
 set middle_inverted [odb::dbNet_create $block eco4_n_middle_stage]
 [$middle findITerm QN] connect $middle_inverted
 dict set wanted $middle [center $first]
+
+# The first flop's scan path to the next flop of its chain moves to the new
+# flop's output, which has the same polarity. In shift mode the new flop is
+# then a lock-up stage between the two: it adds no shift edge and no
+# inversion, and the chain list stays 2.2's.
+set first_inverted [pin_net $first QN]
+set first_value_driver [[$first_value getFirstOutput] getInst]
+dict set rewired [$first_inverted getName] $first_inverted
+set moved 0
+foreach iterm [$first_inverted getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $first || $load eq $first_value_driver} {
+        continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$load findITerm $pin] connect $middle_inverted
+    incr moved
+}
+if {$moved != 1} {
+    error "eco4: the first flop's scan path has $moved loads, expected 1"
+}
 
 set restore [new_cell INVx1 eco4_second_stage_next]
 [$restore findITerm A] connect $middle_inverted
