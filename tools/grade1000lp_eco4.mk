@@ -13,7 +13,7 @@ ECO4_CONFIG := signoff/moberly_rmc_1000lp_eco4.toml
 ECO4_LIMITS := signoff/moberly_rmc_1000lp_eco4.limits.toml
 ECO4_SETTINGS := flow/grade1000lp_eco4.tcl
 ECO4_SETTING_INPUTS := $(FAST_SETTING_INPUTS) $(FAST_SETTINGS)
-ECO4_PATCHES := $(ECO3_PATCHES) eco/reset_readies.patch
+ECO4_PATCHES := $(ECO3_PATCHES) eco/reset_readies.patch eco/reset_readies_bench.patch
 ECO4_CONSTRAINTS := constraints/grade1000
 eco4_make = $(MAKE) --no-print-directory GRADE900_DIR=$(ECO4_DIR) GRADE900_PATCHES="$(ECO4_PATCHES)" \
 	GRADE900_NEW_RTL=rtl/rmc_ram_clock_gates.sv GRADE900_SETTINGS=$(ECO4_SETTINGS) \
