@@ -35,12 +35,26 @@ puts "clocks: [file tail $database], mode $mode, corner $corner, parasitics from
 # Insertion delay takes the late arrival, derates included. The SRAM lead
 # and the port register spread compare two branches of one tree, so they take
 # the midpoint of the early and late arrival and leave the derates to the
-# hold and port timing.
+# hold and port timing. Each arrival is that of the sink's active edge: for
+# a falling-edge flop the falling edge, less the time of that edge at the
+# clock's source.
 proc arrival_at {pin side} {
+    set edge rise
+    set offset 0.0
+    if {[regexp {^(SDFL|DFFL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set edge fall
+        set clock [lindex [get_property $pin clocks] 0]
+        set offset [expr {[get_property $clock period] * [lindex [$clock waveform] 1] / [$clock period]}]
+    }
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        return $late
+    }
     switch $side {
-        early {return [get_property $pin arrival_min_rise]}
-        late {return [get_property $pin arrival_max_rise]}
-        middle {return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]}
+        early {return [expr {$early - $offset}]}
+        late {return [expr {$late - $offset}]}
+        middle {return [expr {($early + $late) / 2.0 - $offset}]}
     }
 }
 
