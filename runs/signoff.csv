@@ -65,6 +65,28 @@ moberly_rmc_1000lp_eco3,setup_slack_ns,0.016935
 moberly_rmc_1000lp_eco3,synth_cells,36127
 moberly_rmc_1000lp_eco3,timed_endpoints,49006
 moberly_rmc_1000lp_eco3,wire_length_um,298094
+moberly_rmc_1000lp_eco4,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
+moberly_rmc_1000lp_eco4,bench_burst_cu16_groups4_lane_bins_per_cycle,1
+moberly_rmc_1000lp_eco4,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
+moberly_rmc_1000lp_eco4,bench_cycles,78739
+moberly_rmc_1000lp_eco4,bench_lane_bins_per_cycle,0.9706
+moberly_rmc_1000lp_eco4,bench_marker_to_last_scale_max,320
+moberly_rmc_1000lp_eco4,bench_stall_egress_cycles,0
+moberly_rmc_1000lp_eco4,bench_stall_queue_cycles,2
+moberly_rmc_1000lp_eco4,bench_stall_refit_cycles,335
+moberly_rmc_1000lp_eco4,cell_area_um2,7831.72
+moberly_rmc_1000lp_eco4,core_area_um2,14873
+moberly_rmc_1000lp_eco4,die_area_um2,15569.1
+moberly_rmc_1000lp_eco4,excepted_endpoints,948
+moberly_rmc_1000lp_eco4,exceptions,15
+moberly_rmc_1000lp_eco4,hold_slack_ns,0.007229
+moberly_rmc_1000lp_eco4,max_delays_ns,11
+moberly_rmc_1000lp_eco4,period_ns,1
+moberly_rmc_1000lp_eco4,power_mw,82.8444
+moberly_rmc_1000lp_eco4,setup_slack_ns,0.016868
+moberly_rmc_1000lp_eco4,synth_cells,36126
+moberly_rmc_1000lp_eco4,timed_endpoints,49008
+moberly_rmc_1000lp_eco4,wire_length_um,298216
 moberly_rmc_900,bench_burst_coded_then_skip_lane_bins_per_cycle,0.3516
 moberly_rmc_900,bench_burst_cu16_groups4_lane_bins_per_cycle,1
 moberly_rmc_900,bench_burst_one_bin_cus_lane_bins_per_cycle,0.2534
