@@ -903,9 +903,9 @@ raised, all minor.
        The testbench does not check the first edges after the reset pin.
      - minor
      - None in 2.2, which changes only the marker admission. Listed as a
-       known limit of every release. A later release can clear the readies
-       one edge before the domain enters reset.
-     - none
+       known limit of 1.0 to 2.2. Release 2.3 clears the readies one edge
+       before the domain enters reset (review R1 to R6 below).
+     - resets run of 2.3 (run 48)
 
 The rest stood. A monitor on ``bin_ready`` never saw it high with a marker
 in L0 to L6 or a window open, over directed cases and about 4,000 random
@@ -919,3 +919,105 @@ on random traffic with regular bins. No input reaches an output through
 logic. The review did not look at the ECO layout, gate-level or four-state
 simulation, the project's bench patch, the register port reset, or register
 traffic during a window, and its latency search was a sweep.
+
+Review of the reset entry (release 2.3)
+---------------------------------------
+
+Release 2.3 clears ``bin_ready``, ``init_ready`` and ``scale_valid`` from a
+falling-edge stage of the ``rst_n`` synchronizer, one edge ahead of the core
+reset. One reader with the requirements, the specification and interface
+texts, the RTL patch, the ECO script and the first ECO layout worked resets
+at six phases of ``clk`` through the RTL and the routed netlist, timed the
+half-cycle paths on the layout and ran the three planted faults through the
+bench. R1 to R6 are the cases that it raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first ECO layout was signed off with 2.2's bench, which stops
+       offering at the reset pin and checks nothing until five edges after
+       it. The three planted faults of 2.3 (each output clearing with the
+       core reset, or from the second stage) passed all twelve runs, so
+       sign-off's faults check would fail on every one.
+     - serious
+     - A bench patch of its own: the resets run drops ``rst_n`` at four
+       phases with a vector, an init word or a scale stream on offer, and
+       fails on any transfer from the third edge after the pin until the
+       ready rises after the clear pass.
+     - resets run (fails 15 times on 2.2's RTL); sign-off faults check
+       (run 48)
+   * - R2
+     - The falling-edge flop had its scan pins tied low and was on no chain,
+       a functional flop outside full scan. The floorplan and scan check
+       counted only rising-edge scan flops and passed.
+     - serious
+     - The first flop's scan path now leaves from the falling-edge flop,
+       which takes the chain bit on its data input, so it is a lock-up stage
+       of chain 7 with no shift edge added. The check counts every scan flop
+       and follows lock-up stages, and fails when the stage is off the
+       chain.
+     - floorplan and scan check (1 of 1 lock-up stages; fails with 0 of 1
+       on a DEF with the stage's output taken off the chain); shift
+       simulation through every chain (run 48)
+   * - R3
+     - The specification said that the core reset and the three registers
+       cannot disagree. A falling-edge flop that settles late can reach the
+       core reset (+200 ps of setup at SS) and miss ``scale_valid``
+       (+150 ps), and a transfer is then taken at the edge at which the
+       core clears.
+     - minor
+     - The specification states the window and that no failure rate is
+       derived, since the kit gives no metastability data. Listed as a
+       known limit.
+     - none (metastability is not simulated)
+   * - R4
+     - The half-cycle paths take their time from one phase of ``clk``.
+       ``scale_valid`` needs a low phase of about 350 ps at SS, and the
+       first flop to the falling-edge flop a high phase of about 165 ps.
+       The SDC gives ``clk`` a 50% waveform and no document states a duty
+       cycle.
+     - minor
+     - The integration notes give the least low and high phases of ``clk``
+       at the pin for 2.3.
+     - the flow's timing of the 2.3 layout (run 48)
+   * - R5
+     - The core side of the register port takes a request at the edge at
+       which the ``clk`` copy of ``cfg_rst_n`` clears it, because its
+       ``take`` term has no ``cfg_rst_n`` term: a FLOOR write was written
+       with ``cfg_rst_n`` falling in the cycle of the request. The
+       specification gave "the register port captures a request only
+       outside reset" as the reason to keep its synchronizers.
+     - minor
+     - The reason is mended. The outcome is within the interface's rule for
+       ``cfg_rst_n`` (a transfer in flight is lost and a write may already
+       have taken effect), so the RTL is not changed. Listed as a known
+       limit of every release.
+     - none
+   * - R6
+     - The project's clock check read the rising-edge arrival at every
+       sink, so the falling-edge flop was measured at its inactive edge
+       (310.3 against 314.0 ps at SS). Nothing was missed, as the latest
+       sink is at 335.1 ps.
+     - minor
+     - The check takes each sink's active edge, less that edge's time at
+       the clock source.
+     - clock check on the 2.3 layout (335.1 and 204.4 ps, run 48)
+
+The rest stood. In the RTL and the routed netlist, at every phase, the core
+entered reset at the second edge after the pin, all three outputs were low
+after it, the last transfer was at that edge and a held vector or init word
+was taken when its ready rose at the 133rd edge after the release. The
+release edges, the minimum reset lengths and the register port's behaviour
+around a core reset are 2.2's. The egress pops no entry that survives the
+reset, and no register that the register port can read sees an
+inconsistent value. Hold on the half-cycle paths is at least +480 ps.
+Sign-off's crossings and frozen checks passed, and the abstract equals
+2.2's. The review did not derive a failure rate, run ATPG, time shift mode
+or run the whole sign-off.

@@ -362,14 +362,24 @@ edge of ``clk``:
 - The core reset is a rising-edge flop behind the falling-edge flop, so the
   core enters and leaves reset at the same edges as in release 2.2.
 - The three handshake registers clear from the falling-edge flop, so they fall
-  at the edge at which the core reset rises. Both sample the same settled
-  value, so they cannot disagree.
+  at the edge at which the core reset rises.
 
-The first flop has half a ``clk`` cycle to settle instead of a whole one. A
-reset pin changes at most a few times per second, so the loss of resolution
-time is acceptable there. The ``cfg_rst_n`` synchronizers keep two
-rising-edge flops, because the register port captures a request only outside
-reset and has no ready to close.
+The first flop has half a ``clk`` cycle to settle instead of a whole one, and
+so does the falling-edge flop. A reset pin changes at most a few times per
+second, so the loss of resolution time is accepted there. The core reset and
+the three registers sample the same flop, and they can disagree only when
+that flop has not settled by the rising edge. Its paths to the three
+registers are up to 50 ps longer than the one to the core reset, so a value
+that settles inside that window reaches the core reset and not a ready, and
+the port then takes one transfer at the edge at which the core clears, as in
+release 2.2. The kit gives no metastability data, so no failure rate is
+derived.
+
+The half-cycle paths also make the block depend on the duty cycle of ``clk``
+(integration notes, section Release 2.3). The ``cfg_rst_n`` synchronizers
+keep two rising-edge flops. The register port has no ready: its ``cfg_clk``
+side captures a request only outside reset, and a transfer in flight at
+``cfg_rst_n`` is lost as the interface states.
 
 The core side of the register handshake is reset by the ``clk`` copy of
 ``cfg_rst_n`` and not by ``rst_n``. A core reset then only stops a new request
@@ -1250,6 +1260,33 @@ Scale latency at any spacing of markers.
   into fill, with the nets that they join routed again. Every cell of 2.1
   keeps its master and its place, no flop is added, so the scan chains and
   the clock tree are 2.1's, and every spare cell is left as it was.
+
+Reset entry (release 2.3)
+-------------------------
+
+Release 2.3 is release 2.2 with the reset entry of section Resets, made as
+an ECO on 2.2's routed layout. It is a drop-in for 2.2. The die, pins, pin
+order, abstract, registers, reset lengths and every target are those of
+2.2. ``bin_ready``, ``init_ready`` and ``scale_valid`` stay plain registers
+with no path from an input to an output. The one change at the pins is the
+one given in the interface specification, section Resets: the three outputs
+are low from the edge at which the core enters reset.
+
+- RTL. ``rmc_reset_sync`` takes a parameter for the falling-edge stage and an
+  output from it, set for the ``rst_n`` synchronizer alone. ``rmc_ingress``
+  and ``rmc_egress`` clear the three registers from that output as well as
+  from the core reset. It is a patch applied after the marker admission
+  patch, so rtl/ and the sources of 1.0 to 2.2 stay as released.
+- Layout. Six cells placed into fill: the falling-edge flop (a scan flop on
+  the clock leaf of the first flop) and a tie cell for its scan pins beside
+  the first flop, an inverter into the second flop, and an AND gate in front
+  of each of the three registers. Every cell of 2.2 keeps its master and its
+  place. The new flop is the one new sink of the clock tree.
+- Scan. In shift mode the first flop shifts its chain bit, and the new flop
+  takes that bit on its data input, so it is placed in chain 7 as a lock-up
+  stage between the first flop and the next flop of the chain. It adds no
+  shift edge and no inversion, so the chain list and lengths are 2.2's, and
+  the new flop is loaded and read through the chain.
 
 Verification
 ------------
