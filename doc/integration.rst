@@ -1002,3 +1002,52 @@ timing of the routed netlist no view is optimistic beyond its port's flat
 margin. The least flat margins of the two inputs that the ECO joins are
 98.9 ps of setup at SS and 19.1 ps of hold at FF (``bin_valid``), where the
 views' constraints differ by at most 6.2 ps.
+
+Release 2.3: reset entry
+------------------------
+
+Release 2.3 is release 2.2 with one change at the pins, made as an ECO on
+2.2's routed layout (specification, section Reset entry (release 2.3)). It
+is a drop-in for 2.2, and so for 2.1 and 2.0: the die, the signal and supply
+pins with their positions, order and shapes, the obstructions, the power
+grid, the registers and the port budgets are 2.2's, and the own LEF check
+finds views/2.3's abstract equal to views/2.2's (354 pins, 370 pin shapes,
+13 obstruction shapes). ``make handoff-2.3`` builds its set into
+build/handoff-2.3, and ``views/2.3`` holds its committed LEF and Liberty
+views. doc/layout_2_3_eco.png shows the six new cells (magenta) and the
+nets of 2.2 that they join (yellow) on the routed layout (``make
+eco4-picture``).
+
+What changes at the pins:
+
+- With ``rst_n`` falling between ``clk`` edges N and N + 1, ``bin_ready``,
+  ``init_ready`` and ``scale_valid`` are low after edge N + 2, where 2.2
+  kept them high until N + 3. No vector, init word or scale is transferred
+  from N + 3 until the port's ready or ``scale_valid`` rises again, and an
+  item held on offer through the reset is taken at the first ready after
+  the clear pass. When the synchronizer takes a third edge, this happens
+  one edge later.
+- What was transferred at N + 2 or earlier is cleared with the rest, as
+  before. The release edges are 2.2's: the offered port's ready rises at the
+  133rd ``clk`` edge after ``rst_n`` rises, or the 134th.
+- ``clk`` must have a low phase of at least 350 ps and a high phase of at
+  least 163 ps at the block's pin at SS, since the synchronizer's new stage
+  samples on the falling edge (flow's extraction, run 48). The hand-off SDC
+  and the Liberty views time ``clk`` with a 50% waveform, so a chip whose
+  ``clk`` has another duty cycle checks these two figures itself.
+
+Releases 1.0 to 2.2 take one more transfer at the edge at which the core
+clears, which the reset drops (release notes, Known limits).
+
+The hand-off set has 2.2's eleven files. The netlist is 2.2's with the six
+cells ``u_core_reset_sync.g_early.middle_stage$_DFF_N_`` (a falling-edge
+scan flop), ``eco4_middle_stage_tie``, ``eco4_second_stage_next``,
+``eco4_bin_ready_next``, ``eco4_init_ready_next`` and
+``eco4_scale_valid_next``. The scan chain list is 2.2's: the new flop sits
+in chain 7 as a lock-up stage between ``u_core_reset_sync.first_stage`` and
+the next flop, adds no shift edge and no inversion, and takes its chain bit
+on its data input with its scan pins tied low. The spare list is 2.2's,
+since no spare was used. The SDC and port register arrivals are 2.2's, and
+the clock tree is 2.2's with the new flop on the first flop's leaf: the
+clock check gives 335.1 and 204.4 ps at SS and FF and a least SRAM lead of
+61.8 ps at FF, and sign-off gives 18.0 ps of port skew (run 48).

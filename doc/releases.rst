@@ -6,16 +6,20 @@ die, signal pins, pin order and power grid of release 1.0, so a chip built
 around one of them takes any later one of them as a drop-in. Release 2.0
 is a derivative on a smaller die that keeps the pin sides and order but
 not the positions, and needs a new abstract at the top. Release 2.1 is
-2.0's function at 1 GHz and a drop-in for 2.0, and release 2.2 is 2.1 with
-the marker admission mended, as an ECO and a drop-in for 2.1. Each release
-is built by
-``make release`` from a fresh clone. The target refuses a changed working
-tree, removes every result, rebuilds every layout and hand-off set, times
-the sets and compares their views with flat timing, and runs the whole
-sign-off of every configuration with ``--release`` beside the project's
-checks. Its sign-off reports go to ``RELEASE_SIGNOFF_OUT``, a folder
-outside the checkout, because the faults check copies the checkout with its
-build folder for each fault.
+2.0's function at 1 GHz and a drop-in for 2.0. Release 2.2 is 2.1 with
+the marker admission mended, and release 2.3 is 2.2 with the reset entry of
+the core's handshake outputs mended, each as an ECO and a drop-in for the
+one before. Each release is built by ``make release`` from a fresh clone.
+The target refuses a changed working tree, removes every result, rebuilds
+every layout and hand-off set, times the sets and compares their views with
+flat timing, and runs the sign-off with ``--release`` beside the project's
+checks, the digest check of the earlier releases and the LEF checks. Its
+sign-off reports go to ``RELEASE_SIGNOFF_OUT``, a folder outside the
+checkout, because the faults check copies the checkout with its build
+folder for each fault. Up to 2.2 every release run signed off every
+configuration. For 2.3, ``SIGNOFF_CONFIGS`` narrowed the sign-off to 2.3's
+configuration, and the nine earlier layouts were rebuilt and held to the
+digests of their release runs instead.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +28,11 @@ build folder for each fault.
      - Commit
      - Release run
      - Change
+   * - 2.3
+     - 712a8d2
+     - 49
+     - reset entry of the handshake outputs, an ECO of 2.2 and a drop-in
+       for it
    * - 2.2
      - 948a13c
      - 47
@@ -60,6 +69,109 @@ build folder for each fault.
      - e905a7a
      - 15
      - first release, 800 MHz
+
+Release 2.3: reset entry
+------------------------
+
+Releases 1.0 to 2.2 clear ``bin_ready``, ``init_ready`` and ``scale_valid``
+with the core reset, so each can still be high in the first cycle of a
+core reset, and the edge at which the core clears takes one more vector,
+init word or scale, which the reset then drops. Release 2.3 clears the
+three outputs one edge ahead of the core reset, from a falling-edge second
+stage of the ``rst_n`` synchronizer (specification, sections Resets and
+Reset entry (release 2.3)), as an ECO on 2.2's routed layout. Its limits are
+2.2's under its own name, and every target of 2.2 holds.
+
+What changes at the pins: with ``rst_n`` falling between ``clk`` edges N and
+N + 1, the three outputs are low after edge N + 2, so no transfer is taken
+at N + 3 or later until the port's ready or ``scale_valid`` rises again, and
+an item held on offer is taken at the first ready after the clear pass (one
+edge later when the synchronizer takes a third edge). The core enters and
+leaves reset at 2.2's edges, and the readies rise at the 133rd edge after
+the release, as before. The half-cycle paths of the new stage need a ``clk``
+low phase of at least 350 ps and a high phase of at least 163 ps at SS.
+The die, pins, pin order, abstract, registers, latencies, reset lengths and
+timing at the ports are 2.2's.
+
+- The source copy in build/grade1000lp_eco4 is 2.2's with
+  eco/reset_readies.patch and the bench with eco/reset_readies_bench.patch
+  (resets at four phases of ``clk`` in the resets run). rtl/ and every
+  earlier patch stay as they are, so 1.0 to 2.2 still build bit for bit.
+- flow/eco4_reset_readies.tcl adds six cells on 2.2's final database and
+  places them into fill: the falling-edge flop and its tie cell, an
+  inverter into the second flop and one AND gate in front of each output.
+  The falling-edge flop is the one new sink of the tree and a lock-up stage
+  of chain 7, so the chain list is 2.2's. The repair found nothing to do,
+  no cell of 2.2 moved and no spare was used.
+- signoff/moberly_rmc_1000lp_eco4.toml signs it off with a frozen table
+  against 2.2's final DEF (ports, pins, pin order, outline, placement, and
+  the clock tree with the new sink excepted), goals at twice the planned
+  patch, views/2.3, and ten faults: 2.2's seven and three that the reset
+  entry cases catch (the readies or ``scale_valid`` clearing with the core
+  reset, and the early reset taken from the second stage).
+- ``make eco4-checks`` runs 2.2's own checks on the ECO, with the LEF check
+  against views/2.2. The floorplan and scan check now counts every scan
+  flop and follows lock-up stages, and the clock check takes a
+  falling-edge sink's arrival at its falling edge. CI has a lane for 2.3:
+  lock, design, bench, coverage and mutants of ``moberly_rmc_1000lp_eco4``,
+  and the ECO's change on 2.2's placed change with equivalence, the early
+  sign-off and the census.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2
+     - 2.3
+     - Runs
+   * - Transfers at the edge at which the core clears, resets run
+     - 1 at each port (bench case fails)
+     - none
+     - 48
+   * - Setup at SS, worst mode
+     - +16.9 ps
+     - +16.9 ps
+     - 46; 48
+   * - Hold at FF and SS
+     - +7.2, +24.9 ps
+     - +7.2, +24.9 ps
+     - 46; 48
+   * - Clock insertion at SS and FF, SRAM lead at FF
+     - 335.1, 204.4 ps; 61.8 ps
+     - 335.1, 204.4 ps; 61.8 ps
+     - own checks; 48
+   * - Power and SRAM power at TT, traffic window (estimate)
+     - 82.84, 67.69 mW
+     - 82.84, 67.69 mW
+     - 46; 48
+   * - Static IR drop, VDD and VSS (estimate)
+     - 0.80%, 0.88%
+     - 0.80%, 0.88%
+     - 46; 48
+   * - Cells added, moved, removed; nets rerouted
+     - 4, 0, 0; 13
+     - 6, 0, 0; 12
+     - 46; 48
+   * - Placed cells, sign-off's count
+     - 42,914
+     - 42,920
+     - 46; 48
+   * - Coverage, mutants, faults caught
+     - 99.7% / 99.7%, 90%, 7 of 7
+     - 99.7% / 99.7%, 90%, 10 of 10
+     - 46; 48
+
+Run 48 is the ECO and its whole sign-off with ``--record``, and run 49 is
+the release run. The limits of 2.2 stay, but for the reset entry, which 2.3
+mends. For 2.3 these hold:
+
+- A falling-edge stage that settles late can meet the core reset and miss
+  ``scale_valid`` or a ready, whose paths are up to 50 ps longer, and the
+  port then takes one transfer at the edge at which the core clears. The
+  kit gives no metastability data, so no failure rate is derived.
+- The bench's 90% phase cannot tell 2.3 from 2.2, because the bench cannot
+  see a third synchronizer edge, and RTL simulation never takes one.
+- The lock-up stage's test coverage is reasoned, since no ATPG was run.
 
 Release 2.2: marker admission
 -----------------------------
@@ -153,8 +265,8 @@ latencies of a single picture, reset lengths and timing at the ports are
      - 43; 46
 
 The figure of 2.2's workload run rises from 173 to 320 because the run now
-holds the burst cases, which 2.1 fails (Known limits). Run 46 is the ECO and its whole
-sign-off with ``--record``, and run 47 is the release run.
+holds the burst cases, which 2.1 fails (Known limits). Run 46 is the ECO
+and its whole sign-off with ``--record``, and run 47 is the release run.
 
 The limits of 2.1 stay. For 2.2 these hold:
 
@@ -1235,12 +1347,17 @@ was checked:
   the requirements. Those releases are not changed. With them the bound
   holds when at least seven other vectors are transferred between two
   marker vectors. Release 2.2 mends it.
-- In every release ``bin_ready`` and ``init_ready`` can still be high in the
-  first cycle of a core reset, so a vector or init word transferred at the
-  first edge in reset is taken and then cleared (design review M6). This
-  breaks the requirement that no port accepts a transfer while the logic
-  behind it is in reset. The testbench does not check the first edges after
-  the reset pin, and no release changes it.
+- In releases 1.0 to 2.2 ``bin_ready``, ``init_ready`` and ``scale_valid``
+  can still be high in the first cycle of a core reset, so a vector, init
+  word or scale transferred at the edge at which the core clears is taken
+  and then dropped (design review M6). This breaks the requirement that no
+  port accepts a transfer while the logic behind it is in reset. Those
+  releases are not changed. Release 2.3 mends it.
+- In every release the core side of the register port takes a request at
+  the edge at which the ``clk`` copy of ``cfg_rst_n`` clears it (design
+  review R5). The outcome is the one that the interface gives for a
+  transfer in flight at ``cfg_rst_n``: it is lost, and a write may already
+  have taken effect.
 
 - The SRAM model is typical only, so every SRAM timing figure, the power and
   the IR drop are estimates. The IR analysis takes each SRAM at 8.44 mW,

@@ -18,7 +18,8 @@ spare cells, and runs 31 on the restart ECO on that base, which reconnects
 RTL synthesized afresh and laid out on a core of 99.792 x 149.04 um, and
 runs 39 on its 1 GHz grade, the same RTL synthesized at 1.000 ns on the same
 floorplan, with WNS at that period. Runs 46 on are the marker admission ECO
-on that grade's routed layout, which adds four cells. The
+on that grade's routed layout, which adds four cells, and runs 48 on the
+reset entry ECO on 2.2's routed layout, which adds six. The
 WNS of runs 24, 27 and 31 is the flow's, after the ECO stage. The overflow of the grade's runs is the global router's after its
 incremental repair, which detailed routing cleared.
 
@@ -531,3 +532,15 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,914
+   * - 48 reset entry ECO
+     - 28f23b8
+     - ECO on 2.2's routed layout, whole sign-off with --record: SIGNOFF
+       PASS, own checks pass; the bench case fails on 2.2's RTL; a first
+       try from the synchronizer's first flop failed the crossings check
+     - +16.9
+     - 0
+     - +7.2
+     - n/a (incremental route of 12 nets)
+     - 0
+     - 14,873.0
+     - 42,920
