@@ -537,12 +537,13 @@ while the logic behind it is in reset.
        sums are cleared by a pass of 128 cycles after the release; every
        lane's range returns to 510; context contents are undefined
      - ``bin_ready``, ``init_ready`` and ``scale_valid`` go low (below for
-       the edge). The readies stay low until the clear pass has ended. The ready of the offered
-       port (``bin_ready``, or ``init_ready`` with ``init_valid`` high)
-       rises at the 133rd ``clk`` edge after ``rst_n`` rises, or at the
-       134th when its synchronizer takes a third edge. The register port
-       takes no new request until the release; a transfer taken before the
-       reset completes with its data, and a register it wrote is then reset
+       the edge). The readies stay low until the clear pass has ended. The
+       ready of the offered port (``bin_ready``, or ``init_ready`` with
+       ``init_valid`` high) rises at the 133rd ``clk`` edge after ``rst_n``
+       rises, or at the 134th when its synchronizer takes a third edge. The
+       register port takes no new request until the release; a transfer
+       taken before the reset completes with its data, and a register it
+       wrote is then reset
    * - ``cfg_rst_n`` alone
      - the register port on both sides of the crossing: its state, request
        synchronizer, acknowledge and read data
