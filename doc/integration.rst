@@ -1051,3 +1051,21 @@ since no spare was used. The SDC and port register arrivals are 2.2's, and
 the clock tree is 2.2's with the new flop on the first flop's leaf: the
 clock check gives 335.1 and 204.4 ps at SS and FF and a least SRAM lead of
 61.8 ps at FF, and sign-off gives 18.0 ps of port skew (run 48).
+
+In a fresh timer session (``make handoff-2.3``), on the router's extraction
+(run 49):
+
+======  ======  ==========  =======  ==========================
+Mode    Corner  Setup ps    Hold ps  Unconstrained endpoints
+======  ======  ==========  =======  ==========================
+func    SS      +10.6       +25.0    3
+func    FF      +247.2      +7.7     3
+shift   SS      +4,658.3    +28.0    15,119
+shift   FF      +4,784.7    +9.8     15,119
+======  ======  ==========  =======  ==========================
+
+Shift setup falls from 2.2's +9,090.8 ps at SS because the lock-up stage
+takes its chain bit at the falling edge, half a 10 ns shift cycle after the
+first flop. The Liberty views are written again from the ECO's layout, and
+against flat timing of the routed netlist no view is optimistic beyond its
+port's flat margin.

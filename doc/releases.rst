@@ -172,6 +172,13 @@ mends. For 2.3 these hold:
 - The bench's 90% phase cannot tell 2.3 from 2.2, because the bench cannot
   see a third synchronizer edge, and RTL simulation never takes one.
 - The lock-up stage's test coverage is reasoned, since no ATPG was run.
+- The views rule of the ECO's folder does not remake the views when the
+  ECO's layout changes in an existing build folder, so run 48 signed off
+  views of the first ECO layout, within the rebuilt check's allowance. The
+  release run built them from the final layout, and views/2.3 holds those
+  (run 49).
+- The release run signed off 2.3 alone. 1.0 to 2.2 were rebuilt byte-equal
+  to their releases, whose ``--release`` passes are run 47's.
 
 Release 2.2: marker admission
 -----------------------------

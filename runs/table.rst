@@ -544,3 +544,15 @@ incremental repair, which detailed routing cleared.
      - 0
      - 14,873.0
      - 42,920
+   * - 49 release 2.3
+     - 712a8d2
+     - make release with 2.3's sign-off: ten layouts rebuilt, SIGNOFF PASS
+       with --release for 2.3, own checks, digests (45 of 45) and LEF
+       checks pass
+     - +16.9
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 14,873.0
+     - 42,920
