@@ -119,7 +119,7 @@ rebuilt the ten layouts and their hand-off sets, gave SIGNOFF PASS with
 layouts, held the netlists, DEFs, GDS and SPEFs of 1.0 to 2.2 to their
 release digests (45 of 45) and passed the LEF checks. 2.3's netlist, DEF
 and GDS are byte-equal to the ones that run 48 signed off. The nine earlier
-configurations were not signed off again in run 49, since a sign-off of
+configurations were not signed off again in run 49, since a release run of
 all ten takes about four and a half hours; their `--release` passes are
 those of run 47 (1.0 to 2.2 at 948a13c), and their layouts are byte-equal
 to those releases. signoff/pending is empty.
