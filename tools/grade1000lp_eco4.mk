@@ -1,10 +1,10 @@
 # THE RESET ENTRY ECO (RELEASE 2.3)
 # Release 2.2's RTL with the handshake outputs cleared one edge ahead of the
 # core reset, and its bench with resets at several phases of clk. The layout
-# is an ECO on 2.2's final database: one gate beside each of the three
-# registers, placed into fill, then the repair of release 1.1 with every 2.2
-# cell held. Only the source copy, synthesis and the checks that read the
-# RTL use the grade's rules.
+# is an ECO on 2.2's final database: a falling-edge synchronizer stage and
+# one gate beside each of the three registers, placed into fill, then the
+# repair of release 1.1 with every 2.2 cell held. Only the source copy,
+# synthesis and the checks that read the RTL use the grade's rules.
 ECO4_DIR := $(BUILD_DIR)/grade1000lp_eco4
 ECO4_LAYOUT := $(ECO4_DIR)/layout
 ECO4_BASE := $(ECO3_LAYOUT)
@@ -56,8 +56,8 @@ $(ECO4_LAYOUT)/final.odb: $(eco4_repair_inputs)
 
 $(ECO4_LAYOUT)/final.def $(ECO4_LAYOUT)/final.v $(ECO4_LAYOUT)/final.spef: $(ECO4_LAYOUT)/final.odb ;
 
-# The ECO adds no flop and uses no spare, so the chains and the spare list
-# are the base's.
+# The ECO's one flop is a lock-up stage inside chain 7 and it uses no spare,
+# so the chain list and the spare list are the base's.
 $(ECO4_LAYOUT)/scan_chains.txt $(ECO4_LAYOUT)/spare_cells.txt: $(ECO4_LAYOUT)/%: $(ECO4_BASE)/%
 	@mkdir -p $(@D)
 	cp $< $@
