@@ -107,8 +107,9 @@ check-lef:
 # Only a commit is released, so a working tree with changes to tracked files
 # stops the target. Every result is removed and rebuilt, the hand-off sets of
 # 1.0 to 2.3 are gathered and timed, and the sign-off runs with its release
-# bars beside the own checks (SIGNOFF_CONFIGS as above). The faults check copies the project
-# with its build folder once for each fault, four at a time, so the release
+# bars beside the own checks (SIGNOFF_CONFIGS as above). The faults check
+# copies the project with its build folder once for each fault, four at a
+# time, so the release
 # keeps the sign-off reports (15 GB for the eight configurations in run 45) out of
 # the checkout, in RELEASE_SIGNOFF_OUT.
 RELEASE_SIGNOFF_OUT ?= $(abspath ..)/$(notdir $(CURDIR))-signoff
